@@ -1,0 +1,263 @@
+Asansol-EPI interface
+=====================
+
+Asansol-EPI takes the center row of nine views on a 32-bit stream from the
+west, returns one 16-bit depth word for every pixel on a stream to the east,
+and is configured through a request and acknowledge register port on the
+north edge. This document gives every port and register, the handshakes,
+what each reset does, and the outcome wherever two requests meet on one
+address or resource. The function itself is in the *Asansol-EPI design
+plan*, Function.
+
+Ports
+-----
+
+Every output comes from a flop.
+
+=================  ===  =====  =====  ==========================================================
+port               dir  width  edge   meaning
+=================  ===  =====  =====  ==========================================================
+clk                in   1      south  core clock, 12.12 ns
+rst_n              in   1      south  core reset, active low, asynchronous, synchronized inside
+in_valid           in   1      west   a word is offered
+in_ready           out  1      west   the engine takes the word offered
+in_data            in   32     west   four 8-bit pixels, pixel 4w in bits 7:0 of word w
+in_view            in   4      west   view index 0 to 8; view 4 is the center view
+in_last            in   1      west   last word (word 127) of a view row
+out_valid          out  1      east   a depth word is offered
+out_ready          in   1      east   the receiver takes the word offered
+out_data           out  16     east   depth in 15:8, confidence in 7:0
+out_last           out  1      east   the word is pixel 511 of its row
+reg_clk            in   1      north  register clock, 40 ns, asynchronous to clk
+reg_rst_n          in   1      north  register reset, active low, synchronized inside
+reg_req            in   1      north  request, held until acknowledged
+reg_write          in   1      north  1 for a write, 0 for a read
+reg_addr           in   8      north  byte address
+reg_wdata          in   32     north  write data
+reg_ack            out  1      north  one-cycle acknowledge
+reg_rdata          out  32     north  read data, valid with reg_ack
+scan_en            in   1      south  scan shift enable, also the clock gates' test enable
+scan_mode          in   1      south  test mode: reset synchronizers bypassed
+scan_in            in   8      south  scan chain inputs
+scan_out           out  8      south  scan chain outputs; tied low in the RTL, stitched in
+                                      the layout
+=================  ===  =====  =====  ==========================================================
+
+In functional use ``scan_en`` and ``scan_mode`` are held at 0.
+
+Input stream
+------------
+
+A word moves on a rising edge of ``clk`` with ``in_valid`` and ``in_ready``
+both high. The source holds ``in_data``, ``in_view`` and ``in_last`` while it
+offers a word. ``in_ready`` may rise without ``in_valid``, and the source may
+offer and withdraw words freely.
+
+Order
+~~~~~
+
+A row set is 9 x 128 words: view 0 to view 8, each view as 128 consecutive
+words, pixels 0 to 511, the last one with ``in_last``. The input expects a
+view and a word number. A word is in order when its ``in_view`` equals the
+expected view and its ``in_last`` is set exactly when the expected word is
+127. Each accepted word is checked:
+
+* A word in order is written to the line buffers. After word 127 of view 8
+  the set is complete, and the input expects view 0, word 0 of the next set.
+* A word out of order sets the sticky ORDER_ERROR bit, counts one dropped set
+  in SETS_DROPPED, and discards the set in progress: every word written for it
+  is forgotten, and windows primed from it are primed again from the set that
+  replaces it. If the faulty word itself has ``in_view`` = 8 and ``in_last``,
+  it ends the discarded set, and the next word is expected to be view 0,
+  word 0. Otherwise the input takes and drops words up to and including the
+  next word with ``in_view`` = 8 and ``in_last``, and then expects view 0,
+  word 0.
+* A discarded set that began with a word in order advances the row index by
+  one, as a row would. One that began out of order, such as the rest of a row
+  that was in flight when the core reset, does not.
+
+Examples, all counted from an engine that expects view 0, word 0:
+
+==============================================  ================================================
+words offered                                   outcome
+==============================================  ================================================
+view 3 word 60 (source mid-row after a core     error; words dropped to the end of that set's
+reset)                                          view 8; the next set is taken; row index
+                                                unchanged
+views 0 to 8, but view 5 sent twice             error at the first word of the second view 5;
+                                                dropped to view 8's in_last; row index +1
+in_last on word 100 of view 8                   error; this word ends the discarded set; the
+                                                next word starts a new set; row index +1
+no in_last on word 127 of view 2 (view 2 word   error at the word after, which is not view 3
+127 is then followed by more view 2 words)      word 0 ... dropped to view 8's in_last
+word 127 of view 8 with in_last, first word     error; the word ends the discarded set; row
+after a core reset                              index unchanged
+==============================================  ================================================
+
+Ready
+~~~~~
+
+``in_ready`` is low during a core reset. Outside reset it is high, except
+that it stays low for the word that would complete a set (word 127 of view 8,
+when all before it were in order) while the previous row has more than three
+cycles of column issue left. While the input is dropping words, ``in_ready``
+is high. A source that re-reads its memory after ready rises and presents the
+held word one cycle later still starts the next row back to back, so that
+column 0 of successive rows issues exactly 2048 cycles apart.
+
+Output stream
+-------------
+
+A word moves on a rising edge of ``clk`` with ``out_valid`` and ``out_ready``
+both high. While ``out_valid`` is high and ``out_ready`` low, ``out_valid``,
+``out_data`` and ``out_last`` hold. While ``out_valid`` is low, ``out_data``
+and ``out_last`` keep the last word sent (0 after a core reset). Each processed row gives 512 words, pixel
+0 first, and ``out_last`` marks pixel 511. Rows leave in the order their sets
+completed. ``out_valid`` is low during a core reset, and words not yet taken
+when a core reset is asserted are lost.
+
+A low ``out_ready`` stops column issue through the output credits once the
+output FIFO is full, and back-pressure then reaches ``in_ready``. No word is
+ever lost or repeated by back-pressure.
+
+Register port
+-------------
+
+The register port is synchronous to ``reg_clk``. The host raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata``, holds them until it sees
+``reg_ack``, and then drops ``reg_req`` for at least one cycle before the next
+request. The engine acknowledges a request in the cycle after it first sees
+``reg_req`` high: ``reg_ack`` is high for exactly one cycle, ``reg_rdata``
+holds the read data in that cycle (0 for a write, and 0 in every cycle
+without ``reg_ack``), and a write takes effect on
+the same edge that raises ``reg_ack``. After an acknowledge the engine ignores
+``reg_req`` until it has seen it low.
+
+During a register reset ``reg_ack`` stays low and no request is taken. A
+request that is held across the end of the reset is taken normally, and
+acknowledged in the second cycle after the reset ends at the earliest.
+
+Addresses are byte addresses of 32-bit registers. Bits 1:0 of ``reg_addr`` are
+ignored. An address that is not in the map reads 0, and a write to it is
+acknowledged and has no effect.
+
+Register map
+~~~~~~~~~~~~
+
+======  ==================  ====  ===========  =====================================================
+offset  name                type  reset        fields
+======  ==================  ====  ===========  =====================================================
+0x00    ID                  RO    0x45504918   [31:8] 0x455049, [7:4] version 1, [3:0] SHEAR
+                                               (8 here)
+0x04    FRAME_ROWS          RW    0x00000180   [9:0] rows in a frame (384); other bits read 0
+0x08    TUNING              RW    0x00000402   [2:0] RECURSION_SHIFT K (2), [11:8] COST_SHIFT (4);
+                                               other bits read 0
+0x0C    COMMAND             WO    0            bit 0 RESTART, bit 1 CLEAR_ERROR; reads 0
+0x10    STATUS              RO    0            bit 0 ORDER_ERROR, bit 1 CONFIG_BUSY
+0x14    APPLIED_FRAME_ROWS  RO    0x00000180   FRAME_ROWS as the core applies it
+0x18    APPLIED_TUNING      RO    0x00000402   TUNING as the core applies it, same fields
+0x1C    COUNTS              RO    0            [15:0] ROWS_DONE, [31:16] SETS_DROPPED
+======  ==================  ====  ===========  =====================================================
+
+* FRAME_ROWS and TUNING hold what the host wrote. They take effect in the core
+  at the next frame start after the configuration has crossed.
+* COMMAND acts once: RESTART makes the next row to start after the command
+  crosses row 0 of a new frame. CLEAR_ERROR clears ORDER_ERROR in the core.
+  Writing 0 to a bit does nothing.
+* STATUS.ORDER_ERROR is set by the first out-of-order word after a core reset
+  or a CLEAR_ERROR, and is cleared only by those. STATUS.CONFIG_BUSY is 1 from
+  a configuration or command write until the core has taken it.
+* APPLIED_FRAME_ROWS and APPLIED_TUNING show what the core uses now, so a read
+  after a frame start shows whether a write was applied.
+* ROWS_DONE counts rows that have issued their last column, and SETS_DROPPED
+  discarded sets, both since the last core reset, modulo 2**16.
+
+STATUS bit 0, the APPLIED registers and COUNTS are copies of the core's state
+that cross from ``clk`` continuously. A read returns a copy at most about
+1 us old, and always one consistent copy: a read in the cycle in which the
+copy is renewed returns the old copy.
+
+Clock-domain crossings
+----------------------
+
+Configuration, reg_clk to clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration crosses as a held bus (FRAME_ROWS, TUNING, RESTART,
+CLEAR_ERROR) under a four-phase request and acknowledge, each synchronized by
+two flops. The register side loads the bus and raises the request:
+
+* after a write to FRAME_ROWS, TUNING or COMMAND,
+* once after a register reset ends (the bus then holds the reset values),
+* whenever the core shows that it needs a configuration (see below).
+
+If a request is already in flight, a new cause waits for the handshake to end
+and then starts another one with the latest register values and every command
+bit written since. The core takes the bus into its pending configuration on
+the synchronized request, acts on RESTART and CLEAR_ERROR at once, and raises
+the acknowledge. The pending configuration becomes the applied configuration
+when a row with row index 0 starts. A bus taken in the same cycle as such a
+row start waits for the next frame start.
+
+A core reset sets a configuration-needed flag in the core, which stays set
+until the core takes a configuration. The flag crosses to reg_clk as a level,
+and the register side requests while it is set. So a core reset of any length,
+even one shorter than a reg_clk cycle, is followed by the register values
+crossing again, and both sides agree at the first frame start after either
+reset.
+
+Status, clk to reg_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core loads its status (ORDER_ERROR, the applied configuration, ROWS_DONE,
+SETS_DROPPED) into a held bus and raises a request. The register side copies
+the bus on the synchronized request and acknowledges. The core starts the next
+transfer as soon as the last one ends, so the copy is renewed about every
+0.3 us.
+
+Resets
+------
+
+============  ======================================================================
+reset         effect
+============  ======================================================================
+rst_n         The core enters reset on the second clk edge after rst_n falls and
+              leaves it on the second edge after it rises. In reset in_ready and
+              out_valid are low, the line buffers count as empty, the windows are
+              unprimed, the output FIFO is empty, the row index is 0, the pending
+              and applied configuration return to the reset values, ORDER_ERROR,
+              ROWS_DONE and SETS_DROPPED are 0, and the configuration-needed flag
+              is set. After reset the input expects view 0, word 0. The register
+              file keeps its values and crosses them again.
+reg_rst_n     The register side enters and leaves reset on the second reg_clk edge
+              after reg_rst_n changes. In reset reg_ack is low and no request is
+              taken, and FRAME_ROWS, TUNING and the status copy return to their
+              reset values. The core keeps running on its configuration. After
+              reset the register values (now the defaults) cross once, and the core
+              applies them at its next frame start.
+============  ======================================================================
+
+Both clocks must run during reset. In scan mode the synchronizers are
+bypassed.
+
+Where requests meet
+-------------------
+
+==============================================  ===========================================
+case                                            outcome
+==============================================  ===========================================
+configuration taken in a frame-start cycle      applied at the next frame start
+write while a configuration is crossing         crosses in a second handshake after the
+                                                first; the core applies the last one it took
+status read in the cycle the copy is renewed    the old copy
+register request during reg_rst_n               not taken; taken after the reset if held
+register request in the first cycle after       taken, acknowledged in the next cycle
+reg_rst_n ends
+configuration write just before a core reset    the core returns to defaults, then takes the
+                                                register values again after the reset
+in_valid in the first cycle after rst_n ends    in_ready is low in that cycle and rises one
+                                                cycle later; the word waits
+out_ready during a core reset                   out_valid is low; nothing moves
+RESTART and a set completing in one cycle       the row of that set is row 0 only if the
+                                                command was taken before the row started
+==============================================  ===========================================

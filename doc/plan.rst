@@ -1,0 +1,304 @@
+Asansol-EPI design plan
+=======================
+
+Asansol-EPI estimates, for every pixel of the center view's row, which of 16
+epipolar slopes best explains the nine views of a plenoptic camera. It is one
+flat sky130hd block, ``asansol_epi``, with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock ``clk`` runs at
+82.5 MHz (12.12 ns) at the ss, 1.60 V, 100 C corner, and the engine produces
+one depth pixel every four cycles: 20.6 Mpixel/s, or 512 x 384 depth maps at
+100 frames/s. The register port runs on its own 25 MHz clock ``reg_clk``.
+
+This document is the specification. It gives the function bit for bit, the
+pipeline, the memories, the clocks and resets, the floorplan and the budgets.
+What is seen at the ports and registers is in the *Asansol-EPI interface*
+document, which verification works from together with this one.
+
+Function
+--------
+
+A row set is the same row of all nine views. Views are numbered 0 to 8 and
+``u = view - 4`` is the view offset, so view 4 (u = 0) is the center view.
+``P(v, x)`` is pixel x of view v in the current row, with x clamped to 0..511,
+so pixels outside the row take the nearest edge pixel.
+
+Shear
+~~~~~
+
+For hypothesis ``s`` (0 to 15) the sample of view v is taken ``q(u, s)``
+quarter pixels from column x::
+
+    n = u * (s - 8) * SHEAR
+    q = (n >= 0) ? (n + 4) >> 3 : -((-n + 4) >> 3)      # n / 8, halves away from zero
+    i = q >>> 2                                          # floor(q / 4)
+    f = q & 3                                            # quarter-pixel fraction
+
+``SHEAR`` is the sizing parameter of ``asansol_epi`` (6 to 10, default 8).
+At SHEAR = 8 view 0 moves from +8 pixels (s = 0) to -7 pixels (s = 15) and
+view 8 from -8 to +7.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The three taps are ``a = P(v, x+i)``, ``b = P(v, x+i+1)`` and
+``c = P(v, x+i+2)``. Intensity and gradient are kept in quarter units, so no
+bit is lost::
+
+    I = (4 - f) * a + f * b                  # 0 .. 1020
+    G = (4 - f) * (b - a) + f * (c - b)      # -1020 .. 1020
+
+The center view has q = 0 for every hypothesis, so ``Ic = 4 * P(4, x)`` and
+``Gc = 4 * (P(4, x+1) - P(4, x))``.
+
+Cost
+~~~~
+
+The raw cost sums both channels over the eight outer views, and is then
+compressed to 8 bits::
+
+    D(s, x) = sum over v != 4 of |I_v - Ic| + |G_v - Gc|      # 0 .. 24480, 15 bits
+    C(s, x) = min(255, D(s, x) >> COST_SHIFT)
+
+Vertical recursion
+~~~~~~~~~~~~~~~~~~
+
+Each of the 16 x 512 costs is smoothed from row to row with a one-pole
+recursion. ``A`` is 8 bits and is kept in the cost-slice memories::
+
+    first row of a frame:  A = C
+    other rows:            A = A_old + ((C - A_old + r) >>> K)
+                           r = (C > A_old) ? 2**K - 1 : 0
+
+``K`` is RECURSION_SHIFT (0 to 7). Rounding toward C makes every row move A at
+least one step toward C, so A settles on a constant C from either side, from
+any start, within 7 x 2**K rows (17 rows at K = 2, 191 at K = 7, found by
+trying every start and target). With K = 0 the recursion is off and A = C.
+
+Horizontal box
+~~~~~~~~~~~~~~
+
+Five columns are summed, with columns outside the row replaced by the nearest
+edge column::
+
+    B(s, x) = sum for d = -2 .. 2 of A(s, clamp(x + d, 0, 511))       # 0 .. 1275
+
+At the left edge ``B(s, 0) = 3 A(s, 0) + A(s, 1) + A(s, 2)``, and at the right
+edge ``B(s, 511) = A(s, 509) + A(s, 510) + 3 A(s, 511)``.
+
+Selection
+~~~~~~~~~
+
+``s*`` is the hypothesis with the smallest B, the lowest s on a tie, and
+``B0 = B(s*, x)``. The second best ``B2`` is the smallest B over the
+hypotheses other than s*-1, s* and s*+1.
+
+The sub-step fit places a parabola through the three costs around s*. With
+``Bm = B(s*-1, x)`` and ``Bp = B(s*+1, x)``, for 0 < s* < 15::
+
+    num = Bm - Bp
+    den = Bm + Bp - 2 * B0                      # >= |num|, since B0 is the minimum
+    offset = 0                                  if den == 0
+             sign(num) * floor((16 * |num| + den) / (2 * den))    otherwise   # -8 .. 8
+    depth = 16 * s* + offset                    # sixteenths of a step, 8 .. 232
+
+At s* = 0 and s* = 15 the fit is not made and ``depth = 16 * s*``.
+
+The confidence compares the best and second-best costs::
+
+    conf = floor(256 * (B2 - B0) / (B2 + 1))    # 0 .. 255
+
+The output word is ``{depth[7:0], conf[7:0]}``.
+
+Frames and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows carry a row index from 0 to FRAME_ROWS - 1, given when the row starts.
+The row after a row whose index is FRAME_ROWS - 1 or more has index 0, so
+FRAME_ROWS of 0 or 1 makes every row a frame start. A row with index 0 is the
+first row of a frame: its recursion starts at A = C, and the core applies the
+configuration that it holds at the moment the row starts. Every column of a
+row is computed with one configuration. The row index restarts at 0 after a
+core reset and after a frame-restart command.
+
+A set that the order check discards (see *Asansol-EPI interface*, Input
+stream) still advances the row index by one if it began in order, so that a
+single faulty row does not move the frame boundary of later frames. Such a
+row produces no output, and the next row's recursion blends with the last row
+that did.
+
+Pipeline and latency
+--------------------
+
+Each column x takes four cycles, phases p = 0 to 3. In phase p, lane L
+evaluates hypothesis ``s = 4L + p``, so each lane covers a quarter of the shear
+range. Columns are issued only on a free-running four-cycle slot: the phase
+counter runs from reset and is never restarted, and a column always starts in
+phase 0. Every unit after the issue point therefore sees the same phase in
+the same slot position, and the cost-slice read and write never meet on one
+port, whatever pauses the column issue takes.
+
+Processing of a row starts once its set is complete and the previous row has
+issued its last column. Column issue also waits for an output credit. Nothing
+after the issue point ever stalls.
+
+A row's first result must leave at most 36 cycles after the set's last word.
+
+==========================================================  =======
+step                                                        cycles
+==========================================================  =======
+last word accepted, set complete, column 0 issued           3 (up to 6 when not held)
+columns 0, 1, 2 issued                                      12
+select register at the window, crossbar transit register    2
+interpolation, differences, sum tree (2), compression       5
+recursion update (old value prefetched), box running sum    2
+minimum and second best finished, fit operands              3
+sub-step and confidence division (four-cycle iterative)     4
+output register                                             1
+total                                                       32 held, 35 unheld
+==========================================================  =======
+
+The box needs columns x+1 and x+2, so a row's last two results (x = 510, 511)
+leave in the slots of the next row's columns 0 and 1. When no row follows at
+once, the sequencer issues up to two flush slots, which carry no column but
+push those results out. Each slot gives at most one output word, and a slot
+that will give one is issued only with an output credit.
+
+Two rules keep the bound true whatever the input does.
+
+* The windows stream across row boundaries. A window takes the next row's
+  first words when it needs them, if they are written by then, and otherwise
+  is primed from words 0 to ``(SHEAR + 2) / 4`` of every view (words 0 to 2 at
+  SHEAR = 8, 0 to 3 at SHEAR = 10) once the engine is idle. A set completes at
+  least 124 cycles after its last view's word 3, so priming never delays a
+  row. A discarded set clears the written and primed state of every view, and
+  the windows are primed again from the set that replaces it.
+* ``in_ready`` stays low for the word that would complete a set while the
+  previous row has more than three cycles of column issue left. A waiting set
+  is then admitted just in time to start back to back, even from a source
+  that needs one cycle to present the word again after ready rises. Rows then
+  follow each other with no bubble, so the sustained rate is exactly 4 cycles
+  a pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
+
+The latency and the rate assume ``out_ready`` high.
+
+Memories
+--------
+
+========================  =========  ==================================================
+unit                      macros     use
+========================  =========  ==================================================
+epi_linebuf 0 to 4        5          views 2k and 2k+1 (linebuf 4 holds view 8 alone);
+                                     address ``{row parity, view bit, word[6:0]}``;
+                                     write on port 0, window reads on port 1
+epi_aggregate 0 to 3      4          cost slice L: word x holds A for slopes 4L to
+                                     4L+3, byte p for slope 4L+p; port 0 only, one
+                                     read and one write a column
+========================  =========  ==================================================
+
+``epi_sram_512x32`` wraps the macro and is the only module that names it. The
+macro registers its inputs on the rising edge and drives read data after the
+falling edge, so read data is used in the cycle after the address.
+
+Units
+-----
+
+=================  =========  ======================================================
+unit               instances  job
+=================  =========  ======================================================
+epi_input          1          input register, order check, row-set admission,
+                              line-buffer write bus, in_ready hold-off
+epi_linebuf        5          one line-buffer macro and its port muxing
+epi_window         9          pixels x-SHEAR to x+SHEAR+2 of one view, fed with one
+                              word every 16 cycles; 12 sheared selects (3 taps for
+                              each lane) with the edge clamp applied in the index
+epi_lane           4          transit register, interpolation, differences, sum over
+                              the eight outer views, compression
+epi_aggregate      4          vertical recursion in its slice, five-column box
+epi_select         1          minimum and second best, sub-step fit, confidence,
+                              output FIFO, east port
+epi_sequencer      1          phase slot, row and column counters, shear table,
+                              column issue with output credits, row index
+epi_regs           1          register file on reg_clk, configuration crossing into
+                              clk, status crossing back
+epi_clock_gate     many       wrapper of sky130_fd_sc_hd__sdlclkp
+epi_sync           many       two-flop synchronizer
+epi_reset_sync     2          reset synchronizer
+=================  =========  ======================================================
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the south edge and ``reg_clk`` at the middle of
+the north edge. The two clocks are asynchronous. Each clock tree is built as
+trunks from the root to the last buffer level before flops and clock gates,
+routed on met4 and met5 at twice the minimum width and spacing, with leaf nets
+on met1 to met4. The macro clock pins are sinks of the same leaf level as the
+flops.
+
+Each reset is synchronized by two flops on its own clock for both assertion
+and release, so the ports and the logic behind them enter and leave reset on
+the same edge. The clocks must run during reset. In ``scan_mode`` the
+synchronizers are bypassed and the reset pins are driven from ``rst_n`` and
+``reg_rst_n`` directly.
+
+Clock gates (sdlclkp, test enable on ``scan_en``) hold the per-pixel stages,
+which load once every four cycles, and the idle engine. Synchronizer flops are
+left off the scan chains.
+
+The configuration and status crossings are described in *Asansol-EPI
+interface*, Clock-domain crossings.
+
+Floorplan
+---------
+
+The line buffers and cost slices sit in a north row and a south row, with the
+ninth macro (LB2) at the west middle::
+
+     north edge: reg_ pins
+     +-------------------------------------------------------------+
+     | LB0 (FS)   LB1 (FS)      reg logic    CS0 (N)    CS1 (N)      |
+     | in_   windows 0-5      lanes 0..3      aggregate 0,1          |
+     | pins  LB2 (N), windows 4,5             select, output    out_ |
+     | west  windows 6-8                      aggregate 2,3     pins |
+     | LB3 (N)    LB4 (N)      scan logic    CS2 (FS)   CS3 (FS)     |
+     +-------------------------------------------------------------+
+     south edge: clk, rst_n, scan_ pins
+
+Every macro face with signal pins keeps a channel of at least 40 um to the
+core edge. Read faces look into the middle band. The line buffers write on
+port 0 from the channels along the north and south edges, fed from the input
+register beside the west pins. Each window sits at its line buffer's read face
+and sends 24 bits to each lane, so the long crossbar wires are 864
+point-to-point bits rather than whole windows.
+
+Signals use met1 to met4. Met5 carries only power and the clock trunks. The
+power grid is met1 rails, met4 vertical and met5 horizontal straps, and met5
+straps cross the macros to their met4 rings. It is fed from block pins on the
+north and south edges.
+
+Budgets
+-------
+
+===========================  =====================================================
+budget                       figure
+===========================  =====================================================
+stage logic                  12.12 - 0.364 setup uncertainty - 0.79 clock to Q -
+                             0.47 scan flop setup - 0.29 derate spread on the
+                             unshared trunk, with the late derate: about 9.2 ns of
+                             underated delay, 6 full-adder or mux4 levels at ss,
+                             5 in a stage that also crosses a millimetre
+west input to first flop     12.12 - 7.9 - 0.364 = 3.86 ns
+clock to in_ready pin        3.86 ns
+east ports                   12.12 - 5.5 - 0.364 = 6.26 ns
+register port                40 - 16 - 1.2 = 22.8 ns
+macro read                   data about 6.7 ns after the rising edge (derated),
+                             about 4.6 ns to a capture flop beside the macro
+hold                         50 ps uncertainty, early derate 0.95 on cells and
+                             nets, 0.9215 on clock-path cells, 0.90 on the macros
+slew                         0.75 ns on data nets, 0.40 ns on clock nets
+IR drop                      2% of 1.8 V = 36 mV on each rail at the typical corner
+===========================  =====================================================
+
+The aging grade is applied to every corner: a late derate of
+1.05 x 1.06 = 1.113 on all cells and 1.166 on the macros, and early derates of
+0.95 on cells and nets, 0.9215 on clock-path cells and 0.90 on the macros.
