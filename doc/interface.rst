@@ -88,8 +88,8 @@ views 0 to 8, but view 5 sent twice             error at the first word of the s
                                                 dropped to view 8's in_last; row index +1
 in_last on word 100 of view 8                   error; this word ends the discarded set; the
                                                 next word starts a new set; row index +1
-no in_last on word 127 of view 2 (view 2 word   error at the word after, which is not view 3
-127 is then followed by more view 2 words)      word 0 ... dropped to view 8's in_last
+word 127 of view 2 without in_last              error at that word; dropped to the next
+                                                in_last of view 8; row index +1
 word 127 of view 8 with in_last, first word     error; the word ends the discarded set; row
 after a core reset                              index unchanged
 ==============================================  ================================================

@@ -1,0 +1,161 @@
+Asansol-EPI design review
+=========================
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan added the cases R2-1 to R2-5. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. A run named in the last column is a run of the top-level
+testbench (``+test=NAME``) or a flow or sign-off run recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A core reset alone in mid-row with the source still running, or a
+       repeated view, lets a set mix views of two rows, and every later set
+       stays skewed.
+     - Views arrive in order 0 to 8. A wrong view or misplaced ``in_last``
+       sets a sticky error and the input drops words to the next ``in_last``
+       of view 8. After a core reset the input expects view 0, word 0.
+     - ``malformed``, ``resets``
+   * - DR-2
+     - high
+     - A toggle-based configuration crossing loses or keeps a write depending
+       on how many writes came before a reset.
+     - Four-phase handshake with a held bus, requested after every write and
+       after either reset, applied at the next frame start.
+     - ``config``, ``resets``
+   * - DR-3
+     - medium
+     - A window sized from view 8 alone misses view 0's samples at s = 0, and
+       priming too few words misses column 0 at SHEAR = 10.
+     - Window x-SHEAR to x+SHEAR+2, priming words 0 to (SHEAR+2)/4.
+     - ``edges`` at the design's SHEAR, the SHEAR 6, 8 and 10 regression, and
+       the select-index assertion in ``epi_window``
+   * - DR-4
+     - medium
+     - With ``scan_mode`` free, a synchronizer stage in a chain resets the
+       core while shifting, and in functional mode the bypass stays live.
+     - Case analysis holds ``scan_en`` and ``scan_mode`` at 0 in func and at 1
+       in shift. Synchronizer flops stay off the chains.
+     - scan shift simulation, sign-off crossings and timing in both modes
+   * - DR-5
+     - medium
+     - An asynchronous reset drops ``in_ready`` and ``out_valid`` anywhere in
+       the cycle, inside the neighbours' setup windows.
+     - Both resets are synchronized on assertion and release.
+     - ``resets``; gate-level simulation with resets at several points of the
+       cycle
+   * - DR-6
+     - high
+     - The first stage budget left out clock to Q, scan setup and the trunk
+       derate spread, so seven-level stages fail at ss.
+     - Stage budget of about 9.2 ns (6 levels, 5 with a long hop), a transit
+       register for the crossbar, latency recounted.
+     - placed trial netlist within 0.6 ns of the period; full timing after the
+       clock tree
+   * - DR-7
+     - high
+     - Line-buffer write faces turned flush to the core edge leave about 40
+       nets a macro with few or no met3 tracks.
+     - Every macro face with signal pins keeps a 40 um channel to the core
+       edge.
+     - CI floorplan check; global route with no overflow on the write buses
+   * - DR-8
+     - medium
+     - The macros' 0.04 ns slew limit on address and mask pins is met by no
+       cell, and repair stops on it.
+     - Run-time Liberty copy without that limit; the pins are listed as macro
+       pins held to the SDC's 0.75 ns.
+     - sign-off timing with no slew item on those pins
+   * - DR-9
+     - low
+     - The IR budget counted 8 mW a macro, but sign-off adds it to the
+       Liberty's clock power.
+     - Kept 8 mW on top, and the grid is sized for the reported total.
+     - sign-off power and ir
+   * - DR-10
+     - low
+     - A 0.95 early derate on all cells gives the typical-only macros less
+       than the required 10%.
+     - 0.90 early and 1.166 late on the macros.
+     - sign-off sdc check
+   * - DR-11
+     - medium
+     - A truncating recursion never rises the last 2^K - 1 steps, so a
+       hypothesis with steady cost 40 stays at 37 and beats one at 38.
+     - Round toward C: add 2^K - 1 before the shift when C > A.
+     - ``recursion``
+   * - DR-12
+     - low
+     - A source that re-reads its SRAM, released two cycles before the row
+       end, leaves one bubble a row.
+     - The held completing word is released when three issue cycles are left.
+     - ``workload``: column 0 of each row exactly 2048 cycles apart, and
+       ``cycles_per_kpixel`` 4000
+   * - DR-13
+     - low
+     - Interleaved lanes make every select span the whole shear range.
+     - Contiguous groups: lane L takes hypotheses 4L to 4L+3.
+     - first synthesis, window and lane area
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - When column issue resumes after a credit stall at an arbitrary cycle,
+       the cost-slice read of the new column can land on the write of the
+       previous one on port 0.
+     - Columns are issued only on a free-running four-cycle slot, so the read
+       and write phases are fixed.
+     - ``stalls``
+   * - R2-2
+     - high
+     - After a discarded set the windows keep that set's first words and use
+       them for the next row.
+     - A discarded set clears the written and primed state of every view;
+       the windows prime again from the replacement set.
+     - ``malformed``
+   * - R2-3
+     - medium
+     - A discarded set or a core reset alone moves every later frame
+       boundary, and nothing in the stream resynchronizes it.
+     - A discarded set that began in order counts as a row. After a core
+       reset alone the host restarts the frame with RESTART. A frame mark in
+       the stream needs a change to the source's interface and is open.
+     - ``frames``
+   * - R2-4
+     - medium
+     - A core reset shorter than a reg_clk cycle is missed by the register
+       side, and the core stays on defaults.
+     - A configuration-needed flag set by core reset, held until the core
+       takes a configuration, and crossed as a level.
+     - ``config``
+   * - R2-5
+     - low
+     - The drop rule was ambiguous when the faulty word is itself view 8's
+       ``in_last``: one reading drops a whole extra row.
+     - Such a word ends the discarded set, and the next word is expected to
+       be view 0, word 0.
+     - ``malformed``
