@@ -72,9 +72,13 @@ expected view and its ``in_last`` is set exactly when the expected word is
   word 0. Otherwise the input takes and drops words up to and including the
   next word with ``in_view`` = 8 and ``in_last``, and then expects view 0,
   word 0.
-* A discarded set that began with a word in order advances the row index by
-  one, as a row would. One that began out of order, such as the rest of a row
-  that was in flight when the core reset, does not.
+* A discarded set that began with a word in order takes a row index, as a
+  row would: it wraps with FRAME_ROWS and uses up a pending RESTART, so the
+  next row gets the index after it. It applies no configuration even when its
+  index is 0, so a pending configuration then waits for the next row that
+  starts with index 0. A discarded set that began out of order, such as the
+  rest of a row that was in flight when the core reset, takes no index.
+* An order error in the same cycle as a CLEAR_ERROR leaves ORDER_ERROR set.
 
 Examples, all counted from an engine that expects view 0, word 0:
 
