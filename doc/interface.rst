@@ -151,8 +151,8 @@ Register map
 ======  ==================  ====  ===========  =====================================================
 offset  name                type  reset        fields
 ======  ==================  ====  ===========  =====================================================
-0x00    ID                  RO    0x45504918   [31:8] 0x455049, [7:4] version 1, [3:0] SHEAR
-                                               (8 here)
+0x00    ID                  RO    0x4550491A   [31:8] 0x455049, [7:4] version 1, [3:0] SHEAR
+                                               (10 here)
 0x04    FRAME_ROWS          RW    0x00000180   [9:0] rows in a frame (384); other bits read 0
 0x08    TUNING              RW    0x00000402   [2:0] RECURSION_SHIFT K (2), [11:8] COST_SHIFT (4);
                                                other bits read 0

@@ -33,9 +33,9 @@ quarter pixels from column x::
     i = q >>> 2                                          # floor(q / 4)
     f = q & 3                                            # quarter-pixel fraction
 
-``SHEAR`` is the sizing parameter of ``asansol_epi`` (6 to 10, default 8).
-At SHEAR = 8 view 0 moves from +8 pixels (s = 0) to -7 pixels (s = 15) and
-view 8 from -8 to +7.
+``SHEAR`` is the sizing parameter of ``asansol_epi`` (6 to 10). At SHEAR = 8
+view 0 moves from +8 pixels (s = 0) to -7 pixels (s = 15) and view 8 from -8
+to +7. The first synthesis set it to 10 (see Sizes below).
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -302,3 +302,24 @@ IR drop                      2% of 1.8 V = 36 mV on each rail at the typical cor
 The aging grade is applied to every corner: a late derate of
 1.05 x 1.06 = 1.113 on all cells and 1.166 on the macros, and early derates of
 0.95 on cells and nets, 0.9215 on clock-path cells and 0.90 on the macros.
+
+Sizes
+-----
+
+SHEAR was set at the first synthesis of the whole RTL, to come nearest the
+planned 36,000 cells. Cells are counted after synthesis at the slow corner,
+with the nine macros, before scan and placement (run ``synth-sizing`` in
+``runs/``):
+
+=====  ======  =========================
+SHEAR  cells   logic area (um2)
+=====  ======  =========================
+6      29,788  361,363
+8      30,217  371,166
+10     31,123  381,552
+=====  ======  =========================
+
+The shear range moves only the windows' selects and the lanes' taps, so even
+SHEAR = 10 stays about 14% below the estimate, and it was chosen. Nothing was
+added to reach the estimate. The core outline at 46% starting utilization
+follows from the frozen netlist and is given at RTL freeze.

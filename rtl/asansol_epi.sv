@@ -1,6 +1,6 @@
 // Asansol-EPI light-field epipolar slope engine
 module asansol_epi #(
-  parameter int SHEAR = 8
+  parameter int SHEAR = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

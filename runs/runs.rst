@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+with the grade's derates and uncertainty, in ns. Figures come from the run
+named in the first column, whose record is the .rst file of that name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - synth-sizing
+     - synthesis, SHEAR 6, 8, 10
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 29,788 / 30,217 / 31,123
+     - 361,363 / 371,166 / 381,552 logic
