@@ -160,13 +160,15 @@ module epi_input #(
   end
 
   // Ready hold-off for the completing word. The next word to reach the pins after this cycle is
-  // either the next expected one or, when a word may be accepted on this edge, the one after it.
+  // either the next expected one or, when a word is accepted on this edge, the one after it.
+  // in_valid is used here directly: one gate in front of the in_ready flop fits the west budget,
+  // and holding ready without a transfer would stall word 126 as well.
   assign waiting = !word_valid & !dropping;
   assign after_at_final = (word_in_order & expect_final_view & (expect_word == 7'd126))
                         | (waiting & expect_final_view & expect_last);
   assign after_before_final = (word_in_order & expect_final_view & (expect_word == 7'd125))
                             | (waiting & expect_final_view & (expect_word == 7'd126));
-  assign hold = after_at_final | (in_ready & after_before_final);
+  assign hold = after_at_final | (in_valid & in_ready & after_before_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
