@@ -1,0 +1,158 @@
+# Asansol-EPI build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+TOP := asansol_epi
+BUILD := build
+GRADE_DIR := $(BUILD)/grade
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+SYNTH_STAMPS := $(SYNTH_DIR)/stamps
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+STD_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+STD_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Graded views of the SRAM and the derate fragment
+GRADE_FILES := $(GRADE_DIR)/grade.sdc $(GRADE_DIR)/$(MACRO).lef $(GRADE_DIR)/$(MACRO)_TT_1p8V_25C.lib
+SRAM_LEF := $(GRADE_DIR)/$(MACRO).lef
+SRAM_LIB := $(GRADE_DIR)/$(MACRO)_TT_1p8V_25C.lib
+
+# Design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+SDC := constraints/func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
+
+.PHONY: all grade synth floorplan tapcell pdn scan-swap global-place scan-stitch place \
+  check-floorplan early picture ci clean-synth clean-flow FORCE
+FORCE:
+
+all: place
+
+-include tools/sim.mk
+-include scripts/checks.mk
+
+# Stages and their stamps
+# Each stage is remade when the content of its inputs changes, not their dates. scripts/stamp.sh
+# writes the hashes of the inputs to a stamp, which it rewrites only on a change, and the stage
+# depends on that stamp.
+
+# Grade
+grade: $(GRADE_FILES)
+
+$(SYNTH_STAMPS)/grade.inputs: FORCE
+	@scripts/stamp.sh $@ scripts/grade.tcl $(KIT_SRAM)/lib/$(MACRO)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(MACRO).lef
+
+$(GRADE_FILES) &: $(SYNTH_STAMPS)/grade.inputs
+	$(TCLSH) scripts/grade.tcl -out $(GRADE_DIR)
+
+# Synthesis
+synth: $(NETLIST)
+
+SYNTH_ENV = DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+  STD_LIB=$(STD_LIB) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) \
+  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SDC_HELPER_DIR="$(GRADE_DIR) /opt/signoff"
+
+$(SYNTH_STAMPS)/synth.inputs: $(GRADE_FILES) FORCE
+	@scripts/stamp.sh $@ $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES) $(GRADE_FILES) $(STD_LIB) \
+	  $(TECH_LEF) $(STD_LEF) "=$(SYNTH_TOOL_VERSION)" "=$(SYNTH_THREADS)" "=$(RTL_FILES)"
+
+$(NETLIST) $(SYNCHRONIZERS) &: $(SYNTH_STAMPS)/synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(TOP)"
+	@start=$$(date +%s); \
+	if $(SYNTH_ENV) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1; then \
+	  echo "synth $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/synth.time; \
+	  grep -m1 ' cells$$' $(SYNTH_DIR)/cells.rpt; \
+	else \
+	  tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $(NETLIST) $(SYNCHRONIZERS); exit 1; \
+	fi
+
+# Layout
+# Each stage reads the database of the one before it, so a stage can be run again on its own.
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FILES) $(GRADE_FILES) $(STD_LIB) \
+  $(TECH_LEF) $(STD_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) \
+  STD_LIB=$(STD_LIB) SRAM_LIB=$(SRAM_LIB) SDC=$(SDC) NETLIST=$(NETLIST) \
+  SYNCHRONIZERS=$(SYNCHRONIZERS) FLOW_DIR=$(FLOW_DIR)
+
+floorplan_input := $(NETLIST) $(SYNCHRONIZERS)
+tapcell_input := $(FLOW_DIR)/floorplan.odb
+pdn_input := $(FLOW_DIR)/tapcell.odb
+scan_swap_input := $(FLOW_DIR)/pdn.odb $(SYNCHRONIZERS)
+global_place_input := $(FLOW_DIR)/scan_swap.odb
+scan_stitch_input := $(FLOW_DIR)/global_place.odb
+detail_place_input := $(FLOW_DIR)/scan_stitch.odb
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+tapcell: $(FLOW_DIR)/tapcell.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan-swap: $(FLOW_DIR)/scan_swap.odb
+global-place: $(FLOW_DIR)/global_place.odb
+scan-stitch: $(FLOW_DIR)/scan_stitch.odb
+place: $(FLOW_DIR)/detail_place.odb
+
+$(FLOW_STAMPS)/%.inputs: $$($$*_input) FORCE
+	@scripts/stamp.sh $@ flow/$*.tcl $($*_input) $(FLOW_COMMON) "=$(LAYOUT_TOOL_VERSION)"
+
+$(FLOW_DIR)/%.odb: $(FLOW_STAMPS)/%.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "layout: $*"
+	@start=$$(date +%s); \
+	if $(FLOW_ENV) $(LAYOUT) flow/$*.tcl > $(FLOW_DIR)/logs/$*.log 2>&1; then \
+	  echo "$* $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$*.time; \
+	else \
+	  tail -n 30 $(FLOW_DIR)/logs/$*.log; rm -f $@; exit 1; \
+	fi
+
+# Files that the stages write beside their databases
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_stitch.odb ;
+
+# Checks and pictures
+CHECK_ENV = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) SYNCHRONIZERS=$(SYNCHRONIZERS) \
+  FLOORPLAN_DEF=$(FLOW_DIR)/scan_swap.def PLACED_DEF=$(FLOW_DIR)/detail_place.def
+
+check-floorplan: $(FLOW_DIR)/scan_swap.def $(FLOW_DIR)/detail_place.def
+	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
+early: $(FLOW_DIR)/detail_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/detail_place.def
+
+PICTURE_FILE := doc/layout_placed.png
+
+picture: $(FLOW_DIR)/detail_place.def
+	@rm -f $(PICTURE_FILE)
+	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_DIR)/detail_place.def \
+	  PICTURE_PNG=$(PICTURE_FILE) $(PICTURE) scripts/picture.tcl
+	@test -s $(PICTURE_FILE)
+
+# Continuous integration
+# The included makefiles may add their targets to CI_TARGETS.
+CI_TARGETS += check-floorplan early
+
+ci: $(CI_TARGETS)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
