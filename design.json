@@ -18,26 +18,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.12, "target_ns": 12.12},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.12,
+      "target_ns": 12.12
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "asansol_epi_tb",
-    "files": ["model/epi_model.sv", "tb/asansol_epi_tb.sv"],
+    "files": [
+      "model/epi_model.sv",
+      "tb/asansol_epi_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_hand.txt",
+      "tests/cases/model_rows.txt"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=order",
+      "+test=resets",
+      "+test=config",
+      "+test=edges",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/epi_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_kpixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_kpixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
