@@ -312,6 +312,6 @@ module epi_aggregate #(
   end
 
   // port 0 carries one access a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_now && write_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now && write_pending));
 
 endmodule

@@ -369,6 +369,6 @@ module epi_select (
   end
 
   // credits keep the FIFO from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(to_fifo && !from_fifo && fifo_count == 4'(FIFO_WORDS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(to_fifo && !from_fifo && fifo_count == 4'(FIFO_WORDS)));
 
 endmodule

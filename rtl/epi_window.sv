@@ -323,14 +323,14 @@ module epi_window #(
       end
 
       select_index_in_window: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         (select_index >= 0) && (select_index <= LAST)
       );
     end
   end
 
   bounds_one_hot: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (low_bound != '0) && ((low_bound & (low_bound - 1'b1)) == '0)
     && (high_bound != '0) && ((high_bound & (high_bound - 1'b1)) == '0)
   );
