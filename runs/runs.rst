@@ -26,3 +26,12 @@ named in the first column, whose record is the .rst file of that name.
      - n/a
      - 29,788 / 30,217 / 31,123
      - 361,363 / 371,166 / 381,552 logic
+   * - place-1
+     - detailed placement, ideal clocks
+     - +0.04
+     - 0
+     - +0.18 (ss)
+     - n/a
+     - n/a
+     - 31,273 at synthesis
+     - 3231.50 x 2020.96 core, 47.5% placed
