@@ -6,14 +6,19 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 SYNTH_TOOL_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 
-# Layout: laypnr runs the OpenROAD scripts of flow/, one stage a call
+# Layout: laypnr runs the OpenROAD scripts of flow/, one stage a call, with its own commands for
+# the hook procs of flow/load.tcl
 LAYOUT = laypnr -exit
 LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # OpenROAD reads the DEF files for the checks and pictures, since it cannot read the layout
 # tool's database
 OPENROAD = openroad -no_init -exit
 PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit
+
+# KLayout streams the GDS
+KLAYOUT = klayout -zz
 
 TCLSH = tclsh
 
