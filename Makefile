@@ -25,6 +25,9 @@ MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 STD_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 STD_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+STD_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT_SRAM)/gds/$(MACRO).gds
 
 # Graded views of the SRAM and the derate fragment
 GRADE_FILES := $(GRADE_DIR)/grade.sdc $(GRADE_DIR)/$(MACRO).lef $(GRADE_DIR)/$(MACRO)_TT_1p8V_25C.lib
@@ -40,12 +43,15 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 
 .PHONY: all grade synth floorplan tapcell pdn scan-swap global-place scan-stitch place \
-  check-floorplan early picture ci clean-synth clean-flow FORCE
+  cts global-route route eco final gds lef liberty netlist spef sdc views \
+  trunk-report check-met5 measure-outline measure-floorplan own-checks signoff \
+  check-floorplan early function picture picture-routed ci clean-synth clean-flow FORCE
 FORCE:
 
 all: place
 
 -include tools/sim.mk
+-include tools/equiv.mk
 -include scripts/checks.mk
 
 # Stages and their stamps
@@ -86,12 +92,12 @@ $(NETLIST) $(SYNCHRONIZERS) &: $(SYNTH_STAMPS)/synth.inputs
 
 # Layout
 # Each stage reads the database of the one before it, so a stage can be run again on its own.
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FILES) $(GRADE_FILES) $(STD_LIB) \
-  $(TECH_LEF) $(STD_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FILES) $(GRADE_FILES) $(STD_LIB) $(FAST_LIB) \
+  $(TECH_LEF) $(STD_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl $(LAYOUT_HOOKS)
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) \
-  STD_LIB=$(STD_LIB) SRAM_LIB=$(SRAM_LIB) SDC=$(SDC) NETLIST=$(NETLIST) \
-  SYNCHRONIZERS=$(SYNCHRONIZERS) FLOW_DIR=$(FLOW_DIR)
+  STD_LIB=$(STD_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIB=$(SRAM_LIB) SDC=$(SDC) NETLIST=$(NETLIST) \
+  SYNCHRONIZERS=$(SYNCHRONIZERS) FLOW_DIR=$(FLOW_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 floorplan_input := $(NETLIST) $(SYNCHRONIZERS)
 tapcell_input := $(FLOW_DIR)/floorplan.odb
@@ -100,6 +106,11 @@ scan_swap_input := $(FLOW_DIR)/pdn.odb $(SYNCHRONIZERS)
 global_place_input := $(FLOW_DIR)/scan_swap.odb
 scan_stitch_input := $(FLOW_DIR)/global_place.odb
 detail_place_input := $(FLOW_DIR)/scan_stitch.odb
+cts_input := $(FLOW_DIR)/detail_place.odb
+global_route_input := $(FLOW_DIR)/cts.odb
+detail_route_input := $(FLOW_DIR)/global_route.odb
+eco_input := $(FLOW_DIR)/detail_route.odb
+finish_input := $(FLOW_DIR)/eco.odb
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 tapcell: $(FLOW_DIR)/tapcell.odb
@@ -108,6 +119,11 @@ scan-swap: $(FLOW_DIR)/scan_swap.odb
 global-place: $(FLOW_DIR)/global_place.odb
 scan-stitch: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/detail_place.odb
+cts: $(FLOW_DIR)/cts.odb
+global-route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/detail_route.odb
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/finish.odb
 
 $(FLOW_STAMPS)/%.inputs: $$($$*_input) FORCE
 	@scripts/stamp.sh $@ flow/$*.tcl $($*_input) $(FLOW_COMMON) "=$(LAYOUT_TOOL_VERSION)"
@@ -123,8 +139,59 @@ $(FLOW_DIR)/%.odb: $(FLOW_STAMPS)/%.inputs
 	fi
 
 # Files that the stages write beside their databases
+# The last stage saves its database as final.odb and leaves finish.odb as its mark for make.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+$(FLOW_DIR)/%.slow.spef $(FLOW_DIR)/%.fast.spef: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_stitch.odb ;
+FINAL_FILES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc \
+  $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef
+$(FINAL_FILES): $(FLOW_DIR)/finish.odb ;
+
+# Hand-off views
+VIEWS_DIR := $(FLOW_DIR)/views
+GDS_FILE := $(FLOW_DIR)/final.gds
+LEF_FILE := $(VIEWS_DIR)/$(TOP).lef
+LIBERTY_FILES := $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
+
+gds: $(GDS_FILE)
+lef: $(LEF_FILE)
+liberty: $(LIBERTY_FILES)
+netlist: $(FLOW_DIR)/final.v
+spef: $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef
+sdc: $(FLOW_DIR)/final.sdc
+views: gds lef liberty netlist spef sdc
+
+# The GDS takes the technology's reader settings from the platform's .lyt, in place, with the LEF
+# files given by full path.
+$(GDS_FILE): $(FLOW_DIR)/final.def scripts/gds.py $(STD_GDS) $(SRAM_GDS)
+	$(KLAYOUT) -r scripts/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	  -rd technology=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(STD_LEF) $(SRAM_LEF))" \
+	  -rd cell_gds="$(STD_GDS) $(SRAM_GDS)" > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(FLOW_DIR)/logs/gds.log
+
+$(LEF_FILE): $(FLOW_DIR)/finish.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_ENV) VIEW_LEF=$@ $(LAYOUT) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/abstract.log; rm -f $@; exit 1; }
+
+# The timing views come from a copy of the constraints without set_driving_cell, which would count
+# the slow library's driver into every arc. The copy keeps the path to the grade files.
+$(VIEW_SDC_DIR)/constraints/func.sdc: $(SDC_FILES)
+	@rm -rf $(VIEW_SDC_DIR)
+	@mkdir -p $(VIEW_SDC_DIR)/constraints $(VIEW_SDC_DIR)/build
+	@for file in $(SDC_FILES); do grep -v '^set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$file; done
+	@ln -s $(abspath $(GRADE_DIR)) $(VIEW_SDC_DIR)/build/grade
+
+# One session for each corner, with that corner's library alone
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb $(FLOW_DIR)/final.%.spef $(VIEW_SDC_DIR)/constraints/func.sdc \
+    flow/timing_model.tcl
+	$(FLOW_ENV) STD_LIB=$(if $(filter fast,$*),$(FAST_LIB),$(STD_LIB)) SDC=$(VIEW_SDC_DIR)/constraints/func.sdc \
+	  VIEW_CORNER=$* VIEW_SPEF=$(FLOW_DIR)/final.$*.spef VIEW_LIB=$@ \
+	  $(LAYOUT) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$*.log; rm -f $@; exit 1; }
 
 # Checks and pictures
 CHECK_ENV = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) SYNCHRONIZERS=$(SYNCHRONIZERS) \
@@ -133,11 +200,44 @@ CHECK_ENV = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) SYNCHRO
 check-floorplan: $(FLOW_DIR)/scan_swap.def $(FLOW_DIR)/detail_place.def
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Own checks of the final layout
+OWN_CHECK_ENV = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF)
+
+trunk-report: $(FLOW_DIR)/final.def
+	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/final.def TRUNK_REPORT=$(FLOW_DIR)/reports/trunks.rpt \
+	  $(OPENROAD) scripts/trunk_report.tcl
+
+check-met5: $(FLOW_DIR)/final.def
+	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) scripts/check_met5.tcl
+
+measure-outline: $(FLOW_DIR)/final.def
+	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) scripts/measure_outline.tcl
+
+measure-floorplan: $(FLOW_DIR)/floorplan.def
+	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/floorplan.def $(OPENROAD) scripts/measure_outline.tcl
+
+own-checks: trunk-report check-met5 measure-outline
+
+# Sign-off: every layout stage again from its inputs, the whole sign-off, then the own checks
+signoff:
+	rm -rf $(FLOW_STAMPS)
+	$(MAKE) views
+	$(SIGNOFF) run signoff/$(TOP).toml
+	$(MAKE) own-checks
+
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
 early: $(FLOW_DIR)/detail_place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/detail_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
 PICTURE_FILE := doc/layout_placed.png
+
+ROUTED_PICTURE_FILE := doc/layout_routed.png
+
+picture-routed: $(FLOW_DIR)/final.def scripts/picture_routed.tcl
+	@rm -f $(ROUTED_PICTURE_FILE)
+	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_DIR)/final.def \
+	  PICTURE_PNG=$(ROUTED_PICTURE_FILE) $(PICTURE) scripts/picture_routed.tcl
+	@test -s $(ROUTED_PICTURE_FILE)
 
 picture: $(FLOW_DIR)/detail_place.def
 	@rm -f $(PICTURE_FILE)
@@ -145,9 +245,15 @@ picture: $(FLOW_DIR)/detail_place.def
 	  PICTURE_PNG=$(PICTURE_FILE) $(PICTURE) scripts/picture.tcl
 	@test -s $(PICTURE_FILE)
 
+# Sign-off checks of the function: lock, design description, testbench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
 # Continuous integration
 # The included makefiles may add their targets to CI_TARGETS.
-CI_TARGETS += check-floorplan early
+CI_TARGETS += function check-floorplan early
 
 ci: $(CI_TARGETS)
 

@@ -61,6 +61,7 @@ set scan_twins {
   dfsbp sdfsbp dfxbp sdfxbp dfbbp sdfbbp dfbbn sdfbbn
 }
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 
@@ -69,3 +70,63 @@ set place_density 0.60
 
 # Detailed placement
 set cell_padding 1
+
+# Timing corners from the clock tree on
+# The fast corner is the grade's hold corner, ff at -40 C and 1.95 V.
+set timing_corners {slow fast}
+
+# Reset and test trees
+# The core reset and the scan enable reach thousands of pins, so each gets a tree of buffers over
+# clusters of nearby sinks. scan_mode gets one too.
+set spread_leaf_fanout 20
+set spread_leaf_span 120.0
+set spread_branch_fanout 8
+# A buf_8 over 8 branches spread across half the die gave 0.81 ns of slew at ss, and the trees are
+# dont_touch, so the first branch level is held to 250 um and each level above to twice the span.
+# buf_4 leaves left clock-gate SCE pins at 0.77 ns.
+set spread_branch_span 250.0
+set spread_leaf_buffer sky130_fd_sc_hd__buf_8
+set spread_branch_buffer sky130_fd_sc_hd__buf_8
+set spread_tree_min_sinks 500
+
+# Clock tree
+# Trunks take twice the minimum width and spacing on met4. On met5 the global router gives a net
+# with a wider rule no track at all, with 3.4 um pitch and two tracks to a gcell edge, and the
+# trunks then ran on met3 and met1. So met5 trunks keep its minimum of 1.6 um.
+# At the typical corner the clock pins may see 150 ps of slew, which is about 0.25 ns at ss.
+set clock_trunk_rule clock_trunk
+set clock_trunk_width {met4 *2}
+set clock_trunk_spacing {met4 *2}
+set clock_max_slew 0.22
+set clock_max_skew 0.15
+
+# Timing repair
+# The hold margin covers the spread between the flow's extraction and the sign-off extraction at
+# the fast corner.
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Global routing
+# Met5 is left to the clock trunks, over the power straps that already take most of it.
+set routing_adjustment 0.25
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Detailed routing
+# Decap and fill cells take every gap before the route, since the decap's li1 and contacts are
+# obstructions for the router. Decap goes wherever three sites or more are free.
+set filler_prefix FILLER_
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+set fill_cells {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set route_iterations 64
+
+# Extraction
+# Sign-off extracts the slow corner with the maximum rules and the fast corner with the minimum.
+set extraction_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]

@@ -1,0 +1,244 @@
+# Reset and scan enable trees, clock trees, timing repair at the slow and fast corners
+
+set corner_timing 1
+source [file join [file dirname [info script]] load.tcl]
+open_stage detail_place
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Reset and test trees
+# Placement repair strung the core reset into a chain of buffers some fifteen deep. The buffers and
+# inverters behind each wide net are taken out and the sinks are regrouped under a tree, built
+# bottom up from clusters of nearby pins.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc repeater_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "Repeater chain behind [$net getName] is deeper than 64"
+}
+
+# Repeaters behind a net and the pins they reach, with the inversions on the way
+proc repeater_network {root} {
+  set repeaters {}
+  set sinks {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    if {$net ne $root && [llength [$net getBTerms]] > 0} {
+      error "Repeater net [$net getName] reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[is_repeater $master_name]} {
+        lappend repeaters $inst
+        set parity [expr {[string match *inv* $master_name] ? !$inverted : $inverted}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $parity]
+          }
+        }
+      } else {
+        lappend sinks [list $iterm $inverted]
+      }
+    }
+  }
+  return [list $repeaters $sinks]
+}
+
+proc split_items {items limit span} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= $limit && max($width, $height) <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_items [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_items [lrange $sorted $half end] $limit $span]]
+}
+
+proc add_repeater {master_name name x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm getSigType] ni {POWER GROUND}} {
+      $iterm connect $input_net
+    }
+  }
+  return [list $inst $net]
+}
+
+# Builds the levels from the sinks up, each branch level over twice the span of the one below,
+# and hangs the single top buffer on the parent net, so that a port drives one buffer alone
+proc build_spread_tree {parent sinks prefix} {
+  global spread_leaf_fanout spread_leaf_span spread_branch_fanout spread_branch_span
+  global spread_leaf_buffer spread_branch_buffer dbu
+  set items {}
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set limit $spread_leaf_fanout
+  set span [expr {round($spread_leaf_span * $dbu)}]
+  set master $spread_leaf_buffer
+  set level 0
+  set count 0
+  while {[llength $items] > 1 || $level == 0} {
+    set next {}
+    foreach group [split_items $items $limit $span] {
+      set x [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      lassign [add_repeater $master "${prefix}_${level}_$count" $x $y $parent] inst net
+      lappend ::spread_cells [$inst getName]
+      lappend ::spread_nets [$net getName]
+      incr count
+      foreach item $group {
+        [lindex $item 0] connect $net
+      }
+      lappend next [list [$inst findITerm A] $x $y]
+    }
+    puts "Tree $prefix level $level: [llength $next] buffers over [llength $items] loads"
+    set items $next
+    set limit $spread_branch_fanout
+    set span [expr {round($spread_branch_span * $dbu * (1 << $level))}]
+    set master $spread_branch_buffer
+    incr level
+  }
+}
+
+proc rebuild_as_tree {root prefix} {
+  lassign [repeater_network $root] repeaters sinks
+  set old_nets [dict create]
+  foreach inst $repeaters {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  set even {}
+  set odd {}
+  foreach sink $sinks {
+    lassign $sink iterm inverted
+    $iterm disconnect
+    if {$inverted} {
+      lappend odd $iterm
+    } else {
+      lappend even $iterm
+    }
+  }
+  foreach inst $repeaters {
+    odb::dbInst_destroy $inst
+  }
+  dict for {name net} $old_nets {
+    odb::dbNet_destroy $net
+  }
+  puts "Tree $prefix: [llength $repeaters] repeaters removed, [llength $even] sinks, [llength $odd] inverted sinks"
+  if {[llength $even] > 0} {
+    build_spread_tree $root $even $prefix
+  }
+  if {[llength $odd] > 0} {
+    set box [[[lindex $odd 0] getInst] getBBox]
+    lassign [add_repeater sky130_fd_sc_hd__inv_8 "${prefix}_invert" [$box xMin] [$box yMin] $root] inst net
+    lappend ::spread_cells [$inst getName]
+    lappend ::spread_nets [$net getName]
+    build_spread_tree $net $odd "${prefix}_inverted"
+  }
+}
+
+# Roots: the test ports, and every net behind which the asynchronous set and reset pins of many
+# flops hang. The test ports are constant under the functional constraints, so the repairs would
+# never buffer them.
+set roots [dict create [[$block findBTerm $scan_enable_port] getNet] scan_enable_tree \
+  [[$block findBTerm $scan_mode_port] getNet] scan_mode_tree]
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict incr reset_roots [repeater_root [$iterm getNet]]
+    }
+  }
+}
+set index 0
+dict for {net count} $reset_roots {
+  if {$count >= $spread_tree_min_sinks} {
+    dict set roots $net reset_tree_$index
+    incr index
+  }
+}
+set spread_cells {}
+set spread_nets {}
+dict for {net prefix} $roots {
+  rebuild_as_tree $net $prefix
+}
+
+# The repairs would merge and restring the tree buffers. The scan enable is constant under the
+# functional constraints, so nothing there would ever mend its slew again.
+set_dont_touch [get_cells $spread_cells]
+set_dont_touch [get_nets $spread_nets]
+
+# Port buffers
+# Every port that switches meets a buffer first. buffer_ports leaves out the inputs under case
+# analysis, which drive their trees.
+buffer_ports -inputs -outputs
+global_connect
+set_placement_padding -global -left $cell_padding -right $cell_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Clock trees
+create_ndr -name $clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
+clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+report_cts -out_file [file join $::env(FLOW_DIR) reports cts.clock_tree.rpt]
+
+# Propagated clocks, and the port budgets measured from the built trees
+set ::clock_tree_built 1
+read_stage_constraints
+set_layer_ranges
+
+puts "Clock trunks: [keep_clock_trunks]"
+
+# Timing repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_supply_pins
+save_stage cts
+report_stage_timing cts
+report_clock_skew > [file join $::env(FLOW_DIR) reports cts.skew.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file join $::env(FLOW_DIR) reports cts.electrical.rpt]

@@ -1,0 +1,64 @@
+# ECO on the routed database: timing repair where the extracted timing still misses
+
+set corner_timing 1
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage detail_route
+keep_clock_trunks
+foreach corner $timing_corners {
+  read_spef -corner $corner [file join $::env(FLOW_DIR) detail_route.$corner.spef]
+}
+
+set block [ord::get_db_block]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the extracted route" \
+  $setup_slack $hold_slack]
+
+# Repair round
+# Fill comes out so that new and resized cells find room, and goes back before the route. Nets
+# whose pins moved lose their wires and are routed again.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match "${filler_prefix}*" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0.02
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  filler_placement -prefix $filler_prefix [concat $decap_cells $fill_cells]
+  global_connect
+  detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \
+    -droute_end_iter $route_iterations -verbose 1
+} else {
+  puts "ECO: nothing to repair"
+}
+
+check_placement -verbose
+save_stage eco 1
+extract_corners eco
+report_stage_timing eco given

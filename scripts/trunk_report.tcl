@@ -1,0 +1,104 @@
+# Clock trunk segments of a routed DEF with their layer and width (openroad -exit)
+# Fails when a trunk wire outside pin access is not on met4 or met5 at twice the minimum width.
+
+set clock_ports {clk reg_clk}
+set trunk_layers {met4 met5}
+set width_factor 2.0
+# Wire within this reach of one of the net's pins is taken as pin access.
+set pin_reach 3.0
+
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+set faults 0
+if {[catch {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(STD_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_def $::env(CHECK_DEF)
+
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set reach [expr {round($pin_reach * $dbu)}]
+  lassign [trace_clock_nets $clock_ports] trunks leaves
+
+  set listing [open $::env(TRUNK_REPORT) w]
+  puts $listing [format "%-40s %-6s %8s %9s  %s" net layer width_um length_um verdict]
+  set lengths [dict create]
+  set unrouted {}
+  foreach net $trunks {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        lappend pins [$pin getBBox]
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend unrouted [$net getName]
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape via layer x_min y_min x_max y_max
+      if {$via} {
+        continue
+      }
+      set layer_name [$layer getName]
+      set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
+      set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
+      set access 0
+      foreach box $pins {
+        if {$x_min >= [$box xMin] - $reach && $x_max <= [$box xMax] + $reach &&
+            $y_min >= [$box yMin] - $reach && $y_max <= [$box yMax] + $reach} {
+          set access 1
+          break
+        }
+      }
+      if {$access} {
+        set verdict "pin access"
+      } elseif {$layer_name ni $trunk_layers} {
+        set verdict "FAIL layer"
+        incr faults
+      } elseif {$width < $width_factor * [$layer getWidth]} {
+        set verdict "FAIL width"
+        incr faults
+      } else {
+        set verdict ok
+      }
+      set key "$layer_name $verdict"
+      if {![dict exists $lengths $key]} {
+        dict set lengths $key 0.0
+      }
+      dict set lengths $key [expr {[dict get $lengths $key] + $length / double($dbu)}]
+      puts $listing [format "%-40s %-6s %8.3f %9.3f  %s" [$net getName] $layer_name \
+        [expr {$width / double($dbu)}] [expr {$length / double($dbu)}] $verdict]
+    }
+  }
+  close $listing
+
+  puts "Trunk nets: [llength $trunks], leaf nets: [llength $leaves]"
+  foreach key [lsort [dict keys $lengths]] {
+    puts [format "  %-22s %10.1f um" $key [dict get $lengths $key]]
+  }
+  if {[llength $trunks] == 0} {
+    puts "FAIL no clock trunk found"
+    incr faults
+  }
+  if {[llength $unrouted] > 0} {
+    puts "FAIL [llength $unrouted] trunk nets without wires, such as [lrange $unrouted 0 4]"
+    incr faults [llength $unrouted]
+  }
+} message]} {
+  puts "FAIL the report stopped: $message"
+  incr faults
+}
+
+if {$faults > 0} {
+  puts "Trunk report: $faults faults, listed in $::env(TRUNK_REPORT)"
+  exit 1
+}
+puts "Trunk report: every trunk segment on [join $trunk_layers { or }] at twice the minimum width"
+exit 0
