@@ -28,21 +28,23 @@ First review
      - Views arrive in order 0 to 8. A wrong view or misplaced ``in_last``
        sets a sticky error and the input drops words to the next ``in_last``
        of view 8. After a core reset the input expects view 0, word 0.
-     - ``malformed``, ``resets``
+     - ``order``, ``resets``
    * - DR-2
      - high
      - A toggle-based configuration crossing loses or keeps a write depending
        on how many writes came before a reset.
      - Four-phase handshake with a held bus, requested after every write and
        after either reset, applied at the next frame start.
-     - ``config``, ``resets``
+     - ``resets``, ``config`` (one and two writes across each reset, writes
+       near a frame start)
    * - DR-3
      - medium
      - A window sized from view 8 alone misses view 0's samples at s = 0, and
        priming too few words misses column 0 at SHEAR = 10.
      - Window x-SHEAR to x+SHEAR+2, priming words 0 to (SHEAR+2)/4.
      - ``edges`` at the design's SHEAR, the SHEAR 6, 8 and 10 regression, and
-       the select-index assertion in ``epi_window``
+       the select-index assertion in ``epi_window`` (seen to fire on a window
+       one position short)
    * - DR-4
      - medium
      - With ``scan_mode`` free, a synchronizer stage in a chain resets the
@@ -96,7 +98,7 @@ First review
      - A truncating recursion never rises the last 2^K - 1 steps, so a
        hypothesis with steady cost 40 stays at 37 and beats one at 38.
      - Round toward C: add 2^K - 1 before the shift when C > A.
-     - ``recursion``
+     - ``config`` (step up, step down and the two-hypothesis case at K = 2)
    * - DR-12
      - low
      - A source that re-reads its SRAM, released two cycles before the row
@@ -129,14 +131,16 @@ Second review
        previous one on port 0.
      - Columns are issued only on a free-running four-cycle slot, so the read
        and write phases are fixed.
-     - ``stalls``
+     - ``stalls`` (output stalls of 1 to 8 cycles in mid-row, rows not
+       held), and an assertion in ``epi_aggregate`` that a read never meets
+       a write
    * - R2-2
      - high
      - After a discarded set the windows keep that set's first words and use
        them for the next row.
      - A discarded set clears the written and primed state of every view;
        the windows prime again from the replacement set.
-     - ``malformed``
+     - ``order``
    * - R2-3
      - medium
      - A discarded set or a core reset alone moves every later frame
@@ -144,18 +148,20 @@ Second review
      - A discarded set that began in order counts as a row. After a core
        reset alone the host restarts the frame with RESTART. A frame mark in
        the stream needs a change to the source's interface and is open.
-     - ``frames``
+     - ``order``, ``resets``
    * - R2-4
      - medium
      - A core reset shorter than a reg_clk cycle is missed by the register
        side, and the core stays on defaults.
      - A configuration-needed flag set by core reset, held until the core
        takes a configuration, and crossed as a level.
-     - ``config``
+     - ``resets`` (two-cycle core reset after a FRAME_ROWS write), and the
+       register file's unit bench at 48 points across a crossing
    * - R2-5
      - low
      - The drop rule was ambiguous when the faulty word is itself view 8's
        ``in_last``: one reading drops a whole extra row.
      - Such a word ends the discarded set, and the next word is expected to
        be view 0, word 0.
-     - ``malformed``
+     - ``order`` (early ``in_last`` at word 100 of view 8, and word 127 of
+       view 8 as the first word after a core reset)
