@@ -22,6 +22,10 @@ for path in cell_gds.split():
     cell_names.update(cell.name for cell in layout.each_cell())
 config.macro_layouts = cell_layouts
 
+# The SRAM's LEF has no FOREIGN statement, so its layout is taken by name from the cell layouts,
+# never drawn from the LEF abstract
+config.macro_resolution_mode = 2
+
 design = pya.Layout()
 design.read(def_file, options)
 tops = list(design.top_cells())
