@@ -35,3 +35,12 @@ named in the first column, whose record is the .rst file of that name.
      - n/a
      - 31,273 at synthesis
      - 3231.50 x 2020.96 core, 47.5% placed
+   * - route-1
+     - routed, GDS
+     - +0.00 (flow), +0.190 (sign-off)
+     - 0
+     - +0.05 (flow), +0.046 (sign-off)
+     - 0
+     - 0 (router)
+     - 42,324 logic
+     - 526,939 logic, 48.3% of the core
