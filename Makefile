@@ -12,6 +12,7 @@ BUILD := build
 GRADE_DIR := $(BUILD)/grade
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+GRADE_STAMPS := $(GRADE_DIR)/stamps
 SYNTH_STAMPS := $(SYNTH_DIR)/stamps
 FLOW_STAMPS := $(FLOW_DIR)/stamps
 
@@ -62,10 +63,12 @@ all: place
 # Grade
 grade: $(GRADE_FILES)
 
-$(SYNTH_STAMPS)/grade.inputs: FORCE
+# The stamp sits with the grade files, so that a synthesis or layout in a folder of its own reads
+# them without making them again.
+$(GRADE_STAMPS)/grade.inputs: FORCE
 	@scripts/stamp.sh $@ scripts/grade.tcl $(KIT_SRAM)/lib/$(MACRO)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(MACRO).lef
 
-$(GRADE_FILES) &: $(SYNTH_STAMPS)/grade.inputs
+$(GRADE_FILES) &: $(GRADE_STAMPS)/grade.inputs
 	$(TCLSH) scripts/grade.tcl -out $(GRADE_DIR)
 
 # Synthesis

@@ -97,10 +97,12 @@ proc add_repeater {master_name name x y input_net} {
 }
 
 # Builds the levels from the sinks up, each branch level over twice the span of the one below,
-# and hangs the single top buffer on the parent net, so that a port drives one buffer alone
+# and hangs the single top buffer on the parent net, so that a port drives one buffer alone.
+# Above the first branch level the nets run for a millimetre or more, so those levels take fewer
+# branches and a stronger buffer.
 proc build_spread_tree {parent sinks prefix} {
   global spread_leaf_fanout spread_leaf_span spread_branch_fanout spread_branch_span
-  global spread_leaf_buffer spread_branch_buffer dbu
+  global spread_leaf_buffer spread_branch_buffer spread_top_fanout spread_top_buffer dbu
   set items {}
   foreach iterm $sinks {
     set box [[$iterm getInst] getBBox]
@@ -127,9 +129,14 @@ proc build_spread_tree {parent sinks prefix} {
     }
     puts "Tree $prefix level $level: [llength $next] buffers over [llength $items] loads"
     set items $next
-    set limit $spread_branch_fanout
     set span [expr {round($spread_branch_span * $dbu * (1 << $level))}]
-    set master $spread_branch_buffer
+    if {$level == 0} {
+      set limit $spread_branch_fanout
+      set master $spread_branch_buffer
+    } else {
+      set limit $spread_top_fanout
+      set master $spread_top_buffer
+    }
     incr level
   }
 }

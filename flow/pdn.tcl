@@ -30,6 +30,7 @@ pdngen
 # pdngen makes a pin where each met4 strap meets the die edge, and the core's met4 straps run
 # north to south, so the grid is fed from those two edges alone.
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach net_name [list $power_net $ground_net] {
   set shapes 0
   foreach pin [[$block findBTerm $net_name] getBPins] {
@@ -37,6 +38,39 @@ foreach net_name [list $power_net $ground_net] {
   }
   puts "Supply pin shapes of $net_name: $shapes"
 }
+
+# Met5 tracks for the clock trunks
+# A trunk at twice the width and spacing of met5 needs 5.6 um from its centre to a strap's centre.
+# On the kit's 3.4 um tracks the global router gave that rule no met5 capacity at all, and the
+# trunks went down to met3 and met1. Met5 carries no signal, so its horizontal tracks are laid again
+# for the trunks alone, one midway between each pair of straps (6.8 um from both at 13.6 um).
+set tech [ord::get_db_tech]
+set met5 [$tech findLayer met5]
+set strap_rows {}
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $met5 && [$box getDX] > [$box getDY]} {
+        lappend strap_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set strap_rows [lsort -integer -unique $strap_rows]
+set strap_step [expr {[lindex $strap_rows 1] - [lindex $strap_rows 0]}]
+foreach lower [lrange $strap_rows 0 end-1] upper [lrange $strap_rows 1 end] {
+  if {$upper - $lower != $strap_step} {
+    error "Met5 straps at [expr {$lower / double($dbu)}] and [expr {$upper / double($dbu)}] um break the even pitch"
+  }
+}
+set track_grid [$block findTrackGrid $met5]
+lassign [$track_grid getGridPatternX 0] x_origin x_count x_step
+odb::dbTrackGrid_destroy $track_grid
+set y_origin [expr {[lindex $strap_rows 0] - $strap_step / 2}]
+make_tracks met5 -x_offset [expr {$x_origin / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
+  -y_offset [expr {$y_origin / double($dbu)}] -y_pitch [expr {$strap_step / double($dbu)}]
+puts [format "Met5 trunk tracks: %.2f um pitch from %.2f um, between %d straps" \
+  [expr {$strap_step / double($dbu)}] [expr {$y_origin / double($dbu)}] [llength $strap_rows]]
 
 check_supply_pins
 check_power_grid -net $power_net

@@ -81,22 +81,24 @@ set timing_corners {slow fast}
 set spread_leaf_fanout 20
 set spread_leaf_span 120.0
 set spread_branch_fanout 8
-# A buf_8 over 8 branches spread across half the die gave 0.81 ns of slew at ss, and the trees are
-# dont_touch, so the first branch level is held to 250 um and each level above to twice the span.
-# buf_4 leaves left clock-gate SCE pins at 0.77 ns.
+# The trees are dont_touch, so their slew is set here. The first branch level is held to 250 um and
+# each level above to twice the span. buf_4 leaves left clock-gate SCE pins at 0.77 ns.
 set spread_branch_span 250.0
 set spread_leaf_buffer sky130_fd_sc_hd__buf_8
 set spread_branch_buffer sky130_fd_sc_hd__buf_8
+# Above the first branch level a net spans 500 um to the whole die. A buf_8 over 5 to 8 branches
+# there drove 2.4 mm of wire with 1.14 ns of slew at ss, so these levels take 4 branches and a buf_16.
+set spread_top_fanout 4
+set spread_top_buffer sky130_fd_sc_hd__buf_16
 set spread_tree_min_sinks 500
 
 # Clock tree
-# Trunks take twice the minimum width and spacing on met4. On met5 the global router gives a net
-# with a wider rule no track at all, with 3.4 um pitch and two tracks to a gcell edge, and the
-# trunks then ran on met3 and met1. So met5 trunks keep its minimum of 1.6 um.
+# Trunks take twice the minimum width and spacing on met4 and met5. Met5 carries no signal, so its
+# tracks are laid for the trunks alone in the power grid step (see there).
 # At the typical corner the clock pins may see 150 ps of slew, which is about 0.25 ns at ss.
 set clock_trunk_rule clock_trunk
-set clock_trunk_width {met4 *2}
-set clock_trunk_spacing {met4 *2}
+set clock_trunk_width {met4 *2 met5 *2}
+set clock_trunk_spacing {met4 *2 met5 *2}
 set clock_max_slew 0.22
 set clock_max_skew 0.15
 

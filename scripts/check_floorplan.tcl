@@ -81,21 +81,41 @@ lassign [layer_range $clock_trunk_layers] low high
 result [expr {$low >= $met4_level && $high == $met5_level}] layers.clock_trunk \
   "clock_trunk_layers $clock_trunk_layers"
 
+# Wires above met4, on a routed DEF, with the clock trunks left out. A via counts by its top layer.
+source [file join [file dirname [info script]] clock_nets.tcl]
+lassign [trace_clock_nets {clk reg_clk}] trunks leaves
+set trunk_names [dict create]
+foreach net $trunks {
+  dict set trunk_names [$net getName] 1
+}
 set met5_signals 0
+set met5_nets {}
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach {shape} [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $met4_level} {
-        incr met5_signals
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  if {[dict exists $trunk_names [$net getName]]} {
+    continue
+  }
+  set count 0
+  foreach shape [wire_shapes $wire] {
+    if {[[lindex $shape 1] getRoutingLevel] > $met4_level} {
+      incr count
     }
   }
+  if {$count > 0} {
+    incr met5_signals $count
+    lappend met5_nets [$net getName]
+  }
 }
-result [expr {$met5_signals == 0}] layers.met5_wires "$met5_signals signal wire shapes above met4"
+result [expr {$met5_signals == 0}] layers.met5_wires \
+  "$met5_signals shapes above met4 on [llength $met5_nets] nets other than the [llength $trunks] clock trunks [lrange $met5_nets 0 3], $routed_nets nets with wires"
 
 # Outline
 # Utilization is taken at the scan swap, before placement adds buffers, with macros and without taps.
