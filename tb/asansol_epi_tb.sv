@@ -294,6 +294,11 @@ module asansol_epi_tb;
   bit order_error_ambiguous = 0;
   longint clear_latest = 0;
   int max_latency = 0;
+  int held_rows_timed = 0;
+  int held_latency_min = 1000;
+  int held_latency_max = 0;
+  int idle_rows_timed = 0;
+  int idle_latency_min = 1000;
   int latency_rows = 0;
   bit hold_seen [int];
 
@@ -301,6 +306,7 @@ module asansol_epi_tb;
   longint row_complete [int];
   longint row_first_transfer [int];
   longint row_last_transfer [int];
+  longint row_release [int];
 
   // Check queues
   check_item items [$];
@@ -365,6 +371,8 @@ module asansol_epi_tb;
     last_sent_data = 0;
     last_sent_last = 0;
     offer_open = 0;
+    hold_seen.delete(rows_total);
+    row_release.delete(rows_total);
     complete_times.delete();
     finish_times.delete();
     discard_times.delete();
@@ -395,6 +403,8 @@ module asansol_epi_tb;
     if (!input_model.dropping && input_model.expect_view == 0 && input_model.expect_word == 0)
       set_start_cycle = cycle;
     outcome = input_model.accept(data, view, last);
+    if (row_release.exists(rows_total) && (outcome != INPUT_COMPLETE || cycle > row_release[rows_total] + 1))
+      row_release.delete(rows_total);
     if (outcome == INPUT_COMPLETE) begin
       it = new();
       it.kind = ITEM_ROW;
@@ -459,6 +469,18 @@ module asansol_epi_tb;
         if (latency > max_latency)
           max_latency = latency;
         latency_rows++;
+        if (row_release.exists(serial)) begin
+          latency = int'(cycle - row_release[serial] - 1);
+          held_rows_timed++;
+          if (latency < held_latency_min)
+            held_latency_min = latency;
+          if (latency > held_latency_max)
+            held_latency_max = latency;
+        end else if (!hold_seen.exists(serial)) begin
+          idle_rows_timed++;
+          if (latency < idle_latency_min)
+            idle_latency_min = latency;
+        end
         if (latency > LATENCY_LIMIT)
           fail($sformatf("row %0d: first result %0d cycles after the set's last word (limit %0d)",
                          serial, latency, LATENCY_LIMIT));
@@ -574,6 +596,9 @@ module asansol_epi_tb;
 
     // transfers on the coming rising edge
     if (checks_on && run && run_before) begin
+      if (input_model.completing_next() && ready_now === 1'b1 && hold_seen.exists(rows_total) &&
+          !row_release.exists(rows_total))
+        row_release[rows_total] = cycle;
       if (in_valid && ready_now === 1'b1) begin
         input_accepted(in_data, in_view, in_last);
         void'(source_queue.pop_front());
@@ -1674,6 +1699,25 @@ module asansol_epi_tb;
     end
     wait_rows_done();
     sink_mode = SINK_READY;
+
+    // next set late against the running row
+    // Each set starts a fixed time after the last one completed, swept so that view 8's head words
+    // land from before the window needs them to after the row has ended. In between, the window
+    // loses its stream and must prime only once the last column's phases are over.
+    source_reread = 0;
+    source_percent = 100;
+    source_garbage = 0;
+    push_set(scenes.make_mixed_scene(2));
+    for (int r = 0; r < 16; r++) begin
+      longint base;
+      while (source_queue.size() > 0)
+        @(posedge clk);
+      base = row_complete[rows_total - 1];
+      while (cycle < base + 930 + 8 * r)
+        @(posedge clk);
+      push_set((r % 4 == 3) ? scenes.make_random_set() : scenes.make_mixed_scene(2));
+    end
+    wait_rows_done();
   endtask
 
   // Malformed input
@@ -1922,6 +1966,45 @@ module asansol_epi_tb;
         fail($sformatf("APPLIED_TUNING reads %h after a core reset following %0d writes", value, writes));
       reg_read_word(ADDRESS_APPLIED_FRAME_ROWS, value);
     end
+
+    // core reset while window 0 primes from an idle engine
+    // Window 0 primes once view 0's head words are written. Each trial lowers rst_n a little later,
+    // so the reset lands on every part of the priming, and the rows after it are compared.
+    source_reread = 0;
+    source_percent = 100;
+    for (int trial = 0; trial < 13; trial++) begin
+      wait_rows_done();
+      push_set(scenes.make_mixed_scene(2));
+      wait_position(0, 4);
+      wait_cycles(3 * trial);
+      core_reset(2 + trial % 3, 2900);
+      wait_core_running();
+      source_queue.delete();
+      push_set((trial % 2 == 0) ? scenes.make_random_set() : scenes.make_mixed_scene(2));
+      if (trial % 4 == 3)
+        push_set(scenes.make_mixed_scene(2));
+    end
+    wait_rows_done();
+
+    // a write during a long core reset stays busy, because the core cannot take it in reset
+    fork
+      core_reset(400, 3300);
+      begin
+        wait_cycles(20);
+        set_tuning(1, 4);
+        reg_read_word(ADDRESS_STATUS, value);
+        if (value[1] !== 1'b1)
+          fail($sformatf("STATUS reads %h after a TUNING write during a core reset, CONFIG_BUSY must be 1", value));
+      end
+    join
+    wait_core_running();
+    push_set(scenes.make_mixed_scene(2));
+    wait_rows_done();
+    wait_cycles(2 * status_age + config_window);
+    reg_read_word(ADDRESS_STATUS, value);
+    reg_read_word(ADDRESS_APPLIED_TUNING, value);
+    if (value !== 32'h401)
+      fail($sformatf("APPLIED_TUNING reads %h after a write during a core reset, expected 401", value));
 
     // a core reset two clk cycles long, shorter than a reg_clk cycle, after FRAME_ROWS was set
     reg_write_word(ADDRESS_FRAME_ROWS, 5);
@@ -2311,6 +2394,19 @@ module asansol_epi_tb;
     $display("INFO %s: %0d rows checked, %0d rows not checked, %0d register reads of applied values checked, %0d skipped, %0d cycles",
              test_name, rows_checked, rows_unchecked, observations_checked, observations_skipped, cycle);
     $display("INFO %s: longest run of output words on consecutive cycles %0d", test_name, longest_burst);
+
+    // A held completing word is released just in time for its row to start back to back: from the
+    // cycle after the release, its row is exactly as fast as the quickest row started from idle.
+    if (held_rows_timed > 0) begin
+      $display("INFO %s: %0d held rows, first result %0d to %0d cycles after the cycle that follows the release; %0d rows from idle, quickest %0d",
+               test_name, held_rows_timed, held_latency_min, held_latency_max, idle_rows_timed, idle_latency_min);
+      if (held_latency_min != held_latency_max)
+        fail($sformatf("the held completing word is released at %0d different offsets before its row",
+                       held_latency_max - held_latency_min + 1));
+      if (idle_rows_timed > 0 && held_latency_max > idle_latency_min)
+        fail($sformatf("a held row's first result leaves %0d cycles after the cycle that follows its release, a row from idle needs only %0d, so in_ready rose early",
+                       held_latency_max, idle_latency_min));
+    end
     if (rows_checked == 0)
       fail("no row was checked");
     if (errors == 0)
