@@ -16,11 +16,13 @@ read_lef $::env(SRAM_LEF)
 # Cells kept out
 # Scan flops are swapped in after the floorplan, and enable flops would turn into sedfxtp there, which
 # costs about twice the setup of a mux in front of sdfxtp. The only clock gate is the instantiated sdlclkp.
+# and2_0 beside a decap cell breaks npc.2.
 set_dont_use {
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
   sky130_fd_sc_hd__dlclkp_*
   sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # Registers as written
