@@ -27,6 +27,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 STD_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 STD_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYP_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 STD_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(KIT_SRAM)/gds/$(MACRO).gds
 
@@ -147,21 +148,21 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/%.slow.spef $(FLOW_DIR)/%.fast.spef: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_stitch.odb ;
 FINAL_FILES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc \
-  $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef
+  $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.typ.spef $(FLOW_DIR)/final.fast.spef
 $(FINAL_FILES): $(FLOW_DIR)/finish.odb ;
 
 # Hand-off views
 VIEWS_DIR := $(FLOW_DIR)/views
 GDS_FILE := $(FLOW_DIR)/final.gds
 LEF_FILE := $(VIEWS_DIR)/$(TOP).lef
-LIBERTY_FILES := $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+LIBERTY_FILES := $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_typ.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
 
 gds: $(GDS_FILE)
 lef: $(LEF_FILE)
 liberty: $(LIBERTY_FILES)
 netlist: $(FLOW_DIR)/final.v
-spef: $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef
+spef: $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.typ.spef $(FLOW_DIR)/final.fast.spef
 sdc: $(FLOW_DIR)/final.sdc
 views: gds lef liberty netlist spef sdc
 
@@ -191,7 +192,7 @@ $(VIEW_SDC_DIR)/constraints/func.sdc: $(SDC_FILES)
 # One session for each corner, with that corner's library alone
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb $(FLOW_DIR)/final.%.spef $(VIEW_SDC_DIR)/constraints/func.sdc \
     flow/timing_model.tcl
-	$(FLOW_ENV) STD_LIB=$(if $(filter fast,$*),$(FAST_LIB),$(STD_LIB)) SDC=$(VIEW_SDC_DIR)/constraints/func.sdc \
+	$(FLOW_ENV) STD_LIB=$(if $(filter fast,$*),$(FAST_LIB),$(if $(filter typ,$*),$(TYP_LIB),$(STD_LIB)))) SDC=$(VIEW_SDC_DIR)/constraints/func.sdc \
 	  VIEW_CORNER=$* VIEW_SPEF=$(FLOW_DIR)/final.$*.spef VIEW_LIB=$@ \
 	  $(LAYOUT) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$*.log; rm -f $@; exit 1; }

@@ -29,6 +29,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
   }
   global_route -start_incremental
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0.02
   detailed_placement
@@ -50,6 +52,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "ECO: [dict size $touched] nets routed again"
   global_route -end_incremental
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement -prefix $filler_prefix [concat $decap_cells $fill_cells]
   global_connect
   detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \

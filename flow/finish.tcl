@@ -24,6 +24,9 @@ set mark [file join $::env(FLOW_DIR) finish.odb]
 file delete $mark
 file link -hard $mark [file join $::env(FLOW_DIR) final.odb]
 
+# The typical view has parasitics of its own from the nominal rules, outside the timed corners.
+extract_parasitics -ext_model_file $nominal_extraction_rules
+write_spef [file join $::env(FLOW_DIR) final.typ.spef]
 extract_corners final
 report_stage_timing final given
 report_clock_skew > [file join $::env(FLOW_DIR) reports final.skew.rpt]

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 open_stage cts
 keep_clock_trunks
+set_placement_padding -global -left $cell_padding -right $cell_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set_global_routing_layer_adjustment met1-met4 $routing_adjustment
 set congestion_report [file join $::env(FLOW_DIR) reports global_route.congestion.rpt]

@@ -3,9 +3,10 @@
 # Design
 set design_top asansol_epi
 set thread_count 8
+# and2_0 has a narrow npc step at its edge that breaks npc.2 beside a decap cell.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__dlclkp_*
+  sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__and2_0
 }
 
 # Routing layers
@@ -132,3 +133,4 @@ set route_iterations 64
 set extraction_rules [dict create \
   slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
   fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set nominal_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
