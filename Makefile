@@ -192,7 +192,7 @@ $(VIEW_SDC_DIR)/constraints/func.sdc: $(SDC_FILES)
 # One session for each corner, with that corner's library alone
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb $(FLOW_DIR)/final.%.spef $(VIEW_SDC_DIR)/constraints/func.sdc \
     flow/timing_model.tcl
-	$(FLOW_ENV) STD_LIB=$(if $(filter fast,$*),$(FAST_LIB),$(if $(filter typ,$*),$(TYP_LIB),$(STD_LIB)))) SDC=$(VIEW_SDC_DIR)/constraints/func.sdc \
+	$(FLOW_ENV) STD_LIB=$(if $(filter fast,$*),$(FAST_LIB),$(if $(filter typ,$*),$(TYP_LIB),$(STD_LIB))) SDC=$(VIEW_SDC_DIR)/constraints/func.sdc \
 	  VIEW_CORNER=$* VIEW_SPEF=$(FLOW_DIR)/final.$*.spef VIEW_LIB=$@ \
 	  $(LAYOUT) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$*.log; rm -f $@; exit 1; }
