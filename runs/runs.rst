@@ -44,3 +44,21 @@ named in the first column, whose record is the .rst file of that name.
      - 0 (router)
      - 42,324 logic
      - 526,939 logic, 48.3% of the core
+   * - signoff-1
+     - whole sign-off on route-1
+     - +0.190
+     - 0
+     - +0.046
+     - 0
+     - 1 (npc.2)
+     - 31,264 at synthesis
+     - 526,940 logic
+   * - route-2
+     - routed, GDS, views at three corners
+     - -0.01 (flow)
+     - -0.02 (flow)
+     - +0.09 (flow)
+     - 0
+     - 0 (router)
+     - 42,488 logic
+     - 536,762 logic, 48.4% of the core

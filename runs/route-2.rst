@@ -1,0 +1,62 @@
+route-2: rebuilt layout with the fixes from the first sign-off run
+==================================================================
+
+The whole flow was run again from synthesis (``make views``, 8 threads, 2 min
+37 s for the layout stages) after the fixes that the first whole sign-off run
+(signoff-1, on route-1) called for:
+
+* and2_0 is kept out of synthesis and repair. Beside a decap cell its npc
+  layer leaves a 0.16 um notch, which was the one npc.2 error of the sign-off
+  DRC. A scan of the npc layer of every cell in the netlist, each placed
+  between decap cells in both orientations, showed no other cell that does
+  this. The tie-cell padding is now held in the legalization of the
+  global-route and ECO stages too.
+* The typical corner joined the hand-off views: a Liberty view from the
+  typical library and parasitics extracted with the nominal rules, each view
+  written in a session of its own.
+
+Synthesis gave 31,318 cells. The layout stages:
+
+==================  ========  ============  ==========  ===========================================
+stage               run time  setup WNS     hold WNS    notes
+==================  ========  ============  ==========  ===========================================
+cts                 57 s      +0.24         +0.09       clk latency 3.75 to 3.83 ns, skew 87 ps
+global_route        23 s      +0.21         +0.10       no overflow after the last pass
+detail_route        98 s      -0.03         +0.05       router DRC 0, antennas 0
+eco                 107 s     -0.01         +0.09       repair on the extracted route, 183 nets
+                                                        routed again, router DRC 0
+finish              29 s      -0.01         +0.09       DRC 0, antennas 0, TNS -0.02
+==================  ========  ============  ==========  ===========================================
+
+Slack is the flow's own (ss with maximum RC, ff with minimum RC). On route-1
+sign-off read 0.19 ns more setup slack than the flow did; the sign-off slack
+of this layout has not been read yet, because no whole sign-off run was made
+on it.
+
+Measured by ``make measure-outline`` on this layout::
+
+    die                           3252.20      2042.72        6643334
+    core                          3231.96      2020.96        6531662
+    logic                           42488         536762
+    utilization 48.4% (cells, taps and macros over the core), 98.4% with fill and decap
+
+Own checks on the final DEF: the met5 check passes (no signal net has a met5
+shape). The trunk report fails with 323 faults::
+
+  met1 FAIL layer              66.5 um
+  met2 FAIL layer             128.0 um
+  met3 FAIL layer             791.6 um
+  met4 FAIL width             644.2 um
+  met4 ok                   43241.9 um
+  met5 FAIL width             724.1 um
+  met5 ok                   40210.4 um
+
+So 83.5 mm of trunk is on met4 and met5 at double width and 2.35 mm is not:
+tapered segments near the buffer pins on met4 and met5, and met1 to met3
+stretches that the router took outside pin access. The next step is to look
+at those segments net by net; no fix has been tried in this run.
+
+A partial sign-off run on this layout (``--only
+structure,electrical,slack,corners,parasitics,antenna,routing``, out folder
+part2) was started; its structure, constrained and sdc checks passed. The
+rest of its result is not in this record.
