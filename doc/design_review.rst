@@ -58,7 +58,7 @@ First review
        the cycle, inside the neighbours' setup windows.
      - Both resets are synchronized on assertion and release.
      - ``resets``; gate-level simulation with resets at several points of the
-       cycle
+       cycle, passed in signoff-1 (gatesim, 16 of 16)
    * - DR-6
      - high
      - The first stage budget left out clock to Q, scan setup and the trunk
@@ -74,25 +74,27 @@ First review
      - Every macro face with signal pins keeps a 40 um channel to the core
        edge.
      - CI floorplan check; global route with no overflow on the write buses
+       (route-1: 233 nets, 97.3 mm routed against 84.9 mm of half perimeter)
    * - DR-8
      - medium
      - The macros' 0.04 ns slew limit on address and mask pins is met by no
        cell, and repair stops on it.
      - Run-time Liberty copy without that limit; the pins are listed as macro
        pins held to the SDC's 0.75 ns.
-     - sign-off timing with no slew item on those pins
+     - sign-off timing with no slew item on those pins, held in signoff-1
+       (the only slew misses were on the core reset tree)
    * - DR-9
      - low
      - The IR budget counted 8 mW a macro, but sign-off adds it to the
        Liberty's clock power.
      - Kept 8 mW on top, and the grid is sized for the reported total.
-     - sign-off power and ir
+     - sign-off power and ir, passed in signoff-1 (177 mW)
    * - DR-10
      - low
      - A 0.95 early derate on all cells gives the typical-only macros less
        than the required 10%.
      - 0.90 early and 1.166 late on the macros.
-     - sign-off sdc check
+     - sign-off sdc check, passed in signoff-1 (23 of 23)
    * - DR-11
      - medium
      - A truncating recursion never rises the last 2^K - 1 steps, so a

@@ -323,3 +323,10 @@ The shear range moves only the windows' selects and the lanes' taps, so even
 SHEAR = 10 stays about 14% below the estimate, and it was chosen. Nothing was
 added to reach the estimate. The core outline at 46% starting utilization
 follows from the frozen netlist and is given at RTL freeze.
+
+The RTL was frozen at commit 9435bcc, with SHEAR = 10. Synthesis of the
+frozen RTL gives 31,318 cells. At 46% starting utilization and an aspect of
+1.6:1 the die is 3252.20 x 2042.72 um (6,643,334 um2) and the core 3231.96 x
+2020.96 um (6,531,662 um2), as measured on the routed layout of route-2 by the
+outline script. After freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
