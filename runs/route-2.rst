@@ -58,5 +58,16 @@ at those segments net by net; no fix has been tried in this run.
 
 A partial sign-off run on this layout (``--only
 structure,electrical,slack,corners,parasitics,antenna,routing``, out folder
-part2) was started; its structure, constrained and sdc checks passed. The
-rest of its result is not in this record.
+part2, 4 threads) passed structure, antenna, parasitics, constrained and sdc,
+and failed two checks::
+
+    FAIL  electrical   17 of 19 items passed, 328 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew7608/A 0.8701 ns (at most 0.75), hold13092/X 0.8701 ns (at most 0.75)
+    FAIL  slack        44 of 45 items passed, 330 s
+            fail setup/func/ss_100C_1v60: -0.009587 ns (at least 0), out_ready to u_select.out_data[1]$_DFFE_PN0P_/D; 1 of 19458 endpoints miss
+
+The reset-tree slew of signoff-1 is gone. The remaining slew is one hold
+buffer that drives a load buffer, and the setup miss is the path from the
+output handshake port that the flow already read at -0.015 ns. Both are for
+the ECO stage. The corners check passed (12 of 12); the routing check had
+not reported when this record was written.
