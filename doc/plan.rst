@@ -179,7 +179,11 @@ Two rules keep the bound true whatever the input does.
   follow each other with no bubble, so the sustained rate is exactly 4 cycles
   a pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
 
-The latency and the rate assume ``out_ready`` high.
+The latency and the rate assume ``out_ready`` high, through the end of the
+previous row too. When credit stalls hold back a row's last columns after a
+window has lost its stream, the window primes only once that row has ended,
+and the next row's first result can then come later than the bound (58
+cycles in one such case, against 30 with no stall).
 
 Memories
 --------
