@@ -71,3 +71,17 @@ buffer that drives a load buffer, and the setup miss is the path from the
 output handshake port that the flow already read at -0.015 ns. Both are for
 the ECO stage. The corners check passed (12 of 12); the routing check had
 not reported when this record was written.
+
+An ECO round with a 0.03 ns setup margin, ``repair_design`` after the hold
+repair and slew misses as a trigger was tried on this layout and read again
+by sign-off (``--only electrical,slack,corners``, out folder part3): setup
+-0.0096 ns and the same two slew pins, so the change was not kept. The causes
+read from the reports:
+
+* The setup endpoint is reached from ``out_ready`` under its 5.5 ns input
+  budget, and the path starts with a hold delay cell (dlygate4sd1_1, 0.71 ns)
+  that the fast corner needs on that port. The remaining ten levels of the
+  output select take 4.2 ns.
+* The slew pin is a hold buffer (clkbuf_1) placed 290 um from the one buffer
+  it drives. Upsizing that buffer, or moving it beside its load, is the next
+  ECO step.
