@@ -7,3 +7,8 @@ proc keep_net_layers {nets layers} {
   }
   set_net_routing -layers $layers [lmap net $nets {$net getName}]
 }
+
+# Area that the repairs may give for each percent of the clock period
+proc set_repair_price {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}

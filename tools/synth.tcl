@@ -40,7 +40,9 @@ set read_dirs {}
 foreach folder $::env(SDC_HELPER_DIR) {
   lappend read_dirs -read_dir $folder
 }
-read_sdc {*}$read_dirs $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc {*}$read_dirs $sdc
+}
 
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/$top.v
