@@ -236,7 +236,7 @@ puts "Clock trunks: [keep_clock_trunks]"
 
 # Timing repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,9 +16,10 @@ puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the ex
   $setup_slack $hold_slack]
 
 # Repair round
+# It runs while setup or hold slack is under the ECO's margins or any pin breaks a slew limit.
 # Fill comes out so that new and resized cells find room, and goes back before the route. Nets
 # whose pins moved lose their wires and are routed again.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::max_slew_violation_count] > 0} {
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
@@ -31,8 +32,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
   set_placement_padding -global -left $cell_padding -right $cell_padding
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0.02
+  set_repair_price $repair_area_per_period
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_design -slew_margin $repair_slew_margin
   detailed_placement
   set touched [dict create]
   foreach inst [$block getInsts] {

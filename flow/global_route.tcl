@@ -15,14 +15,17 @@ global_route -congestion_report_file $congestion_report -verbose
 # Repair on the global routes
 # Cells that the repairs add or move are legalized and their nets routed again.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Hold buffers can land far from their loads, so slew is repaired again after them.
 estimate_parasitics -global_routing
+set_repair_price $repair_area_per_period
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -23,6 +23,7 @@ if {[info exists corner_timing] && $corner_timing} {
 # These procs do nothing here. The make include may name a file that gives them the layout tool's
 # own commands.
 proc keep_net_layers {nets layers} {}
+proc set_repair_price {area_per_period} {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -108,6 +108,16 @@ set clock_max_skew 0.15
 # the fast corner.
 set setup_margin 0.05
 set hold_margin 0.10
+# Sign-off holds every data pin to 0.75 ns. On route-2 the flow read 0.71 ns at a load pin 290 um
+# from a clkbuf_1 where sign-off read 0.87 ns, so slew repair keeps 20% of each limit in hand.
+set repair_slew_margin 20
+# At under half of the core the cells' area counts for little, so the repairs on the global routes
+# and on the routed layout may give up to 20% of area for 1% of the period.
+set repair_area_per_period 20
+# The ECO aims past the small spread between the flow's and sign-off's slow-corner setup slack
+# (route-2: -0.015 against -0.0096 ns on one endpoint, +0.19 ns apart on route-1's worst path).
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
 
 # Global routing
 # Met5 is left to the clock trunks, over the power straps that already take most of it.
