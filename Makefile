@@ -40,6 +40,8 @@ SRAM_LIB := $(GRADE_DIR)/$(MACRO)_TT_1p8V_25C.lib
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 $(if $(RTL_FILES),,$(error design.json lists no RTL files))
 SDC := constraints/func.sdc
+# Read by synthesis after the mode's constraints
+SYNTH_MARGIN_SDC := constraints/synthesis.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
@@ -77,7 +79,7 @@ synth: $(NETLIST)
 
 SYNTH_ENV = DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
   STD_LIB=$(STD_LIB) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) \
-  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SDC_HELPER_DIR="$(GRADE_DIR) /opt/signoff"
+  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC="$(SDC) $(SYNTH_MARGIN_SDC)" SDC_HELPER_DIR="$(GRADE_DIR) /opt/signoff"
 
 $(SYNTH_STAMPS)/synth.inputs: $(GRADE_FILES) FORCE
 	@scripts/stamp.sh $@ $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES) $(GRADE_FILES) $(STD_LIB) \
