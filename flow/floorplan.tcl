@@ -39,9 +39,13 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_left $margin_x
@@ -57,8 +61,9 @@ initialize_floorplan -site $site_name \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 set_layer_ranges
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macros by role
 # Line buffers and cost slices are told apart by instance name and numbered in name order.

@@ -19,6 +19,9 @@ set clock_trunk_layers met4-met5
 # Utilization counts the standard cells, with every flop already at its scan twin, and the macros.
 set core_utilization 0.46
 set core_aspect 1.6
+# The core that 46% gave for the netlist at RTL freeze (route-2) is held from then on, so that the
+# outline stays as declared when synthesis settings change the cell area a little.
+set core_size {3231.96 2020.96}
 set core_margin 10.0
 set site_name unithd
 
