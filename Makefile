@@ -48,7 +48,7 @@ SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 
 .PHONY: all grade synth floorplan tapcell pdn scan-swap global-place scan-stitch place \
   cts global-route route eco final gds lef liberty netlist spef sdc views \
-  trunk-report check-met5 measure-outline measure-floorplan own-checks signoff \
+  trunk-report check-met5 check-clock-slew measure-outline measure-floorplan own-checks signoff \
   check-floorplan early function picture picture-routed ci clean-synth clean-flow FORCE
 FORCE:
 
@@ -222,7 +222,15 @@ measure-outline: $(FLOW_DIR)/final.def
 measure-floorplan: $(FLOW_DIR)/floorplan.def
 	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/floorplan.def $(OPENROAD) scripts/measure_outline.tcl
 
-own-checks: trunk-report check-met5 measure-outline
+# Clock-net slew at the slow corner, on the flow's parasitics unless sign-off's are named
+CLOCK_SLEW_SPEF ?= $(FLOW_DIR)/final.slow.spef
+
+check-clock-slew: $(FLOW_DIR)/final.def $(CLOCK_SLEW_SPEF)
+	$(OWN_CHECK_ENV) STD_LIB=$(STD_LIB) SRAM_LIB=$(SRAM_LIB) SDC=$(SDC) CHECK_DEF=$(FLOW_DIR)/final.def \
+	  CHECK_SPEF=$(CLOCK_SLEW_SPEF) SLEW_REPORT=$(FLOW_DIR)/reports/clock_slew.rpt \
+	  $(OPENROAD) scripts/check_clock_slew.tcl
+
+own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
 # Sign-off: every layout stage again from its inputs, the whole sign-off, then the own checks
 signoff:
