@@ -58,7 +58,7 @@ First review
        the cycle, inside the neighbours' setup windows.
      - Both resets are synchronized on assertion and release.
      - ``resets``; gate-level simulation with resets at several points of the
-       cycle, passed in signoff-1 (gatesim, 16 of 16)
+       cycle, passed in signoff-1 and signoff-2 (gatesim, 16 of 16)
    * - DR-6
      - high
      - The first stage budget left out clock to Q, scan setup and the trunk
@@ -66,7 +66,7 @@ First review
      - Stage budget of about 9.2 ns (6 levels, 5 with a long hop), a transit
        register for the crossbar, latency recounted.
      - placed trial netlist within 0.6 ns of the period; full timing after the
-       clock tree
+       clock tree, met in signoff-2 (setup +0.397 ns, hold +0.082 ns)
    * - DR-7
      - high
      - Line-buffer write faces turned flush to the core edge leave about 40
@@ -74,7 +74,10 @@ First review
      - Every macro face with signal pins keeps a 40 um channel to the core
        edge.
      - CI floorplan check; global route with no overflow on the write buses
-       (route-1: 233 nets, 97.3 mm routed against 84.9 mm of half perimeter)
+       (route-1: 233 nets, 97.3 mm routed against 84.9 mm of half perimeter).
+       Route-4: 234 nets, 96.6 mm against 88.4 mm, and one write-enable net
+       on a gcell edge one track over the adjusted capacity (free tracks
+       left, detailed route clean), so this is not yet shown in full
    * - DR-8
      - medium
      - The macros' 0.04 ns slew limit on address and mask pins is met by no
@@ -82,19 +85,20 @@ First review
      - Run-time Liberty copy without that limit; the pins are listed as macro
        pins held to the SDC's 0.75 ns.
      - sign-off timing with no slew item on those pins, held in signoff-1
-       (the only slew misses were on the core reset tree)
+       and signoff-2 (no slew miss at all in signoff-2)
    * - DR-9
      - low
      - The IR budget counted 8 mW a macro, but sign-off adds it to the
        Liberty's clock power.
      - Kept 8 mW on top, and the grid is sized for the reported total.
-     - sign-off power and ir, passed in signoff-1 (177 mW)
+     - sign-off power and ir, passed in signoff-1 (177 mW) and signoff-2
+       (177.9 mW, 1.07% drop)
    * - DR-10
      - low
      - A 0.95 early derate on all cells gives the typical-only macros less
        than the required 10%.
      - 0.90 early and 1.166 late on the macros.
-     - sign-off sdc check, passed in signoff-1 (23 of 23)
+     - sign-off sdc check, passed in signoff-1 and signoff-2 (23 of 23)
    * - DR-11
      - medium
      - A truncating recursion never rises the last 2^K - 1 steps, so a

@@ -62,3 +62,39 @@ named in the first column, whose record is the .rst file of that name.
      - 0 (router)
      - 42,488 logic
      - 536,762 logic, 48.4% of the core
+   * - route-3
+     - routed, GDS, partial sign-off
+     - -0.12 (flow), +0.069 (sign-off)
+     - not recorded
+     - +0.09 (flow), +0.092 (sign-off)
+     - 0
+     - 0 (router)
+     - 31,318 at synthesis
+     - not recorded
+   * - route-4
+     - routed, GDS, views at three corners
+     - +0.03 (flow)
+     - 0
+     - +0.10 (flow)
+     - 3 edges by 1 track, free tracks left
+     - 0 (router)
+     - 31,932 at synthesis, 42,554 logic
+     - 537,734 logic, 48.4% of the core
+   * - signoff-2
+     - whole sign-off on route-4, SIGNOFF PASS
+     - +0.397
+     - 0
+     - +0.082
+     - n/a
+     - 0
+     - 31,923 (sign-off count)
+     - 537,734 logic
+   * - trunk-study
+     - trunk faults on a rebuild, one strap change tried
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - n/a
