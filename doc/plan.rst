@@ -333,4 +333,7 @@ frozen RTL gives 31,318 cells. At 46% starting utilization and an aspect of
 1.6:1 the die is 3252.20 x 2042.72 um (6,643,334 um2) and the core 3231.96 x
 2020.96 um (6,531,662 um2), as measured on the routed layout of route-2 by the
 outline script. After freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. The outline stays as given. We
+later let synthesis time with 5% more late derate as room for the layout,
+which gave 31,932 cells for the same RTL, and the floorplan takes the frozen
+core for it (46.0%).
