@@ -61,3 +61,13 @@ The RTL run passes, since scan_out is tied low there.
 The whole sign-off on this layout passed (signoff-2). The clock-slew and
 trunk misses above are outside what sign-off judges and stay open in
 ``signoff/pending``.
+
+A scratch trial on this layout, with sign-off's parasitics and no routing
+change, sized up the five weakest drivers of the clock nets over 0.40 ns
+(clkinv_2, buf_6, inv_8, inv_12 and buf_12 to the largest of their kind).
+The count fell from 46 to 27 pins (worst 0.441 ns) and hold to +0.058 ns,
+but the larger inputs moved the miss one level up: the upper levels already
+drive large inverters (inv_12 and inv_16 inputs) on each branch, and
+clknet_0__00672_ reaches 0.403 ns at an inv_16 over only 150 um. So the fix
+belongs in the tree build, with smaller branch inputs or more levels, and
+not in the ECO. It was not kept.
