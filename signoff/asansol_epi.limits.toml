@@ -104,3 +104,9 @@ max = 4000
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 36
+
+# outline declared at RTL freeze: die 3252.20 x 2042.72 um (core 3231.96 x 2020.96 um),
+# 46% starting utilization at about 1.6:1 for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 6643400
