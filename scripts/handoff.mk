@@ -1,12 +1,12 @@
-# Hand-off set for chip integration, included by the Makefile
+# Hand-off set for chip integration and the tables of the integration notes, included by the Makefile
 
 $(if $(VIEWS_DIR),,$(error scripts/handoff.mk must be included after the Makefile's hand-off views))
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-# Name of the layout run, as the run records give it, for the manifest
+# Name of the layout run, as the run records give it, for the manifest and the tables
 LAYOUT_RUN ?=
 
-.PHONY: handoff
+.PHONY: handoff pin-map scan-table
 
 # Copies of the routed layout and its views
 define copy_file
@@ -82,3 +82,23 @@ handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 	  echo "handoff: the trunk report fails (exit status $$status), see $(HANDOFF_DIR)/trunks.summary"; \
 	  exit 1; \
 	fi
+
+# Tables of the integration notes
+# The tables are committed with the documents, so the run that made the layout must be named.
+PIN_MAP_FILE := doc/pin_map.inc
+SCAN_TABLE_FILE := doc/scan_chains.inc
+NAME_THE_RUN = @test -n "$(LAYOUT_RUN)" || { echo "$@: name the layout run, as in LAYOUT_RUN='route-4 (2149da8)'"; exit 1; }
+
+pin-map: $(FLOW_DIR)/final.def scripts/pin_map.tcl
+	$(NAME_THE_RUN)
+	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/final.def PIN_MAP=$(PIN_MAP_FILE).part \
+	  LAYOUT_RUN="$(LAYOUT_RUN)" DEF_DIGEST=$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1) \
+	  $(OPENROAD) scripts/pin_map.tcl || { rm -f $(PIN_MAP_FILE).part; exit 1; }
+	@mv $(PIN_MAP_FILE).part $(PIN_MAP_FILE)
+
+scan-table: $(FLOW_DIR)/scan_chains.txt scripts/scan_table.tcl
+	$(NAME_THE_RUN)
+	SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt SCAN_TABLE=$(SCAN_TABLE_FILE).part LAYOUT_RUN="$(LAYOUT_RUN)" \
+	  LISTING_DIGEST=$$(sha256sum < $(FLOW_DIR)/scan_chains.txt | cut -d' ' -f1) \
+	  $(TCLSH) scripts/scan_table.tcl || { rm -f $(SCAN_TABLE_FILE).part; exit 1; }
+	@mv $(SCAN_TABLE_FILE).part $(SCAN_TABLE_FILE)
