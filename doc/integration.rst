@@ -1,96 +1,346 @@
 Asansol-EPI integration notes
 =============================
 
-These notes are for the chip team that places Asansol-EPI. The block is one
-flat hard macro, ``asansol_epi``, with its own power grid, clock trees and
-scan chains. Ports and registers are described in *Asansol-EPI interface*.
+Asansol-EPI is placed in the chip as one flat hard block, ``asansol_epi``, on
+sky130hd. It holds nine 512 x 32 SRAMs, its own power grid, two clock trees
+(``clk`` at 82.5 MHz and ``reg_clk`` at 25 MHz) and eight scan chains, and its
+supply enters on the north and south edges. Ports, registers and the behaviour at
+the ports are given in *Asansol-EPI interface*, and the function, clocking and
+budgets in *Asansol-EPI design plan*.
 
-Views
------
+Every figure here names the run that made it. The layout is route-4 (commit
+2149da8), and signoff-2 is the whole sign-off of that layout, which ended in
+SIGNOFF PASS. Their records are in ``runs/``. The pin map and the scan chain
+table are generated from the layout by ``make pin-map`` and
+``make scan-table``, which print the run in the table header. Figures that
+rest on the SRAM's typical-only timing view or on its slew tables, and every
+power figure, are marked as estimates.
 
-``make views`` builds every hand-off view from the routed database:
+Hand-off set
+------------
 
-=============================  ==============================================
-view                           file
-=============================  ==============================================
-GDS                            ``build/flow/final.gds``
-LEF abstract                   ``build/flow/views/asansol_epi.lef``
-Liberty, slow and fast         ``build/flow/views/asansol_epi_slow.lib``,
-                               ``asansol_epi_fast.lib``
-netlist                        ``build/flow/final.v``
-parasitics                     ``build/flow/final.slow.spef``, ``final.fast.spef``
-constraints                    ``build/flow/final.sdc`` (func mode)
-=============================  ==============================================
+``make handoff`` collects the set into ``build/handoff/`` from the view
+targets (``views``, ``trunk-report``), so it reruns nothing of the layout when
+the build is current:
+
+==================================  ================================================
+file                                content
+==================================  ================================================
+``asansol_epi.def``                 routed block
+``asansol_epi.gds``                 GDS with the kit cells and the SRAMs merged
+``asansol_epi.lef``                 abstract with pins and obstructions
+``asansol_epi.v``                   routed netlist with the scan chains stitched
+``asansol_epi_slow.lib``            Liberty at ss, 100 C, 1.60 V
+``asansol_epi_typ.lib``             Liberty at tt, 25 C, 1.80 V
+``asansol_epi_fast.lib``            Liberty at ff, -40 C, 1.95 V
+``asansol_epi.slow.spef``           parasitics with maximum RC (for ss)
+``asansol_epi.typ.spef``            parasitics with nominal RC (for tt)
+``asansol_epi.fast.spef``           parasitics with minimum RC (for ff)
+``asansol_epi.func.sdc``            constraints of the functional mode
+``asansol_epi.shift.sdc``           constraints of the scan shift mode
+``grade.tcl``, ``grade.sdc``        grade set-up script and the fragment it writes
+``trunks.rpt``, ``trunks.summary``  clock trunk report: every segment with its layer
+                                    and width, and the verdict
+``MANIFEST.sha256``                 sha256 of every file, with the layout run and
+                                    the repository commit in its first line
+==================================  ================================================
+
+Check the set with ``sha256sum -c MANIFEST.sha256`` in that folder. The GDS
+writer puts the date into the file, so two streams of one layout have
+different digests.
 
 Each Liberty view is written in a session of its own with one corner loaded,
-from constraints without ``set_driving_cell``, so that the fast view carries
-the fast clock-to-output. The SRAMs have a typical timing view only, so every
-figure that rests on them is an estimate, derated by 10% as the grade asks.
+from constraints without ``set_driving_cell``, so that every arc is the
+block's own. The views are timed on the flow's parasitics, which read the slow
+corner tighter than sign-off does (setup +0.03 ns in route-4 against
++0.397 ns in signoff-2). Their arcs are referred to the ``clk`` and
+``reg_clk`` pins and include the block's clock trees. Every port is
+registered in flops, so no port arc passes through an SRAM, but the minimum
+period in the views covers paths through the macros and is an estimate.
+
+The mode files in ``constraints/`` source shared files, the grade fragment
+and the sign-off command's helper for the port budgets, so they cannot be
+read on their own. The two SDC files of the set are the timer's own record
+of each mode on the final layout (``write_sdc``) and need nothing else. The
+functional one equals the flow's ``final.sdc`` (route-4). They keep the boundary the
+block was signed off with: a ``sky130_fd_sc_hd__buf_2`` driving every input
+and 10 fF on every output, which the chip replaces with its real drivers and
+loads. The grade's derates on the SRAM name the macro's Liberty library, so
+a session that times the netlist with these files also loads the graded SRAM
+views, made by ``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
+
+The trunk report fails, and ``make handoff`` then exits 1 after the set is
+complete, with the report's status as the last line of ``trunks.summary``.
+In route-4, 207 trunk segments (1.27 mm of about 86 mm of trunk, mostly met3)
+are off met4 and met5 at double width, for the reasons given in the
+run record trunk-study. They lie inside the block and change nothing at its
+boundary.
 
 Outline and pins
 ----------------
 
-The outline comes from 46% starting utilization at 1.6:1. The routed block
-measures as follows (``make measure-outline``):
+The outline comes from 46% starting utilization at an aspect of 1.6:1, and
+the core is held at the size declared at RTL freeze. Measured by
+``make measure-outline`` on route-4:
 
 =======  ==========  ===========  ============
 outline  width (um)  height (um)  area (um2)
 =======  ==========  ===========  ============
-die      3251.74     2042.72      6,642,394
-core     3231.50     2020.96      6,530,732
+die      3252.20     2042.72      6,643,334
+core     3231.96     2020.96      6,531,662
 =======  ==========  ===========  ============
 
-Pins sit on the edges that face their neighbours: ``in_*`` on the west edge
-(from the microlens resampler), ``out_*`` on the east edge (to depth fusion),
-``reg_*`` and ``reg_clk`` on the north edge, and ``clk``, ``rst_n`` and the
-``scan_*`` pins on the south edge. ``clk`` is at the middle of the south edge
-and ``reg_clk`` at the middle of the north edge.
+Pins sit on the edges that face their neighbours. The view stream
+(``in_*``) is on the west edge, the depth stream (``out_*``) on the east
+edge, the register port (``reg_*``) on the north edge, and ``rst_n`` and the
+test pins (``scan_*``) on the south edge. ``clk`` enters at the middle of the
+south edge and ``reg_clk`` at the middle of the north edge. Signal pins are
+on met3 on the west and east edges and on met2 on the north and south edges.
 
-The supply nets are ``vccd1`` and ``vssd1``. Their block pins are on met4,
-where the vertical straps meet the north and south edges. Met5 inside the
-block carries horizontal power straps and the clock trunks, so the chip's
-grid joins the block on met5 only over a macro grid that leaves the block's
-met5 alone, or at the met4 pins.
+.. include:: pin_map.inc
 
-Timing at the boundary
-----------------------
+Clocks and resets
+-----------------
 
-The port budgets are counted from the mean clock arrival at the block's
-registers, so the chip's clock tree must deliver ``clk`` and ``reg_clk`` to
-the pins at the latency the budgets assume (zero at the pin, with the
-block's own insertion delay inside).
+===========  ========  ==========  =================================================
+clock        period    pin         use
+===========  ========  ==========  =================================================
+``clk``      12.12 ns  south, mid  core, input and output streams, its scan chains
+``reg_clk``  40 ns     north, mid  register port, its scan chain
+===========  ========  ==========  =================================================
 
-============  ========================================================
-edge          budget inside the block
-============  ========================================================
-west          input delay 7.9 ns, ``in_ready`` output delay 7.9 ns
-east          input and output delay 5.5 ns
-north         40% of the reg_clk period (16 ns) each way
-============  ========================================================
+The two clocks are asynchronous to each other, and the block handles every
+crossing between them inside. In shift mode both run at 40 ns.
+
+The port budgets in the SDC are counted from the mean arrival of each clock
+at the block's registers, not from the pin. The chip's clock tree must
+therefore treat each clock pin as a sink with the block's insertion delay,
+so that the neighbours' registers are balanced against the block's
+registers. The Liberty views carry this delay as clock-tree path arcs. The
+mean arrivals in signoff-2 were:
+
+===========  ==========  =========  ==========
+clock        ss 100 C    tt 25 C    ff -40 C
+===========  ==========  =========  ==========
+``clk``      3.968 ns    2.165 ns   1.449 ns
+``reg_clk``  0.667 ns    0.383 ns   0.268 ns
+===========  ==========  =========  ==========
+
+The registers at the ports stay close to that mean. At ss the 339 port
+registers on ``clk`` were at most 0.293 ns from it, and the 57 on
+``reg_clk`` at most 0.003 ns (signoff-2).
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``reg_rst_n`` the register side. Both are
+active low and asynchronous. Each is sampled as data by two flops on its own
+clock, so the domain enters reset on the second rising edge after the pin
+falls and leaves it on the second edge after the pin rises, and the ports
+change only on a clock edge. Both clocks must run while a reset is held.
+
+A reset that falls between two edges can be missed entirely if it is
+shorter than one period. Hold ``rst_n`` low for at least two ``clk`` cycles
+(24.24 ns) and ``reg_rst_n`` for at least two ``reg_clk`` cycles (80 ns), so
+that at least one edge samples it cleanly whatever its phase. The top-level
+testbench applies core resets of 1 to 20 ``clk`` cycles and register resets
+of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-2
+asserted each reset at several points of the cycle.
+
+Either reset can be applied alone, and the other domain keeps running:
+
+=============  ================================================================
+reset          effect
+=============  ================================================================
+``rst_n``      ``in_ready`` and ``out_valid`` are low, so no word moves.
+               Words not yet taken at the output are lost, the line buffers
+               count as empty, and the row index, status and counts return to
+               0. After the reset the input expects view 0, word 0. The
+               register file keeps its values and sends them to the core
+               again, which applies them at its first frame start and runs
+               on the reset configuration until then.
+``reg_rst_n``  ``reg_ack`` is low and no request is taken. FRAME_ROWS and TUNING
+               return to their defaults, which cross to the core once the reset
+               ends and are applied at its next frame start. The core keeps
+               running on its configuration in the meantime.
+=============  ================================================================
+
+In scan mode (``scan_mode`` high) the synchronizers are bypassed and the
+reset pins drive the flops' clear pins directly.
+
+Core-only reset
+~~~~~~~~~~~~~~~
+
+Frame restart
+-------------
+
+The input stream carries no frame marker. The block counts rows itself from
+0 to FRAME_ROWS - 1 and starts a new frame after the last one, so its frame
+boundary can differ from the source's frames after a core reset, or after a
+row set that the order check discards from its first word. The host puts the
+boundary back with the RESTART command. The simplest way holds the source
+between two frames:
+
+#. Hold the source after the last row set of the old frame.
+#. Read COUNTS (0x1C) until ROWS_DONE, which advances when a row has issued
+   its last column, has counted that row. Every row of the old frame has
+   then started.
+#. Write FRAME_ROWS and TUNING if the new frame needs new values.
+#. Write 1 to COMMAND (0x0C, bit 0 RESTART). The latest register values
+   cross to the core with it.
+#. Read STATUS (0x10) until CONFIG_BUSY (bit 1) is 0. The core has then
+   taken the command.
+#. Release the source. Its next row set is row 0 of the new frame, whose
+   recursion starts from that row's own costs and which applies the
+   configuration at its start. A read of APPLIED_FRAME_ROWS and
+   APPLIED_TUNING after that row has started shows the values in use.
+
+RESTART acts on the next row to start after the core has taken it. With the
+source running, the command must therefore be taken after the last row of
+the old frame has started and before the first row of the new one starts. A
+row starts once its set is complete and the row before it has issued its
+last column, every 2048 ``clk`` cycles (24.8 us) at the sustained rate. A set
+that the order check discards after beginning in order uses up a pending
+RESTART, as a row would (*Asansol-EPI interface*, Input stream).
+
+Port timing
+-----------
+
+The budgets give the part of the period that lies outside the block, as
+input and output delays against the clock at the block's registers. The rest
+belongs to the block, less the setup uncertainty (3% of the period). Hold is
+checked with 0 ns outside.
+
+===========  ====================================  ======================  ==================
+edge         ports                                 outside the block       inside the block
+===========  ====================================  ======================  ==================
+west         ``in_valid``, ``in_data``,            7.9 ns input delay      3.86 ns to the
+             ``in_view``, ``in_last``                                      first flop
+west         ``in_ready``                          7.9 ns output delay     3.86 ns clock to
+                                                                           pin
+east         ``out_ready``                         5.5 ns input delay      6.26 ns
+east         ``out_valid``, ``out_data``,          5.5 ns output delay     6.26 ns
+             ``out_last``
+north        ``reg_*``                             16 ns each way          22.8 ns
+south        ``scan_in``, ``scan_out``             40% of the chain's      60% less the
+             (functional mode)                     clock period            uncertainty
+all          every port (shift mode)               16 ns each way          22.8 ns
+south,       ``rst_n``, ``reg_rst_n``              asynchronous, no        12.12 ns to the
+north                                              budget                  synchronizer
+===========  ====================================  ======================  ==================
 
 The source on the west edge drives data straight from its SRAM read and
-samples ``in_ready`` into its read enable. It may need one cycle to present
-a word again after ``in_ready`` rises; the block holds the word that would
-complete a set until three issue cycles are left, so such a source still
-gets rows back to back at 2048 cycles a row.
+samples ``in_ready`` into its read enable, which is why the west edge leaves
+the block only a third of the period.
 
-``rst_n`` and ``reg_rst_n`` are asynchronous. Each is synchronized inside on
-both edges, so both clocks must run while a reset is held. In scan mode
-(``scan_mode`` high) the synchronizers are bypassed.
+What the block meets against these budgets, from signoff-2 with sign-off's
+parasitics and the grade's derates:
 
-Test
-----
+==================================  =========  ============================================
+check                               slack      where
+==================================  =========  ============================================
+setup, functional, ss               +0.397 ns  worst of the block, lane to aggregate
+setup, functional, tt               +2.171 ns  west input ``in_view[2]``
+setup, functional, ff               +2.769 ns  west input ``in_view[2]``
+output setup, functional, ss        +2.131 ns  ``in_ready``, worst output
+hold, functional, ff                +0.082 ns  worst of the block, inside the lanes
+output hold, functional, ff         +0.233 ns  ``reg_rdata[19]``, worst output
+setup, shift, ss                    +9.958 ns  worst of the block
+output setup, shift, ss             +20.12 ns  ``scan_out[1]``
+recovery, shift, ss                 +7.042 ns  ``rst_n`` to a clear pin
+==================================  =========  ============================================
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Seven are on
-``clk`` and one on ``reg_clk``, so no chain mixes clocks and none needs a
-lockup latch. ``scan_en`` is the shift enable and the clock gates' test
-enable. In shift mode both clocks run at 40 ns. The synchronizer flops are
-on no chain.
+Slack of a path into or out of an SRAM is an estimate in every row, since
+the macro has a typical view only (derated by 1.166 late and 0.90 early at
+every corner) and its tables end at 0.04 ns of input slew and 27.6 fF of
+load. The worst paths named above do not touch a macro. Sign-off gives only
+the worst port path of each kind, so the slack at each west and east input
+at ss was not read out.
 
 Power
 -----
 
-The block's static IR drop is limited to 2% of the supply on each rail,
-measured from its own supply pins. The drop in the chip's grid up to those
-pins comes on top, so the chip's budget must leave room for both. Sign-off adds 8 mW to each SRAM's Liberty power, an estimate,
-because the macros have no characterized power.
+The supply nets are ``vccd1`` (1.8 V) and ``vssd1``. Sign-off estimated
+177.9 mW for the sustained workload of the testbench, with ``clk`` at
+12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-2). Every
+figure below is an estimate, because the SRAMs have no characterized power
+and the activity comes from a simulation without cell delays, which leaves
+out glitches.
+
+====================  ========
+group                 power
+====================  ========
+SRAMs                 113.2 mW
+sequential cells      29.7 mW
+clock tree            18.2 mW
+combinational cells   16.7 mW
+total                 177.9 mW
+====================  ========
+
+Sign-off adds 8 mW to the Liberty power of each of the nine macros (72 mW in
+all), and the rest of the SRAMs' 113.2 mW is the clock-pin power of the
+macro's Liberty view.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 straps running north to south (3.2 um wide,
+27.6 um apart for each net, the two nets alternating), and met5 straps
+running east to west (1.6 um wide, 27.2 um apart for each net). The met5
+straps cross the macros and join their met4 rings. Each met4 strap ends in a block pin at
+the north and the south edge, so the supply pins are the rows of met4 shapes
+in the table of supply pins above. The chip's grid must reach these pins
+from outside the block on both edges, with met4 stubs or a ring along the
+edges. The block has no met5 pin and takes no via from above.
+
+Nothing of the chip may be routed over the block. Met5 inside it carries the
+power straps and the clock trunks on tracks midway between the straps, and
+met1 to met4 carry the signals, so the abstract obstructs every layer from
+li1 to met5 over the whole outline.
+
+IR drop
+~~~~~~~
+
+The static drop in signoff-2 was 1.07% (19.3 mV) on ``vccd1`` and 1.09%
+(19.6 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
+at the typical corner. Both are estimates, as they rest on the power above.
+The worst point is the line-buffer macro at the west middle
+(``g_linebuf[2]``), which lies farthest from the north and south edges.
+Sign-off held every met4 pin shape (234 on each net) at the ideal supply, so
+a chip that feeds only some of the pins, or one edge, will see more drop
+inside the block than this, which we have not measured. The chip's own drop
+up to the pins adds to the block's, and the chip's budget must leave room
+for both.
+
+Test
+----
+
+The eight scan chains each run from ``scan_in[k]`` to ``scan_out[k]``, and
+each holds the flops of one clock, so no chain needs a lockup latch. The
+synchronizer flops are on no chain, and the SRAM contents are not scanned.
+
+.. include:: scan_chains.inc
+
+==============  ========================================================
+pin             use
+==============  ========================================================
+``scan_en``     shift enable, and the test enable of every clock gate
+``scan_mode``   test mode, which bypasses the reset synchronizers
+``scan_in``     chain inputs
+``scan_out``    chain outputs
+==============  ========================================================
+
+The tester shifts with ``scan_en`` and ``scan_mode`` high and both clocks at
+25 MHz (40 ns), which is the shift mode of the constraints. It holds
+``rst_n`` and ``reg_rst_n`` high while shifting, since in scan mode they
+reach the clear pins directly. Capture runs with ``scan_en`` low and ``scan_mode``
+high. No capture mode is timed of its own. Its data paths are those of the
+functional mode, which is timed at 12.12 ns. After a test, both resets must
+be applied with ``scan_mode`` low before functional use.
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. The scan
+outputs then show the last flop of each chain, which is a functional flop,
+so they toggle with the data and must be ignored. In the four-state
+simulation of the routed netlist of route-4, ``scan_out`` bits 1, 5, 6 and 7
+stayed unknown after reset, because their chains end on data flops without a
+reset. A chip-level simulation will see the same.
