@@ -1,6 +1,6 @@
 # Own clock checks of the routed layout, included by the Makefile
 
-.PHONY: check-clock-slew
+.PHONY: check-clock-slew clock-report
 
 CLOCK_NET_SLEW_LIMIT ?= 0.40
 REGISTER_CLOCK_SLEW_LIMIT ?= 0.150
@@ -54,3 +54,11 @@ check-clock-slew:
 	$(call clock_verdict,check_clock_slew,Clock slew,pass); \
 	exit $$failed
 
+# Skew and insertion delay
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@sessions=(); \
+	$(foreach corner,ss ff tt,$(call clock_session,clock_report,$(corner),CLOCK_REPORT=$(CLOCK_DIR)/clock_report_$(corner).rpt)) \
+	$(call clock_verdict,clock_report,Clock report,done) > $(CLOCK_DIR)/clock_report.txt; \
+	cat $(CLOCK_DIR)/clock_report.txt; \
+	exit $$failed
