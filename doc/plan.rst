@@ -180,10 +180,42 @@ Two rules keep the bound true whatever the input does.
   a pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
 
 The latency and the rate assume ``out_ready`` high, through the end of the
-previous row too. When credit stalls hold back a row's last columns after a
-window has lost its stream, the window primes only once that row has ended,
-and the next row's first result can then come later than the bound (58
-cycles in one such case, against 30 with no stall).
+previous row too.
+
+Row start after priming
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A window that has lost its stream primes once the engine is idle, which is
+from phase 0 of the first slot after the slot of the previous row's column
+511. It never starts during that slot, because the selects of column 511
+still take pixels from the window's shift register in all four phases.
+Priming reads words 0 to ``(SHEAR + 2) / 4`` on the view's own read cycles
+(phases 0 and 2 for an even view, 1 and 3 for an odd one), one word every six
+cycles, and shifts in ``SHEAR + 3`` pixels, one a cycle from the second cycle
+after each read. The window is ready in the cycle after its last shift, the
+sequencer sees that one cycle later, and the row starts at the next phase 3,
+so column 0 goes out in the following slot.
+
+The row waits for its slowest window. View 8's head words are written last,
+so view 8 primes whenever another window primes for a late set, and a
+discarded set makes every window prime. A row whose set is complete by the
+end of the previous row's column 511 (a held set always is) therefore issues
+column 0 either in the next slot or exactly N slots after column 511:
+
+=====  ==
+SHEAR  N
+=====  ==
+6, 7   6
+8, 9   7
+10     8
+=====  ==
+
+With ``out_ready`` high, the row's first result then leaves 4 N cycles after
+the previous row's last result, against 4 cycles for rows back to back. This
+is how credit stalls that hold back a row's last columns after a window has
+lost its stream put the next row's first result past the 36-cycle bound: at
+SHEAR = 10 it left 59 cycles after its set's last word in the testbench's
+stalls run.
 
 Memories
 --------

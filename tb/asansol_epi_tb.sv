@@ -301,6 +301,10 @@ module asansol_epi_tb;
   int idle_latency_min = 1000;
   int latency_rows = 0;
   bit hold_seen [int];
+  int prime_slots = 0;
+  int starts_back_to_back = 0;
+  int starts_after_priming = 0;
+  int primed_latency_max = 0;
 
   // Per-row records, by serial number
   longint row_complete [int];
@@ -463,6 +467,24 @@ module asansol_epi_tb;
     position = epoch_words % WIDTH;
     if (position == 0) begin
       row_first_transfer[serial] = cycle;
+      // A held row starts back to back, or exactly prime_slots slots after the last column when a
+      // window must prime, so its first result leaves 4 or 4 * prime_slots cycles after the last
+      // result of the row before. Both leave as they are made once out_ready has been high for 40
+      // cycles, which empties the output FIFO.
+      if (row_release.exists(serial) && serial > epoch_row_base && row_last_transfer.exists(serial - 1) &&
+          sink_low_last < row_last_transfer[serial - 1] - 40) begin
+        longint gap;
+        gap = cycle - row_last_transfer[serial - 1];
+        if (gap == 4)
+          starts_back_to_back++;
+        else if (gap == 4 * prime_slots) begin
+          starts_after_priming++;
+          if (cycle - row_complete[serial] > primed_latency_max)
+            primed_latency_max = int'(cycle - row_complete[serial]);
+        end else
+          fail($sformatf("row %0d: first result %0d cycles after the last result of the row before, expected 4, or %0d after priming",
+                         serial, gap, 4 * prime_slots));
+      end
       if (row_complete.exists(serial) && sink_low_last < row_complete[serial] - 64) begin
         int latency;
         latency = int'(cycle - row_complete[serial]);
@@ -1718,6 +1740,33 @@ module asansol_epi_tb;
       push_set((r % 4 == 3) ? scenes.make_random_set() : scenes.make_mixed_scene(2));
     end
     wait_rows_done();
+
+    // a held row that waits for priming after a credit stall
+    // The next set's views 0 to 7 come early. out_ready drops near the end of the running row, once
+    // view 8's window has needed the next row's head, and view 8 comes during the stall. That window
+    // primes only after the running row's last column.
+    for (int trial = 0; trial < 2; trial++) begin
+      in_word_t list [$];
+      int base;
+      wait_rows_done();
+      base = epoch_words;
+      push_set(scenes.make_mixed_scene(2));
+      set_words((trial == 0) ? scenes.make_random_set() : scenes.make_mixed_scene(2), list);
+      for (int i = 0; i < 8 * WORDS; i++)
+        source_queue.push_back(list.pop_front());
+      wait_output_word(base + 487 + 2 * trial);
+      sink_mode = SINK_PATTERN;
+      for (int i = 0; i < 300; i++)
+        sink_pattern.push_back(0);
+      wait_cycles(150);
+      push_words(list);
+      while (sink_pattern.size() > 0)
+        @(posedge clk);
+      sink_mode = SINK_READY;
+    end
+    wait_rows_done();
+    if (starts_after_priming == 0)
+      fail("stalls: no held row waited for priming, so that row start went unchecked");
   endtask
 
   // Malformed input
@@ -2366,6 +2415,13 @@ module asansol_epi_tb;
     end
     $display("INFO test %s, SHEAR %0d, clk period %0d ps", test_name, shear, clk_period_ps);
     model = new(shear);
+
+    // slots from a row's column 511 to the next row's column 0 when view 8 primes
+    case (shear)
+      6, 7: prime_slots = 6;
+      8, 9: prime_slots = 7;
+      default: prime_slots = 8;
+    endcase
     scenes = new(rng, shear);
     model_self_check();
 
@@ -2394,6 +2450,8 @@ module asansol_epi_tb;
     $display("INFO %s: %0d rows checked, %0d rows not checked, %0d register reads of applied values checked, %0d skipped, %0d cycles",
              test_name, rows_checked, rows_unchecked, observations_checked, observations_skipped, cycle);
     $display("INFO %s: longest run of output words on consecutive cycles %0d", test_name, longest_burst);
+    $display("INFO %s: held rows timed against the row before: %0d back to back, %0d after priming (%0d slots, first result up to %0d cycles after the set's last word)",
+             test_name, starts_back_to_back, starts_after_priming, prime_slots, primed_latency_max);
 
     // A held completing word is released just in time for its row to start back to back: from the
     // cycle after the release, its row is exactly as fast as the quickest row started from idle.
