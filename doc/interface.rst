@@ -244,6 +244,64 @@ reg_rst_n     The register side enters and leaves reset on the second reg_clk ed
 Both clocks must run during reset. In scan mode the synchronizers are
 bypassed.
 
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The input stream carries no frame mark, so after a core reset alone (``rst_n``
+while ``reg_rst_n`` stays high) the block takes the first set that it
+completes as row 0 of a frame. The source and the host keep the two sides'
+frames in step in one of two ways.
+
+* The source starts a new frame. The first word that it offers after the
+  reset is view 0, word 0 of row 0 of a frame, and it offers nothing more of
+  the row that the reset cut. The frames agree from that row on, and no
+  register access is needed.
+* The source runs on through the reset. The block drops the rest of the cut
+  set, which takes no row index, and takes the source's next row as row 0, so
+  its frame boundary is shifted against the source's. The host puts it back
+  at the end of the source's frame:
+
+  1. Hold the source after the last row of its frame.
+  2. Wait until COUNTS.ROWS_DONE equals the number of rows that the source
+     has sent whole and in order since the reset ended.
+  3. Write COMMAND with RESTART and CLEAR_ERROR (0x3).
+  4. Wait until STATUS.CONFIG_BUSY reads 0, which shows that the core has
+     taken the command.
+  5. Let the source go on with row 0 of its next frame.
+
+  Until then the rows after the reset are computed as a frame that starts
+  with the first of them. Step 2 is needed because RESTART marks the next row
+  to start, and under back-pressure the last row of the source's frame may
+  still be waiting to start when its set is complete.
+
+A set that the order check discards from its first word takes no row index
+either, so it shifts the frame boundary by one row. The same steps restore it,
+with ROWS_DONE still counted from the last core reset.
+
+What the registers show after a core reset alone, with the register values
+and clocks running on:
+
+=====================  ====================  ====================================
+field                  source starts a new   source runs on
+                       frame
+=====================  ====================  ====================================
+STATUS.ORDER_ERROR     0                     1 from the first word of the cut
+                                             row, until CLEAR_ERROR is taken
+COUNTS.SETS_DROPPED    0                     1, the cut set
+COUNTS.ROWS_DONE       rows finished since   rows finished since the reset
+                       the reset
+STATUS.CONFIG_BUSY     not changed by the    not changed by the reset, 1 from
+                       reset                 the write of step 3 to step 4
+APPLIED_FRAME_ROWS,    reset values until    reset values until the first row
+APPLIED_TUNING         the first row         after the reset starts, then the
+                       starts, then the      register values
+                       register values
+=====================  ====================  ====================================
+
+The register values cross again within a few register clock cycles of the
+reset's end, long before a source can complete the 1152 words of a set, so
+the first row after the reset already runs on them.
+
 Where requests meet
 -------------------
 

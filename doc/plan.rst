@@ -120,11 +120,21 @@ configuration that it holds at the moment the row starts. Every column of a
 row is computed with one configuration. The row index restarts at 0 after a
 core reset and after a frame-restart command.
 
+The input stream carries no frame mark. After a core reset alone the first set
+that completes is therefore row 0, wherever the source is in its frame. The
+source keeps the frames in step by starting a new frame after the reset, and
+a source that runs on through the reset leaves the block's frames shifted
+until the host writes a frame-restart command at the end of the source's
+frame. *Asansol-EPI interface*, Core reset alone, gives both procedures and
+what the registers show.
+
 A set that the order check discards (see *Asansol-EPI interface*, Input
 stream) still advances the row index by one if it began in order, so that a
 single faulty row does not move the frame boundary of later frames. Such a
 row produces no output, and the next row's recursion blends with the last row
-that did.
+that did. A set discarded from its first word takes no index and moves the
+boundary by one row, which the host restores in the same way as after a core
+reset.
 
 Pipeline and latency
 --------------------

@@ -140,6 +140,7 @@ package epi_model_pkg;
           smoothed[s][x] = 0;
     endfunction
 
+    // A core reset: the first set that completes after it is row 0 of a frame
     function void reset();
       next_index = 0;
       restart_pending = 0;
@@ -261,6 +262,41 @@ package epi_model_pkg;
     function void compute_row(epi_row_set set, epi_core_state state, bit first_row);
       compute_costs(set, int'(state.applied.cost_shift));
       finish_row(state, first_row, int'(state.applied.recursion_shift));
+    endfunction
+  endclass
+
+  // STATUS.ORDER_ERROR and COUNTS as the core keeps them, all cleared by a core reset
+  class epi_status_model;
+    bit order_error;
+    int rows_done;
+    int sets_dropped;
+
+    function new();
+      core_reset();
+    endfunction
+
+    function void core_reset();
+      order_error = 0;
+      rows_done = 0;
+      sets_dropped = 0;
+    endfunction
+
+    // a row that has issued its last column
+    function void row_done();
+      rows_done = (rows_done + 1) % 65536;
+    endfunction
+
+    function void set_discarded();
+      order_error = 1;
+      sets_dropped = (sets_dropped + 1) % 65536;
+    endfunction
+
+    function void clear_error();
+      order_error = 0;
+    endfunction
+
+    function logic [31:0] counts();
+      return {16'(sets_dropped), 16'(rows_done)};
     endfunction
   endclass
 

@@ -306,6 +306,11 @@ module asansol_epi_tb;
   int starts_after_priming = 0;
   int primed_latency_max = 0;
 
+  // What the block reports, and the row index that each marked set must get, by serial number
+  epi_status_model reported;
+  int frame_marks [$];
+  int expected_index [int];
+
   // Per-row records, by serial number
   longint row_complete [int];
   longint row_first_transfer [int];
@@ -372,6 +377,7 @@ module asansol_epi_tb;
     epoch_words = 0;
     epoch_row_base = rows_total;
     input_model.reset();
+    reported.core_reset();
     last_sent_data = 0;
     last_sent_last = 0;
     offer_open = 0;
@@ -418,6 +424,8 @@ module asansol_epi_tb;
       it.epoch = epoch;
       it.row = rows_total;
       items.push_back(it);
+      if (frame_marks.size() > 0)
+        expected_index[rows_total] = frame_marks.pop_front();
       row_complete[rows_total] = cycle;
       complete_times.push_back(cycle);
       rows_total++;
@@ -430,6 +438,9 @@ module asansol_epi_tb;
       it.began_in_order = input_model.began_in_order;
       items.push_back(it);
       discard_times.push_back(cycle);
+      reported.set_discarded();
+      if (frame_marks.size() > 0)
+        void'(frame_marks.pop_front());
       if (!order_error_value) begin
         order_error_value = 1;
         if (cycle <= clear_latest)
@@ -510,6 +521,7 @@ module asansol_epi_tb;
     end
     if (position == WIDTH - 1) begin
       row_last_transfer[serial] = cycle;
+      reported.row_done();
       finish_times.push_back(offer_start);
       last_row_finish = cycle;
     end
@@ -801,6 +813,7 @@ module asansol_epi_tb;
           add_event(register_config(), reg_active.wdata[0], cycle - 3);
           last_config_activity = cycle;
           if (reg_active.wdata[1]) begin
+            reported.clear_error();
             clear_latest = cycle + config_window;
             if (order_error_value) begin
               order_error_value = 0;
@@ -1009,6 +1022,13 @@ module asansol_epi_tb;
       fail({report, $sformatf(" (%0d hypotheses)", hypotheses.size())});
       kept.push_back(hypotheses[0]);
     end
+    if (expected_index.exists(it.row))
+      foreach (kept[h])
+        if (kept[h].row_index != expected_index[it.row]) begin
+          fail($sformatf("row %0d takes row index %0d, expected %0d", it.row, kept[h].row_index,
+                         expected_index[it.row]));
+          break;
+        end
     if (hypotheses.size() > 1 && kept.size() == 1 && kept[0].row_index == 0)
       $display("INFO row %0d starts a frame with FRAME_ROWS %0d K %0d COST_SHIFT %0d, one of %0d configurations open",
                it.row, kept[0].applied.frame_rows, kept[0].applied.recursion_shift, kept[0].applied.cost_shift,
@@ -1397,6 +1417,48 @@ module asansol_epi_tb;
   task automatic wait_core_running();
     while (!(core_sync2 && core_run_previous))
       @(posedge clk);
+  endtask
+
+  // Host: poll COUNTS until ROWS_DONE reads count
+  task automatic wait_rows_done_count(int count);
+    logic [31:0] value;
+    longint limit;
+    limit = cycle + 4 * ROW_CYCLES;
+    do
+      reg_read_word(ADDRESS_COUNTS, value);
+    while (int'(value[15:0]) != count && cycle < limit);
+    if (int'(value[15:0]) != count)
+      fail($sformatf("COUNTS.ROWS_DONE reads %0d, not %0d, after %0d cycles", value[15:0], count, 4 * ROW_CYCLES));
+  endtask
+
+  // Host: poll STATUS until the core has taken the last configuration or command write
+  task automatic wait_config_taken();
+    logic [31:0] value;
+    longint limit;
+    limit = cycle + 2 * config_window;
+    do
+      reg_read_word(ADDRESS_STATUS, value);
+    while (value[1] !== 1'b0 && cycle < limit);
+    if (value[1] !== 1'b0)
+      fail("STATUS.CONFIG_BUSY still reads 1");
+  endtask
+
+  // Source: a set that the block must take as row index
+  function automatic void push_frame_row(epi_row_set set, int index);
+    push_set(set);
+    frame_marks.push_back(index);
+  endfunction
+
+  // Host: STATUS.ORDER_ERROR and COUNTS as the model has them, once the copy has caught up
+  task automatic check_reported(string label);
+    logic [31:0] value;
+    wait_cycles(2 * status_age);
+    reg_read_word(ADDRESS_STATUS, value);
+    if (value[0] !== reported.order_error)
+      fail($sformatf("%s: STATUS.ORDER_ERROR reads %b, expected %b", label, value[0], reported.order_error));
+    reg_read_word(ADDRESS_COUNTS, value);
+    if (value !== reported.counts())
+      fail($sformatf("%s: COUNTS reads %h, expected %h", label, value, reported.counts()));
   endtask
 
   task automatic reg_reset(int cycles);
@@ -1907,6 +1969,7 @@ module asansol_epi_tb;
   // Resets alone in mid-traffic, accesses right after them, configuration across them
   task automatic test_resets();
     logic [31:0] value;
+    int base;
     source_reread = 0;
     source_percent = 100;
     source_garbage = 0;
@@ -2075,6 +2138,74 @@ module asansol_epi_tb;
     if (value !== 32'h5)
       fail($sformatf("APPLIED_FRAME_ROWS reads %h after a short core reset, expected 5", value));
     reg_read_word(ADDRESS_COUNTS, value);
+
+    // frames after a core reset alone, in frames of 4 rows
+    // The block takes the first set after the reset as row 0. First the source stops in mid-frame
+    // and starts a new frame after the reset, which needs no register access.
+    reg_write_word(ADDRESS_FRAME_ROWS, 4);
+    set_tuning(2, 4);
+    reg_write_word(ADDRESS_COMMAND, COMMAND_RESTART);
+    wait_rows_done();
+    base = rows_total;
+    for (int r = 0; r < 3; r++)
+      push_frame_row((r == 1) ? scenes.make_random_set() : scenes.make_mixed_scene(2), r);
+    while (rows_total < base + 2)
+      @(posedge clk);
+    wait_position(3, 60);
+    source_queue.delete();
+    frame_marks.delete();
+    core_reset(4, 2300);
+    wait_core_running();
+    for (int r = 0; r < 4; r++)
+      push_frame_row((r % 2 == 1) ? scenes.make_random_set() : scenes.make_mixed_scene(2), r);
+    wait_rows_done();
+    check_reported("source restarted its frame");
+
+    // Then the source runs on through a core reset in row 1 of its frame. The rest of row 1 is
+    // dropped, and rows 2 and 3 become rows 0 and 1. The host holds the source after row 3, the
+    // last of its frame, waits until the block has done the two rows, writes RESTART, and lets the
+    // source go on with its next frame once the core has taken the command.
+    base = rows_total;
+    for (int r = 0; r < 4; r++)
+      push_frame_row((r % 2 == 1) ? scenes.make_random_set() : scenes.make_mixed_scene(2), r % 2);
+    while (rows_total < base + 1)
+      @(posedge clk);
+    wait_position(5, 20);
+    core_reset(4, 2300);
+    wait_core_running();
+    wait_rows_done_count(2);
+    check_reported("source ran on");
+    reg_write_word(ADDRESS_COMMAND, COMMAND_RESTART | COMMAND_CLEAR_ERROR);
+    wait_config_taken();
+    for (int r = 0; r < 4; r++)
+      push_frame_row((r % 2 == 0) ? scenes.make_random_set() : scenes.make_mixed_scene(2), r);
+    wait_rows_done();
+    check_reported("frame boundary restored");
+
+    // A set discarded from its first word takes no row index either, and the same steps restore
+    // the boundary after it. Here row 1 starts with a wrong view, so rows 2 and 3 become rows 1 and 2.
+    begin
+      in_word_t list [$];
+      int done_before;
+      done_before = reported.rows_done;
+      push_frame_row(scenes.make_mixed_scene(2), 0);
+      set_words(scenes.make_random_set(), list);
+      list[0].view = 4'd2;
+      push_words(list);
+      frame_marks.push_back(-1);  // taken by the discard
+      push_frame_row(scenes.make_mixed_scene(2), 1);
+      push_frame_row(scenes.make_random_set(), 2);
+      wait_rows_done_count(done_before + 3);
+      check_reported("set discarded from its first word");
+      reg_write_word(ADDRESS_COMMAND, COMMAND_RESTART | COMMAND_CLEAR_ERROR);
+      wait_config_taken();
+      for (int r = 0; r < 5; r++)
+        push_frame_row((r % 2 == 0) ? scenes.make_random_set() : scenes.make_mixed_scene(2), r % 4);
+      wait_rows_done();
+      check_reported("frame boundary restored after the discarded set");
+    end
+    if (frame_marks.size() != 0)
+      fail($sformatf("%0d marked sets never completed", frame_marks.size()));
   endtask
 
   // Frames, configuration timing and the recursion
@@ -2361,6 +2492,7 @@ module asansol_epi_tb;
     rng = new(seed);
 
     input_model = new();
+    reported = new();
     reg_frame_rows = CONFIG_RESET.frame_rows;
     reg_recursion_shift = CONFIG_RESET.recursion_shift;
     reg_cost_shift = CONFIG_RESET.cost_shift;
