@@ -171,6 +171,22 @@ reset pins drive the flops' clear pins directly.
 Core-only reset
 ~~~~~~~~~~~~~~~
 
+After ``rst_n`` alone the block takes the first row set that it completes as
+row 0 of a frame, wherever the source is in its own frame. The source should
+therefore start a new frame: the first word that it offers after the reset is
+view 0, word 0 of row 0, and it sends nothing more of the row that the reset
+cut. The frames then agree without any register access, and
+STATUS.ORDER_ERROR and COUNTS.SETS_DROPPED stay 0.
+
+A source that runs on through the reset sends the rest of the cut row, which
+the block drops (ORDER_ERROR and SETS_DROPPED read 1), and the block's frame
+then starts with the source's next row. The host puts the boundary back at
+the end of the source's frame as described under Frame restart below. It
+waits there until ROWS_DONE equals the number of rows that the source has
+sent whole since the reset, and writes RESTART together with CLEAR_ERROR
+(0x3 to COMMAND). *Asansol-EPI interface*, Core reset alone, lists what the
+registers show in both cases.
+
 Frame restart
 -------------
 
