@@ -3,171 +3,134 @@ mutants: the two survivors of the mutation check
 
 The mutation check of the sign-off draws 30 mutants over all modules and 20
 more in control logic, and runs the eight testbench runs of design.json on
-each. With the testbench as it stands, every mutant of the first draw is
-caught and two of the control draw survive::
+each. Two mutants of the control draw had survived the testbench:
 
-    all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
-    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
-    note: survivor 100 (control): rtl/epi_sequencer.sv:164: '!valid_next' stuck at 1 in '!row_active_next & !valid_next', in the logic of u_sequencer.engine_idle
+* 100, ``engine_idle`` in ``epi_sequencer`` without its ``!valid_next`` term,
+  which only lets a row start one slot earlier under back-pressure;
+* 106, ``write_pending`` of cost slice 2 (``g_aggregate[2]``) without reset,
+  which shows no difference at the ports.
+
+Mutant 100 is now caught. The plan did not say when a window that has lost
+its stream may start priming, so the earlier start broke no rule. The plan now
+states the rule that the RTL follows and the row start that comes from it,
+and the testbench checks that row start. Mutant 106 is now proved equivalent
+at the outputs of its aggregate by our own proof. The sign-off check still
+counts 106 as a survivor, because its own proof cuts the slice macro out and
+so sees the extra write at the macro's pins. The sign-off run
+``mutants-check`` (bench and mutants only) reports::
+
+    PASS  bench        12 of 12 items passed, 68 s
+    PASS  mutants      2 of 2 items passed, 446 s
+    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    100,control,caught,"test=stalls,seed=1", ... u_sequencer.engine_idle
     note: survivor 106 (control): rtl/epi_aggregate.sv:242: g_aggregate[2].u_aggregate.write_pending is never reset
 
-We looked at both in the RTL, applied each by hand to a private copy of
-rtl/ and ran the copy two ways. First the testbench alone, as the check does.
-Then a lockstep harness, in which a wrapper named ``asansol_epi`` holds the
-unchanged RTL and the mutated copy (modules renamed) side by side. The
-testbench drives both and checks the unchanged one, and the wrapper logs
-every cycle in which a port differs, compares the output words of the two in
-transfer order whatever their timing, and counts a few internal events. The
-harness and the copies live only in the build folder.
+=========================  =======================  ====================================
+mutant                     before                   now
+=========================  =======================  ====================================
+100 (engine_idle)          survives, no rule        caught by the row-start check
+                           broken                   (``test=stalls,seed=1``)
+106 (write_pending)        survives, argued         survives in the sign-off count,
+                           equivalent, not proved   proved equivalent by
+                                                    ``prove-slice-reset``
+control draw               18 of 20                 19 of 20
+all draw                   30 of 30                 30 of 30
+=========================  =======================  ====================================
 
-Neither survivor gets a new test. Mutant 106 is equivalent at the ports.
-Mutant 100 shows at the ports, but only as a row that starts one slot earlier
-under back-pressure, and no rule of the specification is broken by that.
-The reasons follow. The testbench is unchanged.
+Mutant 106, write_pending without reset
+---------------------------------------
 
-Survivor 106, write_pending of cost slice 2 without reset
----------------------------------------------------------
+``write_pending`` is the write strobe of the slice's port 0. Without reset it
+keeps a write that falls due on the edge where the core reset arrives (or
+comes up as 1 at power-up), so the mutant's slice writes word 0 once more
+while in reset. Word 0 is read only by column 511, and after a reset the
+sequencer always issues column 0 first, which writes word 0 again long before
+that. We had argued this and seen it in simulation, and now prove it in two
+parts (``tests/formal``, run by ``make -f tests/formal/formal.mk
+prove-slice-reset``):
 
-``write_pending`` is the write strobe of the cost slice's port 0. Its D input
-is ``update_valid && update_phase == 2'd3``, and ``update_valid`` is cleared by
-the same core reset. Without its own reset the flop therefore differs from
-the original in one case only. When the core reset is asserted on the edge
-right after a column's phase 3, so that a write is due, the original clears
-the strobe at once. The mutant keeps it for one more edge, and on that edge,
-still in reset, it writes ``write_word`` (the newest averages of that column)
-to address 0, because ``write_address`` has already been cleared. On the next
-edge it samples the cleared ``update_valid`` and agrees with the original
-from then on. A strobe that starts at 1 at power-up gives at most the same
-single write to address 0.
+* ``slice_reset_reads`` holds the real sequencer, a lane's slot pipeline and
+  slice 2's aggregate, with every input of the sequencer free and the core
+  reset free. Beside them runs the mutant's ``write_pending`` on the same D
+  input, and a tracker keeps the one address whose word the two slices may
+  hold differently. The proof shows that the slice never reads that address
+  while the words may differ, that the odd write never takes the place of a
+  read, and that no second address ever differs.
+* ``slice_reset_lockstep`` holds the real and the mutated aggregate on free
+  slots and costs, with the same power-up state apart from ``write_pending``,
+  and assumes equal read data after each read, which the first part shows.
+  The proof shows that every register but ``write_pending`` and all four
+  outputs stay equal.
 
-That write changes nothing that leaves the block:
+Both are unbounded proofs by k-induction (depth 24 and 8, with the clock
+gates modelled in the second), each passing base case and induction step, in
+about 30 s together. Together they give equal outputs of the aggregate in
+every cycle from any power-up state with the core reset held at the start, and
+the rest of the block sees slice 2 only through those outputs. Each proof
+fails as it must on a copy that also loses the reset of ``write_address``:
+the first at a read of the changed word 12 steps in, the second at the
+comparison of the registers on its first step. A single miter of both aggregates with a memory
+model was tried first; PDR ran for an hour without an answer and was dropped.
 
-* Word 0 of a cost slice is read only by column 511 (``read_address`` is
-  ``x + 1`` in 9 bits), for the next row's column 0. A row after the reset
-  always issues column 0 first, and column 0 writes word 0 two slots later,
-  long before its own column 511 reads it. A reset in between starts over in
-  the same way.
-* Column 0 of a row takes its old value from ``prefetch_word``, which is
-  loaded only through ``read_capture``. That flop is cleared by the reset, so
-  the extra write is never captured.
-* The read collision assertion is disabled in reset, and slots are invalid
-  in the cycle of the extra write, so no read meets it.
-* The macro is otherwise unchanged, and port 1 of a cost slice is unused.
+The proofs hold ``scan_en`` at 0 and let the core reset change only on a
+rising clock edge, as the reset synchronizer makes it. The slice macro is
+taken as a memory whose words start equal in both copies.
 
-So the mutant leaves a stale word 0 in slice 2 between the reset and the
-next row's column 0, and nothing reads it in that interval. This holds also
-when the first set after the reset is discarded. That set takes row index 0,
-so the next row (index 1) blends with the slice from before the reset, and
-it still reads word 0 only after its own column 0 has rewritten it.
+Mutant 100, engine_idle without the slot term
+---------------------------------------------
 
-In simulation the extra write happened 4 times in the eight runs and twice
-more in a private sweep that puts the core reset at eight consecutive cycles
-in mid-row, each followed by a set that is discarded after starting in order
-(every second time) and two good rows:
+``engine_idle`` is registered from ``!row_active_next & !valid_next``.
+Without the second term it rises at the start of the slot of the previous
+row's column 511 instead of one slot later, so a window that has lost its
+stream starts priming during that slot. The rule now in the plan (Pipeline
+and latency, Row start after priming) is that priming starts only from phase
+0 of the next slot, because the selects of column 511 still read the window
+in all four phases, and that a row then issues column 0 exactly 6, 7 or 8
+slots after column 511 (SHEAR 6 to 7, 8 to 9, 10), since view 8 always
+primes in that case.
 
-================================  =======  =====  ======  =========  ==============
-runs                              extra    port   word    reads of   word 0 equal
-                                  writes   diffs  diffs   word 0     again after
-                                                          while it   (cycles, by
-                                                          differs    column 0 write)
-================================  =======  =====  ======  =========  ==============
-eight runs of design.json         4        0      0       0          1174 to 1877
-reset sweep with discarded sets   2        0      0       0          2323
-================================  =======  =====  ======  =========  ==============
+The testbench checks every held row whose previous row's last result left
+with ``out_ready`` high for 40 cycles: its first result must leave 4 cycles
+after that last result (back to back) or 4 N cycles (after priming). A
+directed case in the stalls run sends the next set's views 0 to 7 early,
+drops ``out_ready`` for 300 cycles after output word 487 and 489 of the
+running row, and sends view 8 during the stall, so that a held row waits for
+priming. The bench fails if no such row was seen. With the unchanged RTL both
+rows start 32 cycles after the last result at SHEAR = 10 (59 cycles after
+their set's last word), 24 at SHEAR = 6 and 28 at SHEAR = 8. On a private copy
+with mutant 100 they start after 28 cycles and the stalls run fails::
 
-This is an argument backed by simulation, not a proof. An equivalence check
-of the module alone would show the extra write at the macro's pins, and a
-proof at the top would need the macro's function and the column order of the
-sequencer, which we did not set up. The check itself could not decide it for
-the same reason.
-
-Survivor 100, engine_idle without the slot term
------------------------------------------------
-
-``engine_idle`` is registered from ``!row_active_next & !valid_next``. With
-``!valid_next`` stuck at 1 it is ``!row_active_next`` alone. The two differ
-only when no row is active but the slot in flight is valid, which is exactly
-the slot of column 511. In the phase 3 that issues column 511 the original
-loads 0 and the mutant 1, and the mutant stays 1 through the four cycles of
-that slot. From the next phase 3 on the two agree again.
-
-``engine_idle`` is used only by the windows, where it lets a window that has
-lost its stream (``stream_ok`` low) start priming. So the mutant lets such a
-window start priming up to four cycles sooner, during column 511's slot. This
-does not disturb column 511. The first prime shift comes at the earliest on
-the edge that ends phase 3 of that slot (prime start, read request, read
-pending, staging valid), and the select registers take their last pixel for
-column 511 on that same edge, from the pixels before it. No row can start on
-that phase 3 either, because ``windows_ready`` is low while a window primes.
-
-The earlier prime reaches the ports only when the prime is what holds back
-the next row. A window loses its stream when its view's word 3 of the next
-set is not yet written when column 499 (at SHEAR 10) needs it, or when the
-set it streams into is discarded. The set then completes at least 124 cycles
-after that word 3, or after 1152 more words, so with ``out_ready`` high (one
-column every four cycles, 48 cycles from column 499 to 511) the set completes
-well after either prime has ended. Only a credit stall between column 499 and
-column 511 lets the set complete early enough. We built that case in a
-private run: views 0 to 7 and view 8's words 0 to 2 of the next set come
-early, ``out_ready`` drops after output word 480 + r of the row (r = 0 to 11)
-for 300 cycles, and the rest of view 8 is sent during the stall. The lockstep
-harness then shows the mutant's row start one slot early, with the same words
-in the same order:
-
-==================================  ===========  ============
-first result after the set's last   unchanged    mutant 100
-word, stall after word 482 to 491   RTL
-==================================  ===========  ============
-cycles                              58           54
-output words compared               12,288       0 differ
-==================================  ===========  ============
-
-With the stall after word 480 or 481 the stream is not lost and both give 30
-cycles. In the eight runs of design.json the mutant changes ``engine_idle`` in
-every row (36 to 232 cycles a run) and ``prime_start`` in 16 cycles of the
-stalls and order runs, but no row start and no port. Six more runs with
-other seeds (stalls, random, order and resets) gave the same result.
-
-No test was added for it. The earlier start is a better timing, not a wrong
-one: the specification bounds the latency only with ``out_ready`` high, and
-it gives no earliest start for a row, so a check that caught the mutant would
-have to pin the slower start of the present RTL, which no rule asks for.
-
-Open points
------------
-
-* The design plan says that priming never delays a row. This holds with
-  ``out_ready`` high. When credit stalls hold back the last columns of a row
-  after a window has lost its stream, the next row's first result leaves 58
-  cycles after its set's last word instead of 30, because the prime waits
-  for the last column. The testbench leaves latency unchecked within 64
-  cycles of a low ``out_ready``, so it does not see this. The plan should
-  either say that the bound assumes ``out_ready`` high through the end of the
-  previous row, or the prime would have to start earlier.
-* Mutant 106 is argued and simulated, not proved.
-* The two survivors remain in the check. The control draw stays at 18 of 20,
-  above its bar of 14.
+    ERROR stalls cycle 104437: row 41: first result 28 cycles after the last result of the row before, expected 4, or 32 after priming
 
 Commands
 --------
 
-The hand-mutated copies are build/m3/m100/rtl and build/m3/m106/rtl. The bench
-on a copy is ``make sim`` with the copy's sources in ``SIM_RTL`` and its own
-``SIM_DIR``. The lockstep harness (build/m3/lockstep.sh, with the wrapper
-build/m3/lockstep_top.sv and a private bench with the two directed cases)
-builds the unchanged and the mutated RTL together::
+========================================================  ==========================================
+run                                                       result
+========================================================  ==========================================
+``make -f tests/formal/formal.mk prove-slice-reset``      both proofs pass, 2 s and 26 s
+same, with the ``write_address`` copy                     both fail (base case, steps 12 and 1)
+``make sim`` (eight runs, Verilator)                      all pass, 17 s
+``make sim-poppy`` (eight runs, four-state)               all pass
+eight runs at SHEAR 6 and 8 (copies of the top)           all pass
+``make sim`` on a copy with mutant 100, stalls run        fails, two rows at 28 cycles
+sign-off, bench and mutants (below)                       bench pass (simulation 30.6 s), mutants
+                                                          pass: 30 of 30, control 19 of 20
+========================================================  ==========================================
 
-    make sim SIM_DIR=build/m3/m100/tb SIM_RTL="build/m3/m100/rtl/epi_pkg.sv ..."
-    build/m3/lockstep.sh m100
-    build/m3/lockstep.sh m106
-    signoff run signoff/asansol_epi.toml --only lock,design,bench,mutants -j 4 --out build/signoff/m3
+The sign-off run was::
 
-=======================================  ==================================
-run                                      result
-=======================================  ==================================
-``make sim``, unchanged RTL              8 runs pass, 21 s
-``make sim``, mutant 100 copy            8 runs pass (survives)
-``make sim``, mutant 106 copy            8 runs pass (survives)
-sign-off, lock, design, bench, mutants   all 30 of 30, control 18 of 20,
-                                         survivors 100 and 106, 7.5 min
-=======================================  ==================================
+    signoff run signoff/asansol_epi.toml --only bench,mutants -j 4 --out build/signoff/mutants-check
+
+The copies with mutations lived in a scratch folder outside the repository.
+
+Open points
+-----------
+
+* Mutant 106 stays a survivor in the sign-off count. The control draw is at
+  19 of 20, above its bar of 14.
+* The row-start check covers held rows only, and the directed case depends
+  on when view 8's window needs the next row's head words, which the plan does
+  not give to the cycle. The bench reports a miss if that case no longer makes
+  a row wait for priming.
