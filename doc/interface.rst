@@ -278,15 +278,15 @@ A set that the order check discards from its first word takes no row index
 either, so it shifts the frame boundary by one row. The same steps restore it,
 with ROWS_DONE still counted from the last core reset.
 
-What the registers show after a core reset alone, with the register values
-and clocks running on:
+What the registers show after a core reset alone:
 
 =====================  ====================  ====================================
 field                  source starts a new   source runs on
                        frame
 =====================  ====================  ====================================
 STATUS.ORDER_ERROR     0                     1 from the first word of the cut
-                                             row, until CLEAR_ERROR is taken
+                                             row that the block takes, until
+                                             CLEAR_ERROR is taken
 COUNTS.SETS_DROPPED    0                     1, the cut set
 COUNTS.ROWS_DONE       rows finished since   rows finished since the reset
                        the reset
