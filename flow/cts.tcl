@@ -181,6 +181,11 @@ proc rebuild_as_tree {root prefix} {
   }
 }
 
+# Clock gates by location
+# The copies go in before the scan enable tree is built, so that their test enable pins join it.
+source [file join [file dirname [info script]] clock_plan.tcl]
+split_clock_gates $clock_gate_fanout $clock_gate_span
+
 # Roots: the test ports, and every net behind which the asynchronous set and reset pins of many
 # flops hang. The test ports are constant under the functional constraints, so the repairs would
 # never buffer them.
@@ -223,9 +228,37 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # Clock trees
+# The trees are planned from the pins (clock_plan.tcl) down to the registers, and kept as they are.
+set trunk_cells {}
+set trunk_nets {}
+set tap_nets {}
+set branch_taps {}
+build_trunk clk $clock_trunk_branching clk_trunk $clock_trunk_segment
+build_trunk reg_clk $reg_clock_trunk_branching reg_clk_trunk $clock_trunk_segment
+global_connect
+# Room beside each trunk cell for its pins' way up to met4
+set_placement_padding -instances [get_cells [lmap inst $trunk_cells {$inst getName}]] \
+  -left $trunk_cell_padding -right $trunk_cell_padding
+detailed_placement
+report_trunk_nets [file join $::env(FLOW_DIR) reports cts.trunk_plan.rpt]
 create_ndr -name $clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
-clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
-report_cts -out_file [file join $::env(FLOW_DIR) reports cts.clock_tree.rpt]
+
+# Tap balance, in two rounds, with the trunks priced at the capacitance of a double-width wire.
+# The trunks are priced by the layers that they will take; signals by met1's values.
+set_propagated_clock [all_clocks]
+foreach {layer resistance capacitance} $trunk_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach round {1 2} {
+  estimate_parasitics -placement
+  balance_taps $tap_delay_buffer $tap_stage_delay
+  global_connect
+  detailed_placement
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+estimate_parasitics -placement
+report_tap_arrivals
 
 # Propagated clocks, and the port budgets measured from the built trees
 set ::clock_tree_built 1

@@ -59,8 +59,9 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement -prefix $filler_prefix [concat $decap_cells $fill_cells]
   global_connect
+  lassign [clock_nets] trunks leaves
   detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \
-    -droute_end_iter $route_iterations -verbose 1
+    -droute_end_iter $route_iterations -verbose 1 {*}[first_route_options $trunks]
 } else {
   puts "ECO: nothing to repair"
 }

@@ -30,8 +30,105 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Antennas on the trunks
+# A trunk runs on met4 and met5 alone, so all of its metal counts against each buffer input that it
+# reaches, and the router would mend that with bridges on the lower metals or diodes far off. Each
+# trunk longer than a few gcells gets a diode beside every load before the route instead.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+lassign [clock_nets] trunks leaves
+global_route -start_incremental
+set trunk_diodes 0
+foreach net $trunks {
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < round($trunk_diode_length * $dbu)} {
+    continue
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lassign [$load getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master "trunk_diode_$trunk_diodes"]
+    $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr trunk_diodes
+  }
+  $net setDoNotTouch $kept
+}
+global_connect
+detailed_placement
+global_route -end_incremental
+puts "Trunk diodes: $trunk_diodes"
+
+# Overflow relief
+# The routes can end with a gcell edge or two over the reserved capacity, in dense register
+# arrays where the pins of neighbouring cells crowd met2. The cells under each such edge get two
+# sites of room on either side and are legalized again, and the touched nets routed again, until
+# no edge is over. The congestion report lists the edges over capacity after each route.
+proc overflow_boxes {report} {
+  set boxes {}
+  if {[file exists $report]} {
+    set listing [open $report]
+    foreach line [split [read $listing] \n] {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+      }
+    }
+    close $listing
+  }
+  return $boxes
+}
+
+proc relieve_overflow {report rounds reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set boxes [overflow_boxes $report]
+    puts "Overflow relief, round $round: [llength $boxes] gcell edges over capacity"
+    if {[llength $boxes] == 0} {
+      return
+    }
+    set crowded {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach area $boxes {
+        lassign [lmap value $area {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
+            [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+          lappend crowded [$inst getName]
+          break
+        }
+      }
+    }
+    file delete $report
+    global_route -start_incremental
+    set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
+    detailed_placement
+    global_route -end_incremental
+  }
+  set boxes [overflow_boxes $report]
+  if {[llength $boxes] > 0} {
+    puts "Overflow relief: [llength $boxes] gcell edges still over capacity"
+  }
+}
+relieve_overflow $congestion_report 4 7.0
+
 # Antennas
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+relieve_overflow $congestion_report 2 7.0
 check_placement -verbose
 set antenna_report [file join $::env(FLOW_DIR) reports global_route.antenna.rpt]
 puts "Antenna violations after repair: [check_antennas -report_file $antenna_report]"

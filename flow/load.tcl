@@ -24,6 +24,9 @@ if {[info exists corner_timing] && $corner_timing} {
 # own commands.
 proc keep_net_layers {nets layers} {}
 proc set_repair_price {area_per_period} {}
+proc first_route_options {nets} {
+  return {}
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -160,12 +160,51 @@ proc output_net {inst} {
   return $net
 }
 
+# Chain end
+# The scan output follows the last flop in functional mode too, so each chain ends on the flop with
+# an asynchronous reset or set that lies nearest its scan output pin. The output is then known
+# from reset on, where a data flop would leave it unknown until the first load.
+proc has_async_init {inst} {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc end_on_reset_flop {order port} {
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set position 0
+  foreach inst $order {
+    if {[has_async_init $inst]} {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    incr position
+  }
+  if {$best < 0} {
+    error "Scan chain to [$port getName] holds no flop with a reset or set"
+  }
+  return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
+}
+
 set listing [open [file join $::env(FLOW_DIR) scan_chains.txt] w]
 foreach pin $chain_pins chain $chains {
   set index [lindex $pin 0]
   lassign $chain domain west order
   set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
   set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
+  set order [end_on_reset_flop $order $scan_out]
 
   set previous [$scan_in getNet]
   foreach inst $order {

@@ -33,6 +33,10 @@ set cost_slice_pattern *aggregate*
 set macro_edge_channel 40.0
 set macro_pair_gap 60.0
 set macro_halo 5.0
+# Rows stop further short of the macros than the halo, so that the gcells against a macro face are
+# left to the escapes of its pins. With rows at the halo, global routing kept a gcell edge over
+# capacity at LB2's east face among window 4's registers (clock trials).
+set macro_row_halo 12.0
 
 # Pins
 set pin_hor_layer met3
@@ -99,12 +103,42 @@ set spread_tree_min_sinks 500
 # Clock tree
 # Trunks take twice the minimum width and spacing on met4 and met5. Met5 carries no signal, so its
 # tracks are laid for the trunks alone in the power grid step (see there).
-# At the typical corner the clock pins may see 150 ps of slew, which is about 0.25 ns at ss.
 set clock_trunk_rule clock_trunk
 set clock_trunk_width {met4 *2 met5 *2}
 set clock_trunk_spacing {met4 *2 met5 *2}
-set clock_max_slew 0.22
-set clock_max_skew 0.15
+# A gate copy drives its registers without a buffer: sdlclkp_4 gives 0.16 ns of slew into 52 fF
+# at tt, so a copy takes at most 8 registers within 40 um.
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_fanout 8
+set clock_gate_span 40.0
+# The trunk's clkbuf_16 gives 0.29 ns of slew into 0.18 pF at ss, and 0.41 ns into 0.25 pF.
+# Trunk nets of 300 um and more took 0.22 fF/um with their pins on the slow extraction (clock
+# trials), so a segment runs 400 um at most (see the plan, Clock structure).
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_segment 400.0
+# The platform's estimate gives met4 and met5 0.15 fF/um; the trunks are priced at 0.22 fF/um and
+# the resistance of twice the width, in kohm/um.
+set trunk_layer_rc {met4 7.835e-05 2.2e-04 met5 8.905e-06 2.2e-04}
+# clk: four levels of halves and one of eighths, 128 regions of some 30 pins; reg_clk: eight
+set clock_trunk_branching {2 2 2 2 8}
+set reg_clock_trunk_branching {8}
+# A leaf buffer drives at most 12 free registers or macro clock pins within 80 um.
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_fanout 12
+set leaf_span 80.0
+# A macro clock pin further than this from its region's centre gets a buffer of its own.
+set macro_reach 200.0
+set macro_segment 300.0
+# A tap drives at most 12 clock gates or leaf buffers within 150 um; a region with more gets more
+# taps on its branch.
+set tap_fanout 12
+set tap_span 150.0
+set trunk_cell_padding 4
+set branch_offset 0.25
+# Taps whose registers are early wait behind clkbuf_16 stages of about 0.25 ns each at ss. A
+# smaller buffer's input breaks the antenna rule under 50 um of trunk without a diode.
+set tap_delay_buffer sky130_fd_sc_hd__clkbuf_16
+set tap_stage_delay 0.25
 
 # Timing repair
 # The hold margin covers the spread between the flow's extraction and the sign-off extraction at
@@ -127,6 +161,8 @@ set eco_hold_margin 0.02
 set routing_adjustment 0.25
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+# Trunks over this half perimeter get a diode at each load before the route.
+set trunk_diode_length 100.0
 
 # Detailed routing
 # Decap and fill cells take every gap before the route, since the decap's li1 and contacts are
