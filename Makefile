@@ -57,6 +57,7 @@ all: place
 -include tools/sim.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+include scripts/clock_checks.mk
 
 # Stages and their stamps
 # Each stage is remade when the content of its inputs changes, not their dates. scripts/stamp.sh
@@ -112,7 +113,7 @@ scan_swap_input := $(FLOW_DIR)/pdn.odb $(SYNCHRONIZERS)
 global_place_input := $(FLOW_DIR)/scan_swap.odb
 scan_stitch_input := $(FLOW_DIR)/global_place.odb
 detail_place_input := $(FLOW_DIR)/scan_stitch.odb
-cts_input := $(FLOW_DIR)/detail_place.odb
+cts_input := $(FLOW_DIR)/detail_place.odb flow/clock_plan.tcl
 global_route_input := $(FLOW_DIR)/cts.odb
 detail_route_input := $(FLOW_DIR)/global_route.odb
 eco_input := $(FLOW_DIR)/detail_route.odb
@@ -222,14 +223,6 @@ measure-outline: $(FLOW_DIR)/final.def
 measure-floorplan: $(FLOW_DIR)/floorplan.def
 	$(OWN_CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/floorplan.def $(OPENROAD) scripts/measure_outline.tcl
 
-# Clock-net slew at the slow corner, on the flow's parasitics unless sign-off's are named
-CLOCK_SLEW_SPEF ?= $(FLOW_DIR)/final.slow.spef
-
-check-clock-slew: $(FLOW_DIR)/final.def $(CLOCK_SLEW_SPEF)
-	$(OWN_CHECK_ENV) STD_LIB=$(STD_LIB) SRAM_LIB=$(SRAM_LIB) SDC=$(SDC) CHECK_DEF=$(FLOW_DIR)/final.def \
-	  CHECK_SPEF=$(CLOCK_SLEW_SPEF) SLEW_REPORT=$(FLOW_DIR)/reports/clock_slew.rpt \
-	  $(OPENROAD) scripts/check_clock_slew.tcl
-
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
 # Sign-off: every layout stage again from its inputs, the whole sign-off, then the own checks
@@ -276,3 +269,5 @@ clean-synth:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+-include scripts/handoff.mk

@@ -12,7 +12,6 @@ CLOCK_LIB_tt = $(TYP_LIB)
 
 # Inputs
 # A sign-off run is read with the DEF that it copied, so that its parasitics always match the layout.
-# Neither source is a prerequisite: the checks read what is there and never start a layout run.
 ifdef CLOCK_SIGNOFF_DIR
 CLOCK_DEF = $(CLOCK_SIGNOFF_DIR)/layout/final.def
 CLOCK_SPEF_ss = $(CLOCK_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
@@ -25,6 +24,8 @@ CLOCK_SPEF_ss = $(FLOW_DIR)/final.slow.spef
 CLOCK_SPEF_ff = $(FLOW_DIR)/final.fast.spef
 CLOCK_SPEF_tt = $(FLOW_DIR)/final.typ.spef
 CLOCK_DIR ?= $(BUILD)/clock/flow
+# The flow's own layout is made first when it is the one judged
+CLOCK_INPUTS = $(CLOCK_DEF) $(CLOCK_SPEF_ss) $(CLOCK_SPEF_ff) $(CLOCK_SPEF_tt)
 endif
 
 # One session for each corner, with that corner's library and parasitics alone
@@ -45,7 +46,7 @@ clock_verdict = failed=0; \
 # Clock slew
 # The specification's clock-net limit holds at ss and ff. The sign-off limit on the register clock
 # pins at tt is reported with its margin, and fails only when exceeded.
-check-clock-slew:
+check-clock-slew: $(CLOCK_INPUTS)
 	@mkdir -p $(CLOCK_DIR)
 	@sessions=(); \
 	$(call clock_session,check_clock_slew,ss,CLOCK_NET_SLEW_LIMIT=$(CLOCK_NET_SLEW_LIMIT) REGISTER_CLOCK_SLEW_LIMIT= SLEW_REPORT=$(CLOCK_DIR)/clock_slew_ss.rpt) \
@@ -55,7 +56,7 @@ check-clock-slew:
 	exit $$failed
 
 # Skew and insertion delay
-clock-report:
+clock-report: $(CLOCK_INPUTS)
 	@mkdir -p $(CLOCK_DIR)
 	@sessions=(); \
 	$(foreach corner,ss ff tt,$(call clock_session,clock_report,$(corner),CLOCK_REPORT=$(CLOCK_DIR)/clock_report_$(corner).rpt)) \

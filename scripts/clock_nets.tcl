@@ -58,14 +58,18 @@ proc trace_clock_nets {ports} {
   return [list $trunks $leaves]
 }
 
-# Shapes of a routed wire as {via layer xMin yMin xMax yMax}; a via gives its top layer
+# Shapes of a routed wire as {via layer xMin yMin xMax yMax taper}; a via gives its top layer.
+# On a net with a non-default rule, a path that the router writes without the rule is a taper
+# (DEF TAPER), which it draws at the default width on the way to a pin.
 proc wire_shapes {wire} {
   set shapes {}
+  set ruled [expr {[[$wire getNet] getNonDefaultRule] ne "NULL"}]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   while {[$paths getNextPath $path]} {
+    set taper [expr {$ruled && [$path cget -rule] eq "NULL"}]
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
@@ -73,7 +77,7 @@ proc wire_shapes {wire} {
       } else {
         set layer [$shape getTechLayer]
       }
-      lappend shapes [list [$shape isVia] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      lappend shapes [list [$shape isVia] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $taper]
     }
   }
   return $shapes

@@ -56,4 +56,7 @@ for index in design.layer_indexes():
     top.shapes(target).insert(shapes)
 print("gds: %s, %d cells, %d pin shapes copied to datatype 20" % (top.name, design.cells(), copied))
 
-design.write(gds_file)
+# Without time stamps the stream is the same for the same layout, and so is its digest.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+design.write(gds_file, options)

@@ -4,8 +4,25 @@
 set clock_ports {clk reg_clk}
 set trunk_layers {met4 met5}
 set width_factor 2.0
-# Wire within this reach of one of the net's pins is taken as pin access.
-set pin_reach 3.0
+# Pin access: wire within the first reach of one of the net's pins, and a taper within the second.
+# A buffer's pin lies on li1 or met1, and the router climbs to the trunk layers beside it,
+# stepping aside on met1 to met3 where a strap or a neighbour's pins cover it: in the clock trials
+# such steps ran up to 7.7 um from the pin, a gcell (6.9 um) and a little more. A taper is a path
+# that the router writes without the trunk's rule (DEF TAPER), at the default width, to meet a
+# pin from the trunk's layer and width; in the clock trials the longest ran 17 um from the pin
+# that it served. Any other wire off the trunk layers or width is a fault.
+set pin_reach 10.0
+set taper_reach 25.0
+
+proc near_pin {pins x_min y_min x_max y_max reach} {
+  foreach box $pins {
+    if {$x_min >= [$box xMin] - $reach && $x_max <= [$box xMax] + $reach &&
+        $y_min >= [$box yMin] - $reach && $y_max <= [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -20,6 +37,7 @@ if {[catch {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set reach [expr {round($pin_reach * $dbu)}]
+  set taper_span [expr {round($taper_reach * $dbu)}]
   lassign [trace_clock_nets $clock_ports] trunks leaves
 
   set listing [open $::env(TRUNK_REPORT) w]
@@ -42,23 +60,17 @@ if {[catch {
       continue
     }
     foreach shape [wire_shapes $wire] {
-      lassign $shape via layer x_min y_min x_max y_max
+      lassign $shape via layer x_min y_min x_max y_max taper
       if {$via} {
         continue
       }
       set layer_name [$layer getName]
       set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
       set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
-      set access 0
-      foreach box $pins {
-        if {$x_min >= [$box xMin] - $reach && $x_max <= [$box xMax] + $reach &&
-            $y_min >= [$box yMin] - $reach && $y_max <= [$box yMax] + $reach} {
-          set access 1
-          break
-        }
-      }
-      if {$access} {
+      if {[near_pin $pins $x_min $y_min $x_max $y_max $reach]} {
         set verdict "pin access"
+      } elseif {$taper && [near_pin $pins $x_min $y_min $x_max $y_max $taper_span]} {
+        set verdict "taper"
       } elseif {$layer_name ni $trunk_layers} {
         set verdict "FAIL layer"
         incr faults
