@@ -12,3 +12,11 @@ proc keep_net_layers {nets layers} {
 proc set_repair_price {area_per_period} {
   set_opt_config -area_per_period $area_per_period
 }
+
+# Options of detailed_route that route the given nets first and let them give way last
+proc first_route_options {nets} {
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  return [list -first_nets [lmap net $nets {$net getName}]]
+}
