@@ -75,7 +75,11 @@ model was tried first; PDR ran for an hour without an answer and was dropped.
 
 The proofs hold ``scan_en`` at 0 and let the core reset change only on a
 rising clock edge, as the reset synchronizer makes it. The slice macro is
-taken as a memory whose words start equal in both copies.
+taken as a memory whose words start equal in both copies. The first proof
+runs on ``clk`` alone, which is exact because its model keeps no flop behind
+a clock gate. The script asserts that (no latch, and every flop clocked by
+``clk``), and the same assertion fails on the model of the second proof,
+whose slice flops sit behind the gates.
 
 Mutant 100, engine_idle without the slot term
 ---------------------------------------------

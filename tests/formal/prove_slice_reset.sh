@@ -59,6 +59,12 @@ sby_file() {
     echo "prep -top $top"
     # the lockstep proof leaves the slice's own assertions to the other one
     [ "$kind" = lockstep ] && echo "chformal -assert -remove t:\$check a:src=epi_aggregate* %i"
+    # The reads proof runs on clk alone, which is exact only while every flop that its assertions
+    # depend on is clocked by clk itself, and none sits behind a clock gate.
+    if [ "$kind" = reads ]; then
+      echo "select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr %u %u"
+      echo "select -assert-none t:\$dff t:\$adff t:\$aldff t:\$dffe t:\$adffe t:\$dffsr %u %u %u %u %u w:clk %co1 %d"
+    fi
     echo
     echo "[files]"
     readlink -m tests/formal/sram_free_read.v
@@ -79,7 +85,7 @@ for name in reads lockstep; do
   timeout "$limit_s" sby -f "$work/$name.sby" > "$work/$name.log" 2>&1
   status=$?
   echo "$name: $(( $(date +%s) - start )) s, exit $status"
-  grep -e 'summary: engine' -e 'failed assertion' -e 'DONE' "$work/$name.log" | sed 's/^SBY [0-9:]* \[[^]]*\] /  /'
+  grep -e 'summary: engine' -e 'failed assertion' -e 'DONE' "$work/$name.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] /  /'
   if [ "$status" != 0 ] || ! grep -q 'DONE (PASS, rc=0)' "$work/$name.log" || \
      ! grep -q 'returned pass for basecase' "$work/$name.log" || \
      ! grep -q 'returned pass for induction' "$work/$name.log"; then
