@@ -9,8 +9,14 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set_global_routing_layer_adjustment met1-met4 $routing_adjustment
+# The router writes its congestion report only where some gcell edge is over capacity, so the
+# report goes before every route, and what is left after one is that route's own.
 set congestion_report [file join $::env(FLOW_DIR) reports global_route.congestion.rpt]
-global_route -congestion_report_file $congestion_report -verbose
+proc fresh_route {args} {
+  file delete $::congestion_report
+  global_route {*}$args
+}
+fresh_route -congestion_report_file $congestion_report -verbose
 
 # Repair on the global routes
 # Cells that the repairs add or move are legalized and their nets routed again.
@@ -18,7 +24,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+fresh_route -end_incremental
 
 # Hold buffers can land far from their loads, so slew is repaired again after them.
 estimate_parasitics -global_routing
@@ -28,7 +34,7 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+fresh_route -end_incremental
 
 # Antennas on the trunks
 # A trunk runs on met4 and met5 alone, so all of its metal counts against each buffer input that it
@@ -66,7 +72,7 @@ foreach net $trunks {
 }
 global_connect
 detailed_placement
-global_route -end_incremental
+fresh_route -end_incremental
 puts "Trunk diodes: $trunk_diodes"
 
 # Overflow relief
@@ -113,11 +119,10 @@ proc relieve_overflow {report rounds reach_um} {
         }
       }
     }
-    file delete $report
     global_route -start_incremental
     set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
     detailed_placement
-    global_route -end_incremental
+    fresh_route -end_incremental
   }
   set boxes [overflow_boxes $report]
   if {[llength $boxes] > 0} {
@@ -127,6 +132,7 @@ proc relieve_overflow {report rounds reach_um} {
 relieve_overflow $congestion_report 4 7.0
 
 # Antennas
+file delete $congestion_report
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 relieve_overflow $congestion_report 2 7.0
 check_placement -verbose
