@@ -58,6 +58,7 @@ all: place
 -include tools/equiv.mk
 -include scripts/checks.mk
 include scripts/clock_checks.mk
+-include tests/formal/formal.mk
 
 # Stages and their stamps
 # Each stage is remade when the content of its inputs changes, not their dates. scripts/stamp.sh
