@@ -1,7 +1,7 @@
 Asansol-EPI design review
 =========================
 
-The plan was reviewed before design work by engineers who had only the
+The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 review of the plan added the cases R2-1 to R2-5. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
@@ -73,11 +73,11 @@ First review
        nets a macro with few or no met3 tracks.
      - Every macro face with signal pins keeps a 40 um channel to the core
        edge.
-     - CI floorplan check; global route with no overflow on the write buses
-       (route-1: 233 nets, 97.3 mm routed against 84.9 mm of half perimeter).
-       Route-4: 234 nets, 96.6 mm against 88.4 mm, and one write-enable net
-       on a gcell edge one track over the adjusted capacity (free tracks
-       left, detailed route clean), so this is not yet shown in full
+     - CI floorplan check; global route with no overflow on any edge, the
+       write buses included: route-5, 235 write-bus nets, 65.6 mm of global
+       route against 59.1 mm of half perimeter, with the rows 12 um from the
+       macros and the cells under any edge left over capacity given room
+       (route-4 had left one write-enable net on an edge one track over)
    * - DR-8
      - medium
      - The macros' 0.04 ns slew limit on address and mask pins is met by no
@@ -152,9 +152,12 @@ Second review
      - A discarded set or a core reset alone moves every later frame
        boundary, and nothing in the stream resynchronizes it.
      - A discarded set that began in order counts as a row. After a core
-       reset alone the host restarts the frame with RESTART. A frame mark in
-       the stream needs a change to the source's interface and is open.
-     - ``order``, ``resets``
+       reset alone the first set completed is row 0 of a frame: the source
+       starts a new frame, or, where it ran on through the reset, the host
+       restores the boundary at the end of the source's frame with RESTART
+       (*Asansol-EPI interface*, Core reset alone).
+     - ``order``, ``resets`` (source restarts its frame; source runs on and
+       the host follows the procedure; a set discarded from its first word)
    * - R2-4
      - medium
      - A core reset shorter than a reg_clk cycle is missed by the register

@@ -46,8 +46,8 @@ file                                content
 ==================================  ================================================
 
 Check the set with ``sha256sum -c MANIFEST.sha256`` in that folder. The GDS
-writer puts the date into the file, so two streams of one layout have
-different digests.
+is written without time stamps, so two streams of one layout have the same
+digest.
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from constraints without ``set_driving_cell``, so that every arc is the
@@ -62,19 +62,19 @@ The mode files in ``constraints/`` source shared files, the grade fragment
 and the sign-off command's helper for the port budgets, so they cannot be
 read on their own. The two SDC files of the set are the timer's own record
 of each mode on the final layout (``write_sdc``) and need nothing else. The
-functional one equals the flow's ``final.sdc`` (route-4). They keep the boundary the
+functional one equals the flow's ``final.sdc``. They keep the boundary the
 block was signed off with: a ``sky130_fd_sc_hd__buf_2`` driving every input
 and 10 fF on every output, which the chip replaces with its real drivers and
 loads. The grade's derates on the SRAM name the macro's Liberty library, so
 a session that times the netlist with these files also loads the graded SRAM
 views, made by ``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
 
-The trunk report fails, and ``make handoff`` then exits 1 after the set is
-complete, with the report's status as the last line of ``trunks.summary``.
-In route-4, 207 trunk segments (1.27 mm of about 86 mm of trunk, mostly met3)
-are off met4 and met5 at double width, for the reasons given in the
-run record trunk-study. They lie inside the block and change nothing at its
-boundary.
+The trunk report passes on route-5: every trunk segment lies on met4 or
+met5 at twice the minimum width, apart from pin access as the report
+defines it (wire within 10 um of a pin of its net, and the router's tapers
+within 25 um). Were it to fail, ``make handoff`` would still complete the
+set and then exit 1, with the report's status as the last line of
+``trunks.summary``.
 
 Outline and pins
 ----------------
@@ -356,7 +356,7 @@ be applied with ``scan_mode`` low before functional use.
 
 In functional use ``scan_en`` and ``scan_mode`` are held low. The scan
 outputs then show the last flop of each chain, which is a functional flop,
-so they toggle with the data and must be ignored. In the four-state
-simulation of the routed netlist of route-4, ``scan_out`` bits 1, 5, 6 and 7
-stayed unknown after reset, because their chains end on data flops without a
-reset. A chip-level simulation will see the same.
+so they toggle with the data and must be ignored. Each chain ends on the
+flop with an asynchronous reset or set that lies nearest its output pin, so
+every ``scan_out`` bit is known from reset on: the four-state simulation of
+the routed netlist of route-5 showed no unknown output after reset.

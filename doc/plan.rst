@@ -294,6 +294,77 @@ left off the scan chains.
 The configuration and status crossings are described in *Asansol-EPI
 interface*, Clock-domain crossings.
 
+Clock structure
+---------------
+
+The clock trees are planned from the placed pins by ``flow/clock_plan.tcl``
+in the clock tree stage; no tree builder runs. The trials that led here are
+in the run record clock-trials.
+
+Clock gates by location
+  Synthesis gives each enable one gate, whose registers placement spreads
+  over up to 650 um; sixteen gates of the lanes overlapped in the middle of
+  the die. Each gate is copied, one copy for each group of at most 8 of its
+  registers within 40 um, and every copy sits among its own registers with
+  the gate's clock, enable and test enable: 100 gates and 1,552 copies.
+  Gates and copies are sdlclkp_4, which gives 0.16 ns of slew into 52 fF at
+  tt, so a copy drives its registers without a buffer.
+
+Trunk
+  The pins of a clock (register clock pins outside the gates, the gates'
+  clock pins and the macros' clock pins) are cut into regions of equal pin
+  count, by halves across the longer side of the pins each time. The ``clk``
+  trunk has four levels of halves and one of eighths, 128 regions of about
+  30 pins; ``reg_clk`` has one level of eighths. Each branch point lies at
+  the centroid of its children and has one clkbuf_16 for each child, a
+  quarter of the way towards it, so that the buffers of one point do not
+  crowd each other's pins. The port drives one clkbuf_16 beside it, and two
+  repeaters bring the clock 1135 um north to the top branch point in the
+  middle of the die.
+
+Regions
+  A region's clock gates and leaf buffers hang on taps at its centre, at
+  most 12 loads and 150 um to a tap. A leaf buffer drives at most 12
+  registers within 80 um, so gated and free registers both lie two cells
+  below their tap. A macro clock pin further than 200 um from its region's
+  centre (the write-port clocks at the macros' outer corners) gets a buffer
+  of its own beside the pin, fed by repeaters every 300 um, since that way
+  runs round the macro.
+
+Tap balance
+  Taps near the port, and those with fewer repeaters on their branch, are
+  early. Each tap is set the number of 0.25 ns stages (a lightly loaded
+  clkbuf_16 at ss) by which its latest register lies ahead of the latest
+  tap of its clock. The stages go in front of the highest branch buffer
+  that a group of such taps shares, as many as the least of them needs, and
+  the rest in front of the taps. Two rounds run on the placement estimates.
+  The macro clock pins are left out of the balance.
+
+Segment budget
+  clkbuf_16 gives 0.29 ns of slew into 0.18 pF and 0.41 ns into 0.25 pF at
+  ss. A trunk at twice the width and spacing took 0.22 fF/um with its pins
+  on the slow extraction, where the kit's estimate gives met4 and met5
+  0.15 fF/um, so the balance prices the trunk layers at 0.22 fF/um. A trunk
+  net runs at most 400 um between buffers, about 0.09 pF of wire, which
+  with its loads keeps the slew near 0.2 ns at ss. The wire's resistance
+  counts for little: twice-width met4 has 0.078 ohm/um and met5
+  0.009 ohm/um, 31 ohm for 400 um of met4 against some 670 ohm of driver.
+  The aim is 0.40 ns on every clock net at ss and ff with the flow's own
+  parasitics. Sign-off's read the worst clock pin 0.023 ns higher than the
+  flow's on trial clock-10a and 0.09 ns lower on route-4, so the segment
+  budget keeps the trunks near half the limit.
+
+Layers, antennas and routing
+  Trunks, from the port to the taps, are routed at twice the minimum width
+  and spacing on met4 and met5; leaf nets keep to met1 to met4. The
+  power-grid step lays one met5 track midway between each pair of met5
+  straps over the whole core, so a trunk can run at any row; met5 carries
+  no signal. A trunk drives only clkbuf_16 inputs (0.852 um2 of gate),
+  which under met4's side-area ratio of 400 take about 200 um of trunk
+  without a diode, and every trunk of 100 um or more gets a diode beside
+  each load before the route, good for about 1400 um. The router routes
+  the trunks first.
+
 Floorplan
 ---------
 
@@ -311,7 +382,8 @@ ninth macro (LB2) at the west middle::
      south edge: clk, rst_n, scan_ pins
 
 Every macro face with signal pins keeps a channel of at least 40 um to the
-core edge. Read faces look into the middle band. The line buffers write on
+core edge. The rows stop 12 um short of the macros, so that the gcells
+against a macro face are left to its pins' wires. Read faces look into the middle band. The line buffers write on
 port 0 from the channels along the north and south edges, fed from the input
 register beside the west pins. Each window sits at its line buffer's read face
 and sends 24 bits to each lane, so the long crossbar wires are 864

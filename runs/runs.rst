@@ -98,3 +98,21 @@ named in the first column, whose record is the .rst file of that name.
      - 0 (router)
      - n/a
      - n/a
+   * - clock-trials
+     - clock tree stage to routed layout, 17 trials of the clock structure
+     - +0.41 to -0.08 (flow)
+     - 0
+     - +0.05 to +0.09 (flow)
+     - 0 to 3 edges
+     - 0 (router)
+     - 31,932 at synthesis
+     - n/a
+   * - route-5
+     - routed, GDS, views at three corners
+     - +0.08 (flow)
+     - 0
+     - +0.07 (flow)
+     - 0
+     - 0 (router)
+     - 31,932 at synthesis, 44,717 logic
+     - 582,969 logic, 49.1% of the core
