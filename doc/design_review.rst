@@ -58,7 +58,7 @@ First review
        the cycle, inside the neighbours' setup windows.
      - Both resets are synchronized on assertion and release.
      - ``resets``; gate-level simulation with resets at several points of the
-       cycle, passed in signoff-1 and signoff-2 (gatesim, 16 of 16)
+       cycle, passed in signoff-1, signoff-2 and signoff-3 (gatesim, 16 of 16)
    * - DR-6
      - high
      - The first stage budget left out clock to Q, scan setup and the trunk
@@ -66,7 +66,9 @@ First review
      - Stage budget of about 9.2 ns (6 levels, 5 with a long hop), a transit
        register for the crossbar, latency recounted.
      - placed trial netlist within 0.6 ns of the period; full timing after the
-       clock tree, met in signoff-2 (setup +0.397 ns, hold +0.082 ns)
+       clock tree, met in signoff-2 (setup +0.397 ns, hold +0.082 ns) and in
+       signoff-3 with the planned clock trees (setup +0.096 ns, hold
+       +0.055 ns)
    * - DR-7
      - high
      - Line-buffer write faces turned flush to the core edge leave about 40
@@ -84,21 +86,22 @@ First review
        cell, and repair stops on it.
      - Run-time Liberty copy without that limit; the pins are listed as macro
        pins held to the SDC's 0.75 ns.
-     - sign-off timing with no slew item on those pins, held in signoff-1
-       and signoff-2 (no slew miss at all in signoff-2)
+     - sign-off timing with no slew item on those pins, held in signoff-1,
+       signoff-2 and signoff-3 (no slew miss at all in the last two)
    * - DR-9
      - low
      - The IR budget counted 8 mW a macro, but sign-off adds it to the
        Liberty's clock power.
      - Kept 8 mW on top, and the grid is sized for the reported total.
-     - sign-off power and ir, passed in signoff-1 (177 mW) and signoff-2
-       (177.9 mW, 1.07% drop)
+     - sign-off power and ir, passed in signoff-1 (177 mW), signoff-2
+       (177.9 mW, 1.07% drop) and signoff-3 (199.1 mW, 1.24% drop)
    * - DR-10
      - low
      - A 0.95 early derate on all cells gives the typical-only macros less
        than the required 10%.
      - 0.90 early and 1.166 late on the macros.
-     - sign-off sdc check, passed in signoff-1 and signoff-2 (23 of 23)
+     - sign-off sdc check, passed in signoff-1, signoff-2 and signoff-3
+       (23 of 23)
    * - DR-11
      - medium
      - A truncating recursion never rises the last 2^K - 1 steps, so a

@@ -8,8 +8,8 @@ supply enters on the north and south edges. Ports, registers and the behaviour a
 the ports are given in *Asansol-EPI interface*, and the function, clocking and
 budgets in *Asansol-EPI design plan*.
 
-Every figure here names the run that made it. The layout is route-4 (commit
-2149da8), and signoff-2 is the whole sign-off of that layout, which ended in
+Every figure here names the run that made it. The layout is route-5 (commit
+3507fc4), and signoff-3 is the whole sign-off of that layout, which ended in
 SIGNOFF PASS. Their records are in ``runs/``. The pin map and the scan chain
 table are generated from the layout by ``make pin-map`` and
 ``make scan-table``, which print the run in the table header. Figures that
@@ -52,8 +52,8 @@ digest.
 Each Liberty view is written in a session of its own with one corner loaded,
 from constraints without ``set_driving_cell``, so that every arc is the
 block's own. The views are timed on the flow's parasitics, which read the slow
-corner tighter than sign-off does (setup +0.03 ns in route-4 against
-+0.397 ns in signoff-2). Their arcs are referred to the ``clk`` and
+corner a little tighter than sign-off does (setup +0.08 ns in route-5
+against +0.096 ns in signoff-3). Their arcs are referred to the ``clk`` and
 ``reg_clk`` pins and include the block's clock trees. Every port is
 registered in flops, so no port arc passes through an SRAM, but the minimum
 period in the views covers paths through the macros and is an estimate.
@@ -81,7 +81,7 @@ Outline and pins
 
 The outline comes from 46% starting utilization at an aspect of 1.6:1, and
 the core is held at the size declared at RTL freeze. Measured by
-``make measure-outline`` on route-4:
+``make measure-outline`` on route-5:
 
 =======  ==========  ===========  ============
 outline  width (um)  height (um)  area (um2)
@@ -117,18 +117,19 @@ at the block's registers, not from the pin. The chip's clock tree must
 therefore treat each clock pin as a sink with the block's insertion delay,
 so that the neighbours' registers are balanced against the block's
 registers. The Liberty views carry this delay as clock-tree path arcs. The
-mean arrivals in signoff-2 were:
+mean arrivals in signoff-3 were:
 
 ===========  ==========  =========  ==========
 clock        ss 100 C    tt 25 C    ff -40 C
 ===========  ==========  =========  ==========
-``clk``      3.968 ns    2.165 ns   1.449 ns
-``reg_clk``  0.667 ns    0.383 ns   0.268 ns
+``clk``      4.693 ns    2.584 ns   1.737 ns
+``reg_clk``  1.207 ns    0.680 ns   0.462 ns
 ===========  ==========  =========  ==========
 
 The registers at the ports stay close to that mean. At ss the 339 port
-registers on ``clk`` were at most 0.293 ns from it, and the 57 on
-``reg_clk`` at most 0.003 ns (signoff-2).
+registers on ``clk`` were at most 0.262 ns from it, and the 57 on
+``reg_clk`` at most 0.021 ns (signoff-3). The trees themselves are described
+in *Asansol-EPI design plan*, Clock structure.
 
 Resets
 ~~~~~~
@@ -144,7 +145,7 @@ shorter than one period. Hold ``rst_n`` low for at least two ``clk`` cycles
 (24.24 ns) and ``reg_rst_n`` for at least two ``reg_clk`` cycles (80 ns), so
 that at least one edge samples it cleanly whatever its phase. The top-level
 testbench applies core resets of 1 to 20 ``clk`` cycles and register resets
-of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-2
+of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-3
 asserted each reset at several points of the cycle.
 
 Either reset can be applied alone, and the other domain keeps running:
@@ -249,27 +250,28 @@ The source on the west edge drives data straight from its SRAM read and
 samples ``in_ready`` into its read enable, which is why the west edge leaves
 the block only a third of the period.
 
-What the block meets against these budgets, from signoff-2 with sign-off's
+What the block meets against these budgets, from signoff-3 with sign-off's
 parasitics and the grade's derates:
 
 ==================================  =========  ============================================
 check                               slack      where
 ==================================  =========  ============================================
-setup, functional, ss               +0.397 ns  worst of the block, lane to aggregate
-setup, functional, tt               +2.171 ns  west input ``in_view[2]``
-setup, functional, ff               +2.769 ns  west input ``in_view[2]``
-output setup, functional, ss        +2.131 ns  ``in_ready``, worst output
-hold, functional, ff                +0.082 ns  worst of the block, inside the lanes
-output hold, functional, ff         +0.233 ns  ``reg_rdata[19]``, worst output
-setup, shift, ss                    +9.958 ns  worst of the block
-output setup, shift, ss             +20.12 ns  ``scan_out[1]``
-recovery, shift, ss                 +7.042 ns  ``rst_n`` to a clear pin
+setup, functional, ss               +0.096 ns  worst of the block, west input ``in_data[5]``
+setup, functional, tt               +1.960 ns  west input ``in_valid``
+setup, functional, ff               +2.645 ns  west input ``in_data[15]``
+output setup, functional, ss        +1.782 ns  ``in_ready``, worst output
+hold, functional, ff                +0.055 ns  worst of the block, write enable into an SRAM
+output hold, functional, ff         +0.233 ns  ``reg_ack``, worst output
+setup, shift, ss                    +9.937 ns  worst of the block
+output setup, shift, ss             +20.00 ns  ``scan_out[7]``
+recovery, shift, ss                 +7.711 ns  ``rst_n`` to a clear pin
 ==================================  =========  ============================================
 
 Slack of a path into or out of an SRAM is an estimate in every row, since
 the macro has a typical view only (derated by 1.166 late and 0.90 early at
 every corner) and its tables end at 0.04 ns of input slew and 27.6 fF of
-load. The worst paths named above do not touch a macro. Sign-off gives only
+load. Of the worst paths named above only the hold path into the SRAM's
+write enable touches a macro. Sign-off gives only
 the worst port path of each kind, so the slack at each west and east input
 at ss was not read out.
 
@@ -277,8 +279,8 @@ Power
 -----
 
 The supply nets are ``vccd1`` (1.8 V) and ``vssd1``. Sign-off estimated
-177.9 mW for the sustained workload of the testbench, with ``clk`` at
-12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-2). Every
+199.1 mW for the sustained workload of the testbench, with ``clk`` at
+12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-3). Every
 figure below is an estimate, because the SRAMs have no characterized power
 and the activity comes from a simulation without cell delays, which leaves
 out glitches.
@@ -287,10 +289,10 @@ out glitches.
 group                 power
 ====================  ========
 SRAMs                 113.2 mW
-sequential cells      29.7 mW
-clock tree            18.2 mW
-combinational cells   16.7 mW
-total                 177.9 mW
+sequential cells      29.4 mW
+clock tree            40.1 mW
+combinational cells   16.3 mW
+total                 199.1 mW
 ====================  ========
 
 Sign-off adds 8 mW to the Liberty power of each of the nine macros (72 mW in
@@ -317,8 +319,8 @@ li1 to met5 over the whole outline.
 IR drop
 ~~~~~~~
 
-The static drop in signoff-2 was 1.07% (19.3 mV) on ``vccd1`` and 1.09%
-(19.6 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
+The static drop in signoff-3 was 1.22% (22.0 mV) on ``vccd1`` and 1.24%
+(22.4 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
 at the typical corner. Both are estimates, as they rest on the power above.
 The worst point is the line-buffer macro at the west middle
 (``g_linebuf[2]``), which lies farthest from the north and south edges.

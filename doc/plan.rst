@@ -365,6 +365,17 @@ Layers, antennas and routing
   each load before the route, good for about 1400 um. The router routes
   the trunks first.
 
+Measured
+  On route-5 with sign-off's parasitics (signoff-3), by ``make
+  clock-report`` and ``make check-clock-slew``: the latest clock-net slew
+  is 0.301 ns at ss and 0.140 ns at ff, and the register clock pins see at
+  most 118 ps at tt. ``clk`` reaches its registers behind the gates 4.86 to
+  5.37 ns after the port at ss (late derates), with 0.54 ns of local skew
+  between the launch and capture registers of the worst paths; the far
+  macro clock pins come latest, up to 6.11 ns. ``reg_clk`` reaches its
+  registers 1.29 to 1.34 ns after its port. At ff ``clk`` arrives 1.78 to
+  2.28 ns after its port.
+
 Floorplan
 ---------
 

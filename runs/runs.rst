@@ -116,3 +116,12 @@ named in the first column, whose record is the .rst file of that name.
      - 0 (router)
      - 31,932 at synthesis, 44,717 logic
      - 582,969 logic, 49.1% of the core
+   * - signoff-3
+     - whole sign-off on route-5, SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.055
+     - n/a
+     - 0
+     - 31,923 (sign-off count)
+     - 582,969 logic
