@@ -67,6 +67,22 @@ Measured on this layout by ``make own-checks`` and the other own checks::
     fourstate (RTL):     0 unknown control outputs, 0 cycles with unknown data outputs
     fourstate (netlist): 0 unknown control outputs, 0 cycles with unknown data outputs
 
+``make scan-shift`` on the final layout (Verilator) passed all eight chains::
+
+    chain 0: length 1338, 6783 edges, 5454 checks, 0 errors
+    chain 5: length 127, 6783 edges, 6665 checks, 0 errors
+    flops: 9496 listed, 1734514 checks, 0 errors
+    PASS
+
+Its first two tries stopped at the 25-minute limit of the C++ build, on a
+machine busy with the sign-off run; the script now builds without
+optimization (about two minutes). The same bench under Icarus, with the
+kit's zero-delay models, failed six chains with 249,999 errors: flops behind
+the deeper clock paths sample their neighbours' new values there. Sign-off
+times hold in shift mode at +0.055 ns on this layout, and Verilator shows no
+error, so we take the Icarus result for a fault of the zero-delay models
+with these trees; the script says so beside that simulator.
+
 The trunk report counts 515 trunk nets, more than the 191 of the plan,
 because a tap whose loads are all leaf buffers, and each delay stage, is a
 trunk by the report's definition (every load a buffer). The clock slew

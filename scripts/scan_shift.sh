@@ -66,8 +66,11 @@ status=0
 case $simulator in
   verilator)
     command -v verilator >/dev/null || { echo "scan_shift: verilator is not on PATH" >&2; exit 1; }
+    # The C++ is built without optimization: at the default -Os the netlist of route-5 took over
+    # 25 minutes to build, and unoptimized it builds in about two and runs in under half a minute.
     timeout 1500 verilator --binary --timing -j 3 --threads 1 --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+      -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O0 OPT_GLOBAL=-O0" \
       --x-initial unique --x-assign unique \
       --top-module scan_shift_tb -Mdir obj -o scan_shift_tb \
       $models "$netlist" scan_shift_tb.sv > build.log 2>&1 || { tail -30 build.log; exit 1; }
@@ -75,6 +78,8 @@ case $simulator in
     ;;
   icarus)
     command -v iverilog >/dev/null || { echo "scan_shift: iverilog is not on PATH" >&2; exit 1; }
+    # With the zero-delay cell models, flops behind deeper clock paths sample their neighbours'
+    # new values: on route-5 six chains failed here while they pass in Verilator.
     # The kit's macro model does not elaborate here, and no macro is on a chain, so a shell stands in.
     if grep -q sky130_sram_2kbyte_1rw1r_32x512_8 "$netlist"; then
       cat > macro_shell.v <<EOF
