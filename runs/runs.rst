@@ -125,3 +125,12 @@ named in the first column, whose record is the .rst file of that name.
      - 0
      - 31,923 (sign-off count)
      - 582,969 logic
+   * - rebuild-1
+     - make signoff from a clean checkout, SIGNOFF PASS, same layout as route-5
+     - +0.096
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 31,923 (sign-off count)
+     - 582,969 logic
