@@ -140,7 +140,7 @@ package epi_model_pkg;
           smoothed[s][x] = 0;
     endfunction
 
-    // A core reset: the first set that completes after it is row 0 of a frame
+    // Core reset, after which the next complete set is row 0 of a frame
     function void reset();
       next_index = 0;
       restart_pending = 0;
@@ -177,7 +177,7 @@ package epi_model_pkg;
       return 1;
     endfunction
 
-    // Row start: index, and the pending configuration at a frame start
+    // Row start with its index, applying the pending configuration at a frame start
     function void start_row(bit apply_at_frame_start);
       if (restart_pending)
         row_index = 0;
@@ -240,7 +240,7 @@ package epi_model_pkg;
           cost[s][x] = compress(raw_cost(set, s, x), cost_shift);
     endfunction
 
-    // One row from costs already computed: recursion in state, box, selection into words
+    // Recursion, box and selection of one row from its costs
     function void finish_row(epi_core_state state, bit first_row, int k);
       int box [SLOPES];
       for (int s = 0; s < SLOPES; s++)

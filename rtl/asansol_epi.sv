@@ -173,7 +173,7 @@ module asansol_epi #(
     .rows_done               (rows_done)
   );
 
-  // Line buffer k holds views 2k and 2k+1; the last one holds view 8 alone.
+  // line buffer 4 holds view 8 alone
   assign read_request[9] = 1'b0;
   assign read_address[9] = 8'd0;
 
@@ -215,7 +215,7 @@ module asansol_epi #(
     );
   end
 
-  // Crossbar: each window sends three taps to each lane.
+  // crossbar, three taps from each window to each lane
   for (genvar l = 0; l < 4; l++) begin : g_crossbar
     for (genvar v = 0; v < 9; v++) begin : g_view
       assign lane_taps[l][v*24 +: 24] = window_taps[v][l*24 +: 24];

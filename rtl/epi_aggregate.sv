@@ -48,7 +48,7 @@ module epi_aggregate #(
     end
   end
 
-  // cost slice port 0: read at phase 0, write one slot later at phase 1
+  // cost slice port 0, read in phase 0 and written in phase 1 of the next slot
   logic        read_now;
   logic [8:0]  read_address;
   logic        read_capture;
@@ -218,7 +218,7 @@ module epi_aggregate #(
     logic       clk_history;
     logic [7:0] past [4];
 
-    // history of slope 4*LANE+p, loaded once a column; the newest entry is also its write byte
+    // history of slope 4*LANE+p, whose newest entry is also its byte of the write word
     // Column 0 fills the whole history, which is the clamp of the box at the left edge.
     epi_clock_gate u_gate_history (.clk(clk), .enable(update_load[p]), .test_enable(scan_en), .gated_clk(clk_history));
 

@@ -1,9 +1,8 @@
-// Input register, order check and line-buffer write bus
 // Every accepted word is registered at the pins and checked in the next cycle against the expected
-// view and word. Words in order are written to the line buffers, and a word out of order discards
-// the set in progress, after which the input drops words up to the next in_last of view 8. The word
-// that would complete a set is held off while the running row has more than three cycles of column
-// issue left.
+// view and in_last. Words in order go out on the line-buffer write bus, and a word out of order
+// discards the set in progress, after which the input drops words up to the next in_last of view 8.
+// The word that would complete a set is held off while the running row has more than three cycles
+// of column issue left.
 module epi_input #(
   parameter int SHEAR = 8
 ) (
@@ -54,7 +53,7 @@ module epi_input #(
   logic        hold;
   logic [8:0]  head_event;
 
-  // Pins go straight to flops: the port leaves no time for logic in front of them.
+  // Pins go straight to flops because the west budget leaves no time for logic in front of them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -141,8 +140,9 @@ module epi_input #(
     end
   end
 
-  // First words of each view in the set being written. A flag is set on the edge that writes its
-  // last head word into the macro, so a window read of them comes strictly after the write.
+  // head words written, one flag a view
+  // A flag is set on the edge that writes the view's last head word into the macro, so a window
+  // read of the head words comes strictly after the write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_event <= 9'd0;
@@ -159,10 +159,11 @@ module epi_input #(
     end
   end
 
-  // Ready hold-off for the completing word. The next word to reach the pins after this cycle is
-  // either the next expected one or, when a word is accepted on this edge, the one after it.
-  // in_valid is used here directly: one gate in front of the in_ready flop fits the west budget,
-  // and holding ready without a transfer would stall word 126 as well.
+  // ready hold-off for the completing word
+  // The next word at the pins after this cycle is the next expected one, or the one after it when
+  // a word is accepted on this edge. in_valid is used directly because one gate in front of the
+  // in_ready flop fits the west budget, and holding ready without a transfer would also stall
+  // word 126.
   assign waiting = !word_valid & !dropping;
   assign after_at_final = (word_in_order & expect_final_view & (expect_word == 7'd126))
                         | (waiting & expect_final_view & expect_last);

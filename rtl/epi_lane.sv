@@ -1,7 +1,8 @@
-// Slope lane. In phase p it scores hypothesis 4*LANE+p for the column in its slot: each outer view's
-// three taps are interpolated to quarter pixels in intensity and gradient, compared with the center
-// view, summed over the eight outer views and compressed to an 8-bit cost. The fraction of a view is a
-// constant of LANE, SHEAR and the phase, so we interpolate with a mux of shifted taps, not multipliers.
+// Slope lane. In phase p it scores hypothesis 4*LANE+p for the column in its slot. The three taps
+// of each outer view are interpolated to quarter pixels in intensity and gradient, compared with the
+// center view, summed over the eight outer views and compressed to an 8-bit cost. The fraction of a
+// view is a constant of LANE, SHEAR and the phase, so we interpolate with a mux of shifted taps
+// instead of multipliers.
 module epi_lane #(
   parameter int SHEAR = 8,
   parameter int LANE = 0

@@ -1,6 +1,4 @@
-// Line buffer of two views: writes on port 0, the two windows' reads on port 1.
-// Address is {row parity bank, view bit, word}. The windows of the even and odd view read in
-// alternate cycles, so at most one request is present.
+// Line buffer of two views, address {row parity bank, view bit, word}
 module epi_linebuf (
   input  logic        clk,
   input  logic        write_enable,
@@ -15,6 +13,7 @@ module epi_linebuf (
 
   logic [8:0] read_address;
 
+  // The even and odd windows read in alternate cycles, so at most one request is present.
   assign read_address = odd_request ? {odd_address[7], 1'b1, odd_address[6:0]}
                                     : {even_address[7], 1'b0, even_address[6:0]};
 

@@ -1,7 +1,8 @@
 // The register file runs on reg_clk and acknowledges each request one cycle after it first sees it.
-// Writes to FRAME_ROWS, TUNING or COMMAND send the register values to the core as a held bus under
-// a four-phase handshake, and the core asks for them again after its own reset through a level flag.
-// The core returns its status on a second handshake that restarts as soon as the last one ends.
+// The configuration goes to the core as a held bus under a four-phase handshake. It is sent once
+// after a register reset, after a write to FRAME_ROWS, TUNING or COMMAND, and when the core asks
+// for it after its own reset through a level flag. The status comes back on a second handshake
+// that restarts as soon as the last one ends.
 module epi_regs #(
   parameter int SHEAR = 8
 ) (
@@ -176,8 +177,9 @@ module epi_regs #(
 
   // Configuration sender
   // A new bus is loaded only when both request and synchronized acknowledge are low, so the bus
-  // never changes while the core may still capture it. The acknowledge synchronizer resets to 1:
-  // after a register reset we first wait for the core to drop an acknowledge it may still hold.
+  // does not change while the core may still capture it. The acknowledge synchronizer resets to 1
+  // because after a register reset we first wait for the core to drop an acknowledge it may still
+  // hold.
   assign config_load = !config_request && !config_acknowledge_seen && (config_waiting || config_needed_seen);
   assign config_busy = config_written || config_written_in_flight;
 
@@ -223,7 +225,7 @@ module epi_regs #(
   end
 
   // Configuration bus
-  // No reset on purpose: a register reset must not change the bus while the core may be taking it.
+  // Left without reset because a register reset must not change the bus while the core may take it.
   always_ff @(posedge reg_clk) begin
     if (config_load) begin
       config_bus_frame_rows <= frame_rows;

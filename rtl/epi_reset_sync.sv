@@ -1,5 +1,4 @@
-// Reset synchronizer for assertion and release, bypassed in scan mode.
-// The raw reset is sampled as data, so the domain enters and leaves reset on a clock edge.
+// Reset synchronizer for assertion and release, bypassed in scan mode
 module epi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -10,6 +9,7 @@ module epi_reset_sync (
   logic stage1;
   logic stage2;
 
+  // The raw reset is sampled as data, so the domain enters and leaves reset on a clock edge.
   always_ff @(posedge clk) begin
     stage1 <= rst_n_in;
     stage2 <= stage1;

@@ -1,8 +1,7 @@
 // Picks the best of the 16 slopes for each pixel and sends the depth word east. Each aggregate
-// delivers its four slopes in order, one a cycle, so every lane folds them into a summary of its
-// block (best, second best outside the best's neighbours, the neighbours' costs and the edge minima),
-// and two more merges give the whole range. The sub-step fit and the confidence then share a
-// four-step division, and the word goes through the output FIFO, which holds OUT_FIFO_DEPTH words
+// delivers its four slopes in order, one a cycle, and we fold them into a summary of that block,
+// after which two merge stages give the whole range. The sub-step fit and the confidence then share
+// a four-step division, and the word goes through the output FIFO, which holds OUT_FIFO_DEPTH words
 // counting the output register.
 module epi_select (
   input  logic           clk,
@@ -171,8 +170,9 @@ module epi_select (
   end
 
   // fit and confidence operands
-  // num = Bm - Bp can only be zero or have den >= |num| > 0, so a zero num also covers den = 0.
-  // |num| = den happens exactly when Bm or Bp equals B0, and then the offset is 8.
+  // With num = below - above and den = below + above - 2 best, num is zero or 0 < |num| <= den,
+  // so the test for a zero num also covers den = 0. |num| equals den only when below or above
+  // equals best, and the offset is then 8.
   logic        clk_operand;
   logic [3:0]  best_slope;
   logic [3:0]  below_slope;
@@ -272,7 +272,8 @@ module epi_select (
   end
 
   // result word
-  // offset = (q + 1) >> 1 with q = floor(16 |num| / den); below 16 it fits the low nibble of depth.
+  // offset = (q + 1) >> 1 with q = floor(16 |num| / den), at most 8, so it fits the low nibble
+  // of depth.
   logic [3:0]  offset_low;
   logic [3:0]  offset_high;
   logic [7:0]  depth_low;

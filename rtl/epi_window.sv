@@ -293,7 +293,7 @@ module epi_window #(
 
       assign taps[(lane*3+tap)*8 +: 8] = select_register;
 
-      // clamped index, as selected above
+      // clamped index, for the assertion below
       always_comb begin
         case (phase)
           2'd0:    base_index = BASE0;
