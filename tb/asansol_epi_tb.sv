@@ -146,7 +146,7 @@ module asansol_epi_tb;
   epi_input_model input_model;
 
 
-  // Random numbers: own generator, so every simulator sees the same stimulus
+  // Random numbers from a bench generator rather than $urandom, to give the same stimulus on any simulator
   class bench_random;
     longint unsigned state;
 
@@ -1065,8 +1065,8 @@ module asansol_epi_tb;
 
     flush_observations(it.start_cycle);
     branch_events(it.start_cycle, high);
-    // whether a discarded set that lands on a frame start applies the pending configuration, and
-    // whether it takes a pending restart, is left open: both outcomes are accepted
+    // A discarded set that lands on a frame start is accepted with or without the pending
+    // configuration applied, and with or without a pending restart taken.
     foreach (hypotheses[h]) begin
       if (hypotheses[h].restart_pending) begin
         other = hypotheses[h].copy();
@@ -1997,7 +1997,7 @@ module asansol_epi_tb;
       fail("STATUS.ORDER_ERROR not set by the rest of a row after a core reset");
     reg_read_word(ADDRESS_COUNTS, value);
 
-    // register reset alone while rows are flowing; a request held across its end, one in its first cycle
+    // register reset alone while rows flow, with a request held across its end and one in its first cycle
     reg_write_word(ADDRESS_FRAME_ROWS, 3);
     wait_cycles(config_window);
     for (int r = 0; r < 4; r++)
@@ -2466,7 +2466,7 @@ module asansol_epi_tb;
     read_all_registers();
   endtask
 
-  // Watchdog: every run must finish within its cycle budget
+  // Watchdog
   longint cycle_limit = 400000;
 
   always @(posedge clk)
@@ -2482,7 +2482,7 @@ module asansol_epi_tb;
     logic [31:0] id;
     longint unsigned seed;
 
-    // a port trace of a cycle range helps to read a failure
+    // port trace of a cycle range
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     if (!$value$plusargs("test=%s", test_name))
@@ -2514,7 +2514,7 @@ module asansol_epi_tb;
       hypotheses.push_back(first_state);
     end
 
-    // both resets from time zero; checking starts once they have acted
+    // both resets from time zero, checks once they have acted
     rst_n = 0;
     reg_rst_n = 0;
     repeat (4) @(posedge clk);

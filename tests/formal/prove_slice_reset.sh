@@ -1,7 +1,5 @@
 #!/bin/bash
-# Proves that cost slice 2 without the reset of write_pending gives the outputs of the RTL
-# Usage: prove_slice_reset.sh WORK_DIR [write_pending | write_address]
-# write_address adds a lost reset of the write address, a mutant that both proofs must reject.
+# Proves that cost slice 2 without the write_pending reset gives the outputs of the RTL: prove_slice_reset.sh WORK_DIR [write_pending | write_address]
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -12,12 +10,15 @@ mkdir -p "$work"
 
 # mutated copy of the aggregate
 # The lost reset leaves a plain flop that takes its D input on every edge, in reset too.
+# The plain flop goes in before the RTL's comment line on the tail sums, so a change to that
+# comment makes the check below fail.
 copy=$work/epi_aggregate_lost_reset.sv
 sed -e 's/^module epi_aggregate #(/module epi_aggregate_lost_reset #(/' \
     -e '/^      write_pending <= 1'"'"'b0;$/d' \
     -e '/^      write_pending <= update_valid && update_phase == 2'"'"'d3;$/d' \
     -e 's|^  // tail sums of pixels 510 and 511|  always_ff @(posedge clk)\n    write_pending <= update_valid \&\& update_phase == 2'"'"'d3;\n\n&|' \
     rtl/epi_aggregate.sv > "$copy"
+# The write_address mutation also loses the reset of the write address, a mutant that both proofs must reject.
 address_reset=1
 expected=7
 if [ "$mutation" = write_address ]; then
@@ -78,7 +79,7 @@ sby_file reads slice_reset_reads reads "-G ADDRESS_RESET=$address_reset" $common
 sby_file lockstep slice_reset_lockstep lockstep "" $common rtl/epi_aggregate.sv "$copy" \
   tests/formal/slice_reset_lockstep.sv
 
-# only a finished proof passes; a failed assertion, a time-out or an error does not
+# Only a finished proof passes, not a failed assertion, a time-out or an error.
 failed=0
 for name in reads lockstep; do
   start=$(date +%s)

@@ -82,7 +82,7 @@ module back_chain_tb;
 
   int seed;
 
-  // coverage of the cases that matter
+  // corner cases seen, printed at the end
   int seen_tail_flush = 0;
   int seen_tail_column = 0;
   int seen_fit_up = 0;

@@ -86,7 +86,7 @@ module front_tb #(
         w.view = 4'(v);
         w.last = (k == 127);
         w.gap = (v == 0 && k == 0) ? gap_before : 0;
-        // fault 1: view 5 sent twice; fault 2: in_last on word 100 of view 8
+        // fault 1 sends view 5 twice, fault 2 ends the set with in_last on word 100 of view 8
         if (fault_kind == 2 && v == 8 && k == 100) begin
           w.last = 1'b1;
           words.push_back(w);

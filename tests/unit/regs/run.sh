@@ -1,6 +1,5 @@
 #!/bin/sh
-# Builds and runs the epi_regs unit testbench and exits non-zero on any failure.
-# Usage: run.sh [epi_regs source], with SEED, WORK and PLUSARGS from the environment.
+# Unit testbench of epi_regs in Verilator: run.sh [SOURCE], with SEED, WORK and PLUSARGS from the environment
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
