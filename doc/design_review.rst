@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 review of the plan added the cases R2-1 to R2-5. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
-that covers it. A run named in the last column is a run of the top-level
+that checks it. A name in the last column is a run of the top-level
 testbench (``+test=NAME``) or a flow or sign-off run recorded in ``runs/``.
 
 First review
@@ -19,7 +19,7 @@ First review
      - severity
      - failing case
      - fix
-     - covered by
+     - test or run
    * - DR-1
      - high
      - A core reset alone in mid-row with the source still running, or a
@@ -75,11 +75,12 @@ First review
        nets a macro with few or no met3 tracks.
      - Every macro face with signal pins keeps a 40 um channel to the core
        edge.
-     - CI floorplan check; global route with no overflow on any edge, the
-       write buses included: route-5, 235 write-bus nets, 65.6 mm of global
-       route against 59.1 mm of half perimeter, with the rows 12 um from the
-       macros and the cells under any edge left over capacity given room
-       (route-4 had left one write-enable net on an edge one track over)
+     - CI floorplan check, and global route with no overflow on any edge,
+       the write buses included. In route-5 the 235 write-bus nets took
+       65.6 mm of global route against 59.1 mm of half perimeter, with the
+       rows 12 um from the macros and the cells under any edge left over
+       capacity given room (route-4 had left one write-enable net on an edge
+       one track over).
    * - DR-8
      - medium
      - The macros' 0.04 ns slew limit on address and mask pins is met by no
@@ -132,7 +133,7 @@ Second review
      - severity
      - failing case
      - fix
-     - covered by
+     - test or run
    * - R2-1
      - high
      - When column issue resumes after a credit stall at an arbitrary cycle,
@@ -155,10 +156,10 @@ Second review
      - A discarded set or a core reset alone moves every later frame
        boundary, and nothing in the stream resynchronizes it.
      - A discarded set that began in order counts as a row. After a core
-       reset alone the first set completed is row 0 of a frame: the source
-       starts a new frame, or, where it ran on through the reset, the host
-       restores the boundary at the end of the source's frame with RESTART
-       (*Asansol-EPI interface*, Core reset alone).
+       reset alone the first set completed is row 0 of a frame. The source
+       then starts a new frame, or, where it ran on through the reset, the
+       host restores the boundary at the end of the source's frame with
+       RESTART (*Asansol-EPI interface*, Core reset alone).
      - ``order``, ``resets`` (source restarts its frame; source runs on and
        the host follows the procedure; a set discarded from its first word)
    * - R2-4

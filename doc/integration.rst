@@ -4,17 +4,17 @@ Asansol-EPI integration notes
 Asansol-EPI is placed in the chip as one flat hard block, ``asansol_epi``, on
 sky130hd. It holds nine 512 x 32 SRAMs, its own power grid, two clock trees
 (``clk`` at 82.5 MHz and ``reg_clk`` at 25 MHz) and eight scan chains, and its
-supply enters on the north and south edges. Ports, registers and the behaviour at
-the ports are given in *Asansol-EPI interface*, and the function, clocking and
-budgets in *Asansol-EPI design plan*.
+supply enters on the north and south edges. Ports, registers and the
+behaviour at the ports are given in the *Asansol-EPI interface*, and the
+function, clocking and budgets in the *Asansol-EPI design plan*.
 
-Every figure here names the run that made it. The layout is route-5 (commit
-3507fc4), and signoff-3 is the whole sign-off of that layout, which ended in
-SIGNOFF PASS. Their records are in ``runs/``. The pin map and the scan chain
-table are generated from the layout by ``make pin-map`` and
-``make scan-table``, which print the run in the table header. Figures that
-rest on the SRAM's typical-only timing view or on its slew tables, and every
-power figure, are marked as estimates.
+The layout described here is route-5 (commit 3507fc4), and signoff-3 is the
+whole sign-off of that layout, which ended in SIGNOFF PASS. Their records are
+in ``runs/``, and each figure below names the run that made it. The pin map
+and the scan chain table are generated from the layout by ``make pin-map``
+and ``make scan-table``, which print the run in the table header. Figures
+that rest on the SRAM's typical-only timing view or on its slew tables are
+marked as estimates, and so are all power figures.
 
 Hand-off set
 ------------
@@ -49,27 +49,28 @@ Check the set with ``sha256sum -c MANIFEST.sha256`` in that folder. The GDS
 is written without time stamps, so two streams of one layout have the same
 digest.
 
-Each Liberty view is written in a session of its own with one corner loaded,
-from constraints without ``set_driving_cell``, so that every arc is the
-block's own. The views are timed on the flow's parasitics, which read the slow
+Each Liberty view is written by a separate timer run with one corner loaded,
+from constraints without ``set_driving_cell``, so that the arcs belong to the
+block alone. The views are timed on the flow's parasitics, which read the slow
 corner a little tighter than sign-off does (setup +0.08 ns in route-5
 against +0.096 ns in signoff-3). Their arcs are referred to the ``clk`` and
 ``reg_clk`` pins and include the block's clock trees. Every port is
 registered in flops, so no port arc passes through an SRAM, but the minimum
 period in the views covers paths through the macros and is an estimate.
 
-The mode files in ``constraints/`` source shared files, the grade fragment
-and the sign-off command's helper for the port budgets, so they cannot be
-read on their own. The two SDC files of the set are the timer's own record
-of each mode on the final layout (``write_sdc``) and need nothing else. The
-functional one equals the flow's ``final.sdc``. They keep the boundary the
-block was signed off with: a ``sky130_fd_sc_hd__buf_2`` driving every input
-and 10 fF on every output, which the chip replaces with its real drivers and
-loads. The grade's derates on the SRAM name the macro's Liberty library, so
-a session that times the netlist with these files also loads the graded SRAM
-views, made by ``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
+The mode files in ``constraints/`` source common files, the grade fragment
+and the sign-off command's procedure that refers the port budgets to the
+mean clock arrival, so they cannot be read on their own. The two SDC files
+of the set are written by the timer for each mode on the final layout
+(``write_sdc``) and need nothing else. The functional one equals the flow's
+``final.sdc``. They keep the boundary that the block was signed off with, a
+``sky130_fd_sc_hd__buf_2`` driving each input and 10 fF on each output, and
+the chip replaces these with its real drivers and loads. The grade's derates
+on the SRAM name the macro's Liberty library, so a timing run on the netlist
+with these files must also load the graded SRAM views. These are made by
+``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
 
-The trunk report passes on route-5: every trunk segment lies on met4 or
+The trunk report passes on route-5. Every trunk segment lies on met4 or
 met5 at twice the minimum width, apart from pin access as the report
 defines it (wire within 10 um of a pin of its net, and the router's tapers
 within 25 um). Were it to fail, ``make handoff`` would still complete the
@@ -173,10 +174,10 @@ Core-only reset
 ~~~~~~~~~~~~~~~
 
 After ``rst_n`` alone the block takes the first row set that it completes as
-row 0 of a frame, wherever the source is in its own frame. The source should
-therefore start a new frame: the first word that it offers after the reset is
-view 0, word 0 of row 0, and it sends nothing more of the row that the reset
-cut. The frames then agree without any register access, and
+row 0 of a frame, wherever the source is in its frame. The source should
+therefore start a new frame. The first word that it offers after the reset
+is then view 0, word 0 of row 0, and it sends nothing more of the row that
+the reset cut. The frames then agree without any register access, and
 STATUS.ORDER_ERROR and COUNTS.SETS_DROPPED stay 0.
 
 A source that runs on through the reset sends the rest of the cut row, which
@@ -271,9 +272,8 @@ Slack of a path into or out of an SRAM is an estimate in every row, since
 the macro has a typical view only (derated by 1.166 late and 0.90 early at
 every corner) and its tables end at 0.04 ns of input slew and 27.6 fF of
 load. Of the worst paths named above only the hold path into the SRAM's
-write enable touches a macro. Sign-off gives only
-the worst port path of each kind, so the slack at each west and east input
-at ss was not read out.
+write enable touches a macro. Sign-off gives only the worst port path of
+each kind, so the slack at each west and east input at ss was not read out.
 
 Power
 -----
@@ -305,11 +305,11 @@ Power grid
 The grid has met1 rails, met4 straps running north to south (3.2 um wide,
 27.6 um apart for each net, the two nets alternating), and met5 straps
 running east to west (1.6 um wide, 27.2 um apart for each net). The met5
-straps cross the macros and join their met4 rings. Each met4 strap ends in a block pin at
-the north and the south edge, so the supply pins are the rows of met4 shapes
-in the table of supply pins above. The chip's grid must reach these pins
-from outside the block on both edges, with met4 stubs or a ring along the
-edges. The block has no met5 pin and takes no via from above.
+straps cross the macros and join their met4 rings. Each met4 strap ends in
+a block pin at the north and the south edge, so the supply pins are the rows
+of met4 shapes in the table of supply pins above. The chip's grid must
+reach these pins from outside the block on both edges, with met4 stubs or a
+ring along the edges. The block has no met5 pin and takes no via from above.
 
 Nothing of the chip may be routed over the block. Met5 inside it carries the
 power straps and the clock trunks on tracks midway between the straps, and
@@ -351,14 +351,15 @@ pin             use
 The tester shifts with ``scan_en`` and ``scan_mode`` high and both clocks at
 25 MHz (40 ns), which is the shift mode of the constraints. It holds
 ``rst_n`` and ``reg_rst_n`` high while shifting, since in scan mode they
-reach the clear pins directly. Capture runs with ``scan_en`` low and ``scan_mode``
-high. No capture mode is timed of its own. Its data paths are those of the
-functional mode, which is timed at 12.12 ns. After a test, both resets must
-be applied with ``scan_mode`` low before functional use.
+reach the clear pins directly. Capture runs with ``scan_en`` low and
+``scan_mode`` high. No separate capture mode is timed, because its data
+paths are those of the functional mode, which is timed at 12.12 ns. After
+a test, both resets must be applied with ``scan_mode`` low before
+functional use.
 
 In functional use ``scan_en`` and ``scan_mode`` are held low. The scan
 outputs then show the last flop of each chain, which is a functional flop,
 so they toggle with the data and must be ignored. Each chain ends on the
 flop with an asynchronous reset or set that lies nearest its output pin, so
-every ``scan_out`` bit is known from reset on: the four-state simulation of
+every ``scan_out`` bit is known from reset on. The four-state simulation of
 the routed netlist of route-5 showed no unknown output after reset.

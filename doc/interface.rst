@@ -4,10 +4,8 @@ Asansol-EPI interface
 Asansol-EPI takes the center row of nine views on a 32-bit stream from the
 west, returns one 16-bit depth word for every pixel on a stream to the east,
 and is configured through a request and acknowledge register port on the
-north edge. This document gives every port and register, the handshakes,
-what each reset does, and the outcome wherever two requests meet on one
-address or resource. The function itself is in the *Asansol-EPI design
-plan*, Function.
+north edge. The function that turns the views into depth words is specified
+in the *Asansol-EPI design plan*, Function.
 
 Ports
 -----
@@ -56,24 +54,25 @@ offer and withdraw words freely.
 Order
 ~~~~~
 
-A row set is 9 x 128 words: view 0 to view 8, each view as 128 consecutive
-words, pixels 0 to 511, the last one with ``in_last``. The input expects a
-view and a word number. A word is in order when its ``in_view`` equals the
+A row set is 9 x 128 words. It carries view 0 to view 8 in that order, each
+view as 128 consecutive words (pixels 0 to 511) whose last word has
+``in_last`` set. The input keeps the view and word number that it expects
+next. A word is in order when its ``in_view`` equals the
 expected view and its ``in_last`` is set exactly when the expected word is
 127. Each accepted word is checked:
 
 * A word in order is written to the line buffers. After word 127 of view 8
   the set is complete, and the input expects view 0, word 0 of the next set.
 * A word out of order sets the sticky ORDER_ERROR bit, counts one dropped set
-  in SETS_DROPPED, and discards the set in progress: every word written for it
-  is forgotten, and windows primed from it are primed again from the set that
-  replaces it. If the faulty word itself has ``in_view`` = 8 and ``in_last``,
-  it ends the discarded set, and the next word is expected to be view 0,
-  word 0. Otherwise the input takes and drops words up to and including the
-  next word with ``in_view`` = 8 and ``in_last``, and then expects view 0,
-  word 0.
+  in SETS_DROPPED, and discards the set in progress. The words written for
+  that set are forgotten, and windows primed from it are primed again from
+  the set that replaces it. If the faulty word itself has ``in_view`` = 8
+  and ``in_last``, it ends the discarded set, and the next word is expected
+  to be view 0, word 0. Otherwise the input takes and drops words up to and
+  including the next word with ``in_view`` = 8 and ``in_last``, and then
+  expects view 0, word 0.
 * A discarded set that began with a word in order takes a row index, as a
-  row would: it wraps with FRAME_ROWS and uses up a pending RESTART, so the
+  row would. It wraps with FRAME_ROWS and uses up a pending RESTART, and the
   next row gets the index after it. It applies no configuration even when its
   index is 0, so a pending configuration then waits for the next row that
   starts with index 0. A discarded set that began out of order, such as the
@@ -115,10 +114,11 @@ Output stream
 A word moves on a rising edge of ``clk`` with ``out_valid`` and ``out_ready``
 both high. While ``out_valid`` is high and ``out_ready`` low, ``out_valid``,
 ``out_data`` and ``out_last`` hold. While ``out_valid`` is low, ``out_data``
-and ``out_last`` keep the last word sent (0 after a core reset). Each processed row gives 512 words, pixel
-0 first, and ``out_last`` marks pixel 511. Rows leave in the order their sets
-completed. ``out_valid`` is low during a core reset, and words not yet taken
-when a core reset is asserted are lost.
+and ``out_last`` keep the last word sent (0 after a core reset). Each
+processed row gives 512 words, pixel 0 first, and ``out_last`` marks pixel
+511. Rows leave in the order their sets completed. ``out_valid`` is low
+during a core reset, and words not yet taken when a core reset is asserted
+are lost.
 
 A low ``out_ready`` stops column issue through the output credits once the
 output FIFO is full, and back-pressure then reaches ``in_ready``. No word is
@@ -131,11 +131,11 @@ The register port is synchronous to ``reg_clk``. The host raises ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata``, holds them until it sees
 ``reg_ack``, and then drops ``reg_req`` for at least one cycle before the next
 request. The engine acknowledges a request in the cycle after it first sees
-``reg_req`` high: ``reg_ack`` is high for exactly one cycle, ``reg_rdata``
-holds the read data in that cycle (0 for a write, and 0 in every cycle
-without ``reg_ack``), and a write takes effect on
-the same edge that raises ``reg_ack``. After an acknowledge the engine ignores
-``reg_req`` until it has seen it low.
+``reg_req`` high. ``reg_ack`` is then high for a single cycle, and ``reg_rdata``
+holds the read data in that cycle (0 for a write). In all cycles without
+``reg_ack``, ``reg_rdata`` is 0. A write takes effect on the same edge that
+raises ``reg_ack``. After an acknowledge the engine ignores ``reg_req`` until
+it has seen it low.
 
 During a register reset ``reg_ack`` stays low and no request is taken. A
 request that is held across the end of the reset is taken normally, and
@@ -165,7 +165,7 @@ offset  name                type  reset        fields
 
 * FRAME_ROWS and TUNING hold what the host wrote. They take effect in the core
   at the next frame start after the configuration has crossed.
-* COMMAND acts once: RESTART makes the next row to start after the command
+* COMMAND acts once. RESTART makes the next row to start after the command
   crosses row 0 of a new frame. CLEAR_ERROR clears ORDER_ERROR in the core.
   Writing 0 to a bit does nothing.
 * STATUS.ORDER_ERROR is set by the first out-of-order word after a core reset
@@ -177,9 +177,9 @@ offset  name                type  reset        fields
   discarded sets, both since the last core reset, modulo 2**16.
 
 STATUS bit 0, the APPLIED registers and COUNTS are copies of the core's state
-that cross from ``clk`` continuously. A read returns a copy at most about
-1 us old, and always one consistent copy: a read in the cycle in which the
-copy is renewed returns the old copy.
+that cross from ``clk`` continuously. A read returns one consistent copy that
+is at most about 1 us old. A read in the cycle in which the copy is renewed
+returns the old copy.
 
 Clock-domain crossings
 ----------------------
@@ -196,8 +196,8 @@ two flops. The register side loads the bus and raises the request:
 * whenever the core shows that it needs a configuration (see below).
 
 If a request is already in flight, a new cause waits for the handshake to end
-and then starts another one with the latest register values and every command
-bit written since. The core takes the bus into its pending configuration on
+and then starts another one with the latest register values and all command
+bits written since. The core takes the bus into its pending configuration on
 the synchronized request, acts on RESTART and CLEAR_ERROR at once, and raises
 the acknowledge. The pending configuration becomes the applied configuration
 when a row with row index 0 starts. A bus taken in the same cycle as such a

@@ -9,10 +9,9 @@ flat sky130hd block, ``asansol_epi``, with nine
 one depth pixel every four cycles: 20.6 Mpixel/s, or 512 x 384 depth maps at
 100 frames/s. The register port runs on its own 25 MHz clock ``reg_clk``.
 
-This document is the specification. It gives the function bit for bit, the
-pipeline, the memories, the clocks and resets, the floorplan and the budgets.
-What is seen at the ports and registers is in the *Asansol-EPI interface*
-document, which verification works from together with this one.
+This plan is the specification of the block. What is seen at the ports and
+registers is specified in the *Asansol-EPI interface*, and verification works
+from the two together.
 
 Function
 --------
@@ -115,9 +114,9 @@ Frames and configuration
 Rows carry a row index from 0 to FRAME_ROWS - 1, given when the row starts.
 The row after a row whose index is FRAME_ROWS - 1 or more has index 0, so
 FRAME_ROWS of 0 or 1 makes every row a frame start. A row with index 0 is the
-first row of a frame: its recursion starts at A = C, and the core applies the
-configuration that it holds at the moment the row starts. Every column of a
-row is computed with one configuration. The row index restarts at 0 after a
+first row of a frame. Its recursion starts at A = C, and the core applies the
+configuration that it holds at the moment the row starts. All columns of a
+row are computed with one configuration. The row index restarts at 0 after a
 core reset and after a frame-restart command.
 
 The input stream carries no frame mark. After a core reset alone the first set
@@ -141,10 +140,10 @@ Pipeline and latency
 
 Each column x takes four cycles, phases p = 0 to 3. In phase p, lane L
 evaluates hypothesis ``s = 4L + p``, so each lane covers a quarter of the shear
-range. Columns are issued only on a free-running four-cycle slot: the phase
-counter runs from reset and is never restarted, and a column always starts in
+range. Columns are issued only on a free-running four-cycle slot. The phase
+counter runs from reset and is not restarted, and a column always starts in
 phase 0. Every unit after the issue point therefore sees the same phase in
-the same slot position, and the cost-slice read and write never meet on one
+the same slot position, and the cost-slice read and write cannot meet on one
 port, whatever pauses the column issue takes.
 
 Processing of a row starts once its set is complete and the previous row has
@@ -186,8 +185,8 @@ Two rules keep the bound true whatever the input does.
   previous row has more than three cycles of column issue left. A waiting set
   is then admitted just in time to start back to back, even from a source
   that needs one cycle to present the word again after ready rises. Rows then
-  follow each other with no bubble, so the sustained rate is exactly 4 cycles
-  a pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
+  follow each other with no bubble. The sustained rate is then 4 cycles a
+  pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
 
 The latency and the rate assume ``out_ready`` high, through the end of the
 previous row too.
@@ -197,7 +196,7 @@ Row start after priming
 
 A window that has lost its stream primes once the engine is idle, which is
 from phase 0 of the first slot after the slot of the previous row's column
-511. It never starts during that slot, because the selects of column 511
+511. It does not start during that slot, because the selects of column 511
 still take pixels from the window's shift register in all four phases.
 Priming reads words 0 to ``(SHEAR + 2) / 4`` on the view's own read cycles
 (phases 0 and 2 for an even view, 1 and 3 for an odd one), one word every six
@@ -221,11 +220,11 @@ SHEAR  N
 =====  ==
 
 With ``out_ready`` high, the row's first result then leaves 4 N cycles after
-the previous row's last result, against 4 cycles for rows back to back. This
-is how credit stalls that hold back a row's last columns after a window has
-lost its stream put the next row's first result past the 36-cycle bound: at
-SHEAR = 10 it left 59 cycles after its set's last word in the testbench's
-stalls run.
+the previous row's last result, against 4 cycles for rows back to back. Note
+that this can put a row's first result past the 36-cycle bound. It happens
+when credit stalls hold back a row's last columns after a window has lost
+its stream. At SHEAR = 10 such a result left 59 cycles after its set's last
+word in the testbench's stalls run.
 
 Memories
 --------
@@ -298,29 +297,29 @@ Clock structure
 ---------------
 
 The clock trees are planned from the placed pins by ``flow/clock_plan.tcl``
-in the clock tree stage; no tree builder runs. The trials that led here are
-in the run record clock-trials.
+in the clock tree stage, and no tree builder runs. The trials that led to
+this structure are in the run record clock-trials.
 
 Clock gates by location
   Synthesis gives each enable one gate, whose registers placement spreads
-  over up to 650 um; sixteen gates of the lanes overlapped in the middle of
-  the die. Each gate is copied, one copy for each group of at most 8 of its
-  registers within 40 um, and every copy sits among its own registers with
-  the gate's clock, enable and test enable: 100 gates and 1,552 copies.
-  Gates and copies are sdlclkp_4, which gives 0.16 ns of slew into 52 fF at
-  tt, so a copy drives its registers without a buffer.
+  over up to 650 um, and sixteen gates of the lanes overlapped in the middle
+  of the die. We therefore copy each gate, one copy for each group of at
+  most 8 of its registers within 40 um. A copy sits among its registers and
+  takes the gate's clock, enable and test enable. This gives 100 gates and
+  1,552 copies. Gates and copies are sdlclkp_4, which gives 0.16 ns of slew
+  into 52 fF at tt, so a copy drives its registers without a buffer.
 
 Trunk
   The pins of a clock (register clock pins outside the gates, the gates'
   clock pins and the macros' clock pins) are cut into regions of equal pin
   count, by halves across the longer side of the pins each time. The ``clk``
-  trunk has four levels of halves and one of eighths, 128 regions of about
-  30 pins; ``reg_clk`` has one level of eighths. Each branch point lies at
-  the centroid of its children and has one clkbuf_16 for each child, a
-  quarter of the way towards it, so that the buffers of one point do not
-  crowd each other's pins. The port drives one clkbuf_16 beside it, and two
-  repeaters bring the clock 1135 um north to the top branch point in the
-  middle of the die.
+  trunk has four levels of halves and one of eighths, which give 128 regions
+  of about 30 pins. The ``reg_clk`` trunk has one level of eighths. Each
+  branch point lies at the centroid of its children and has one clkbuf_16
+  for each child, a quarter of the way towards it, so that the buffers of
+  one point do not crowd each other's pins. The port drives one clkbuf_16
+  beside it, and two repeaters bring the clock 1135 um north to the top
+  branch point in the middle of the die.
 
 Regions
   A region's clock gates and leaf buffers hang on taps at its centre, at
@@ -347,34 +346,35 @@ Segment budget
   0.15 fF/um, so the balance prices the trunk layers at 0.22 fF/um. A trunk
   net runs at most 400 um between buffers, about 0.09 pF of wire, which
   with its loads keeps the slew near 0.2 ns at ss. The wire's resistance
-  counts for little: twice-width met4 has 0.078 ohm/um and met5
-  0.009 ohm/um, 31 ohm for 400 um of met4 against some 670 ohm of driver.
-  The aim is 0.40 ns on every clock net at ss and ff with the flow's own
-  parasitics. Sign-off's read the worst clock pin 0.023 ns higher than the
-  flow's on trial clock-10a and 0.09 ns lower on route-4, so the segment
-  budget keeps the trunks near half the limit.
+  counts for little. Twice-width met4 has 0.078 ohm/um and met5
+  0.009 ohm/um, and 400 um of met4 is 31 ohm against some 670 ohm of
+  driver. The aim is 0.40 ns on every clock net at ss and ff with the
+  flow's parasitics. Sign-off's parasitics read the worst clock pin
+  0.023 ns higher than the flow's on trial clock-10a and 0.09 ns lower on
+  route-4, and to leave room for that difference the segment budget keeps
+  the trunks near half the limit.
 
 Layers, antennas and routing
   Trunks, from the port to the taps, are routed at twice the minimum width
-  and spacing on met4 and met5; leaf nets keep to met1 to met4. The
+  and spacing on met4 and met5. Leaf nets keep to met1 to met4. The
   power-grid step lays one met5 track midway between each pair of met5
-  straps over the whole core, so a trunk can run at any row; met5 carries
+  straps over the whole core, so a trunk can run at any row. Met5 carries
   no signal. A trunk drives only clkbuf_16 inputs (0.852 um2 of gate),
   which under met4's side-area ratio of 400 take about 200 um of trunk
-  without a diode, and every trunk of 100 um or more gets a diode beside
-  each load before the route, good for about 1400 um. The router routes
-  the trunks first.
+  without a diode. Every trunk of 100 um or more gets a diode beside each
+  load before the route, which is good for about 1400 um. The router
+  routes the trunks first.
 
 Measured
-  On route-5 with sign-off's parasitics (signoff-3), by ``make
-  clock-report`` and ``make check-clock-slew``: the latest clock-net slew
-  is 0.301 ns at ss and 0.140 ns at ff, and the register clock pins see at
-  most 118 ps at tt. ``clk`` reaches its registers behind the gates 4.86 to
-  5.37 ns after the port at ss (late derates), with 0.54 ns of local skew
-  between the launch and capture registers of the worst paths; the far
-  macro clock pins come latest, up to 6.11 ns. ``reg_clk`` reaches its
-  registers 1.29 to 1.34 ns after its port. At ff ``clk`` arrives 1.78 to
-  2.28 ns after its port.
+  These figures were measured on route-5 with sign-off's parasitics
+  (signoff-3) by ``make clock-report`` and ``make check-clock-slew``. The
+  latest clock-net slew is 0.301 ns at ss and 0.140 ns at ff, and the
+  register clock pins see at most 118 ps at tt. ``clk`` reaches its
+  registers behind the gates 4.86 to 5.37 ns after the port at ss (late
+  derates), with 0.54 ns of local skew between the launch and capture
+  registers of the worst paths. The far macro clock pins come latest, up to
+  6.11 ns. ``reg_clk`` reaches its registers 1.29 to 1.34 ns after its
+  port. At ff ``clk`` arrives 1.78 to 2.28 ns after its port.
 
 Floorplan
 ---------
@@ -394,11 +394,12 @@ ninth macro (LB2) at the west middle::
 
 Every macro face with signal pins keeps a channel of at least 40 um to the
 core edge. The rows stop 12 um short of the macros, so that the gcells
-against a macro face are left to its pins' wires. Read faces look into the middle band. The line buffers write on
-port 0 from the channels along the north and south edges, fed from the input
-register beside the west pins. Each window sits at its line buffer's read face
-and sends 24 bits to each lane, so the long crossbar wires are 864
-point-to-point bits rather than whole windows.
+against a macro face are left to its pins' wires. Read faces look into the
+middle band. The line buffers write on port 0 from the channels along the
+north and south edges, fed from the input register beside the west pins.
+Each window sits at its line buffer's read face and sends 24 bits to each
+lane, so the long crossbar wires are 864 point-to-point bits rather than
+whole windows.
 
 Signals use met1 to met4. Met5 carries only power and the clock trunks. The
 power grid is met1 rails, met4 vertical and met5 horizontal straps, and met5
@@ -428,7 +429,7 @@ slew                         0.75 ns on data nets, 0.40 ns on clock nets
 IR drop                      2% of 1.8 V = 36 mV on each rail at the typical corner
 ===========================  =====================================================
 
-The aging grade is applied to every corner: a late derate of
+The aging grade is applied at every corner. It gives a late derate of
 1.05 x 1.06 = 1.113 on all cells and 1.166 on the macros, and early derates of
 0.95 on cells and nets, 0.9215 on clock-path cells and 0.90 on the macros.
 
@@ -448,10 +449,11 @@ SHEAR  cells   logic area (um2)
 10     31,123  381,552
 =====  ======  =========================
 
-The shear range moves only the windows' selects and the lanes' taps, so even
-SHEAR = 10 stays about 14% below the estimate, and it was chosen. Nothing was
-added to reach the estimate. The core outline at 46% starting utilization
-follows from the frozen netlist and is given at RTL freeze.
+The shear range moves only the windows' selects and the lanes' taps. Even
+SHEAR = 10 stays about 14% below the estimate, and it was chosen as the
+setting nearest to it. Nothing was added to reach the estimate. The core
+outline at 46% starting utilization follows from the frozen netlist and is
+given at RTL freeze.
 
 The RTL was frozen at commit 9435bcc, with SHEAR = 10. Synthesis of the
 frozen RTL gives 31,318 cells. At 46% starting utilization and an aspect of
@@ -459,6 +461,6 @@ frozen RTL gives 31,318 cells. At 46% starting utilization and an aspect of
 2020.96 um (6,531,662 um2), as measured on the routed layout of route-2 by the
 outline script. After freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit. The outline stays as given. We
-later let synthesis time with 5% more late derate as room for the layout,
-which gave 31,932 cells for the same RTL, and the floorplan takes the frozen
-core for it (46.0%).
+later let synthesis time with 5% more late derate as room for the layout.
+That gave 31,932 cells for the same RTL (route-4), and the floorplan takes
+the frozen core for it (46.0%).
