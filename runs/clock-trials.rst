@@ -7,9 +7,9 @@ parasitics), the trunk rule (207 trunk segments off met4 and met5 at double
 width) and one gcell edge over capacity (DR-7). These trials replaced the
 stock tree, step by step, with the structure that the plan now describes
 (*Asansol-EPI design plan*, Clock structure). Each trial ran the layout from
-the clock tree stage on in a build folder of its own, at 8 threads (7 for
-the second of a pair run side by side), from the netlist of route-4
-(31,932 cells). Figures are the flow's own: slack after the ECO stage at ss
+the clock tree stage on, in a separate build folder at 8 threads (7 for the
+second of a pair run side by side), from the netlist of route-4 (31,932
+cells). The figures come from the flow: slack after the ECO stage at ss
 (setup) and ff (hold), the trunk report, and the clock slew check on the
 flow's parasitics at ss, ff and tt. Trunk faults are counted with the
 report's pin access as it stood in each trial (3 um up to clock-2, 10 um
@@ -123,27 +123,29 @@ from clock-3, tapers within 25 um from clock-10).
      - pass
      - one edge over capacity at LB2's east face stays after every round
 
-Sign-off's timing groups (slack, clocks, electrical) were run on clock-10a:
-setup +0.355 ns, hold +0.079 ns, clock-pin slew at tt 130.9 ps, all passed;
-the project's clock slew check on that run's parasitics read 0.393 ns at ss,
-at the write-port clock pin of LB3 (the reason for the macro feeds of
-clock-11).
+Sign-off's timing groups (slack, clocks, electrical) were run on clock-10a
+and all passed, with setup +0.355 ns, hold +0.079 ns and clock-pin slew at tt
+130.9 ps. Our clock slew check on the parasitics of that run read 0.393 ns at
+ss, at the write-port clock pin of LB3, which led to the macro feeds of
+clock-11. The other trials have no sign-off figures.
 
 Findings carried into the flow:
 
-* The tree builder's nets above the leaves are priced at the kit's 0.15
-  fF/um while the double-width trunks extract at about 0.22 fF/um, and it
-  leaves their slew to the taps; the planned structure sizes every net
-  itself and needs no tree builder.
-* A gate copy drives its registers directly only at 8 registers within
-  40 um (sdlclkp_4, 0.13 ns at tt); at 16 the tt clock-pin limit fails.
-* Every trunk level costs about 0.25 ns of insertion, and each nanosecond
+* The tree builder prices its nets above the leaves at the kit's 0.15
+  fF/um, while the double-width trunks extract at about 0.22 fF/um, and it
+  leaves their slew to the taps. The planned structure sizes each net itself
+  and needs no tree builder.
+* A gate copy can drive its registers directly only at 8 registers within
+  40 um (sdlclkp_4, 0.13 ns at tt). At 16 the tt clock-pin limit fails.
+* Each trunk level costs about 0.25 ns of insertion, and each nanosecond
   of insertion costs port paths about 0.17 ns under the grade's clock
-  derates, so the trunk has five levels and the last one fans out eight ways.
+  derates. The trunk therefore has five levels, and the last one fans out
+  eight ways.
 * Buffers of one branch point stand apart, tapers of the router within
-  25 um of a pin are pin access, and only clkbuf_16 inputs hang on a trunk.
-* Global routing's extra rounds stop at the same edge, always a gcell
-  against a macro face or inside a register array; rows 12 um from the
+  25 um of a pin count as pin access, and only clkbuf_16 inputs hang on a
+  trunk.
+* Extra rounds of global routing stop at the same edge, which is always a
+  gcell against a macro face or inside a register array. Rows 12 um from the
   macros and room for the cells under a remaining edge cleared it.
 
 The layout of this flow, built from the committed files, is route-5.

@@ -11,13 +11,13 @@ each. Two mutants of the control draw had survived the testbench:
   which shows no difference at the ports.
 
 Mutant 100 is now caught. The plan did not say when a window that has lost
-its stream may start priming, so the earlier start broke no rule. The plan now
-states the rule that the RTL follows and the row start that comes from it,
-and the testbench checks that row start. Mutant 106 is now proved equivalent
-at the outputs of its aggregate by our own proof. The sign-off check still
-counts 106 as a survivor, because its own proof cuts the slice macro out and
-so sees the extra write at the macro's pins. The sign-off run
-``mutants-check`` (bench and mutants only) reports::
+its stream may start priming, and the earlier start broke no rule. The plan
+now states the rule that the RTL follows and the row start that comes from
+it, and the testbench checks that row start. Mutant 106 is now proved
+equivalent at the outputs of its aggregate by a proof of ours. The sign-off
+check still counts 106 as a survivor, because the proof inside that check
+cuts the slice macro out and sees the extra write at the macro pins. The
+sign-off run ``mutants-check`` (bench and mutants only) reports::
 
     PASS  bench        12 of 12 items passed, 68 s
     PASS  mutants      2 of 2 items passed, 446 s
@@ -51,12 +51,12 @@ parts (``tests/formal``, run by ``make -f tests/formal/formal.mk
 prove-slice-reset``):
 
 * ``slice_reset_reads`` holds the real sequencer, a lane's slot pipeline and
-  slice 2's aggregate, with every input of the sequencer free and the core
+  slice 2's aggregate, with all inputs of the sequencer free and the core
   reset free. Beside them runs the mutant's ``write_pending`` on the same D
   input, and a tracker keeps the one address whose word the two slices may
   hold differently. The proof shows that the slice never reads that address
-  while the words may differ, that the odd write never takes the place of a
-  read, and that no second address ever differs.
+  while the words may differ, that the odd write does not take the place of
+  a read, and that no second address ever differs.
 * ``slice_reset_lockstep`` holds the real and the mutated aggregate on free
   slots and costs, with the same power-up state apart from ``write_pending``,
   and assumes equal read data after each read, which the first part shows.
@@ -68,10 +68,11 @@ gates modelled in the second), each passing base case and induction step, in
 about 30 s together. Together they give equal outputs of the aggregate in
 every cycle from any power-up state with the core reset held at the start, and
 the rest of the block sees slice 2 only through those outputs. Each proof
-fails as it must on a copy that also loses the reset of ``write_address``:
-the first at a read of the changed word 12 steps in, the second at the
-comparison of the registers on its first step. A single miter of both aggregates with a memory
-model was tried first; PDR ran for an hour without an answer and was dropped.
+fails as it must on a copy that also loses the reset of ``write_address``.
+The first fails at a read of the changed word 12 steps in, the second at the
+comparison of the registers on its first step. We first tried a single miter
+of both aggregates with a memory model, but PDR ran for an hour without an
+answer and we dropped it.
 
 The proofs hold ``scan_en`` at 0 and let the core reset change only on a
 rising clock edge, as the reset synchronizer makes it. The slice macro is
@@ -94,7 +95,7 @@ in all four phases, and that a row then issues column 0 exactly 6, 7 or 8
 slots after column 511 (SHEAR 6 to 7, 8 to 9, 10), since view 8 always
 primes in that case.
 
-The testbench checks every held row whose previous row's last result left
+The testbench checks each held row whose previous row's last result left
 with ``out_ready`` high for 40 cycles: its first result must leave 4 cycles
 after that last result (back to back) or 4 N cycles (after priming). A
 directed case in the stalls run sends the next set's views 0 to 7 early,
@@ -110,18 +111,18 @@ with mutant 100 they start after 28 cycles and the stalls run fails::
 Commands
 --------
 
-========================================================  ==========================================
-run                                                       result
-========================================================  ==========================================
-``make -f tests/formal/formal.mk prove-slice-reset``      both proofs pass, 2 s and 26 s
-same, with the ``write_address`` copy                     both fail (base case, steps 12 and 1)
-``make sim`` (eight runs, Verilator)                      all pass, 17 s
-``make sim-poppy`` (eight runs, four-state)               all pass
-eight runs at SHEAR 6 and 8 (copies of the top)           all pass
-``make sim`` on a copy with mutant 100, stalls run        fails, two rows at 28 cycles
-sign-off, bench and mutants (below)                       bench pass (simulation 30.6 s), mutants
-                                                          pass: 30 of 30, control 19 of 20
-========================================================  ==========================================
+====================================================================  ==========================================
+run                                                                   result
+====================================================================  ==========================================
+``make -f tests/formal/formal.mk prove-slice-reset``                  both proofs pass, 2 s and 26 s
+same, with the ``write_address`` copy                                 both fail (base case, steps 12 and 1)
+``make sim`` (eight runs, Verilator)                                  all pass, 17 s
+eight runs in four states in the simulator (make target in tools/)    all pass
+eight runs at SHEAR 6 and 8 (copies of the top)                       all pass
+``make sim`` on a copy with mutant 100, stalls run                    fails, two rows at 28 cycles
+sign-off, bench and mutants (below)                                   bench pass (simulation 30.6 s), mutants
+                                                                      pass: 30 of 30, control 19 of 20
+====================================================================  ==========================================
 
 The sign-off run was::
 
@@ -134,7 +135,7 @@ Open points
 
 * Mutant 106 stays a survivor in the sign-off count. The control draw is at
   19 of 20, above its bar of 14.
-* The row-start check covers held rows only, and the directed case depends
+* The row-start check looks at held rows only, and the directed case depends
   on when view 8's window needs the next row's head words, which the plan does
   not give to the cycle. The bench reports a miss if that case no longer makes
   a row wait for priming.

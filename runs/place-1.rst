@@ -5,7 +5,7 @@ The whole RTL at SHEAR 10 went through synthesis, the floorplan of the plan,
 taps, the power grid, the scan swap, global placement, scan stitching and
 detailed placement, with scan flops, clock gates, the grade's derates and
 uncertainty and the 0.75 ns slew limit of the func constraints in force
-(clocks ideal). Flow run of ``make place`` with 8 threads.
+(clocks ideal). The flow ran as ``make place`` with 8 threads.
 
 ======================================  =====================================
 figure                                  value
@@ -33,9 +33,9 @@ placed slack meets the target of no worse than -0.6 ns with no RTL change,
 so none was made. The lanes' final sum is the first stage to split if the
 clock tree and routing take that margin.
 
-The core reset was buffered by placement as a long chain (recovery slack
-+2.4 ns at an arrival of 9.7 ns); the clock-tree stage rebuilds it as a
-tree. The placer left the channels between the macros nearly empty, so no
-placement blockages were needed.
+Placement buffered the core reset as a long chain (recovery slack +2.4 ns
+at an arrival of 9.7 ns). The clock-tree stage rebuilds it as a tree. The
+placer left the channels between the macros nearly empty, and no placement
+blockages were needed.
 
 Not checked in this run: hold at the fast corner, clock trees, routing.

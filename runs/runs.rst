@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner
-with the grade's derates and uncertainty, in ns. Figures come from the run
-named in the first column, whose record is the .rst file of that name.
+The table has one row for each run that decided something. Setup slack is
+at the slow corner and hold slack at the fast corner unless the row names
+another, both with the grade's derates and uncertainty, in ns. Each figure
+comes from the run in the first column, and that run's record has the same
+name.
 
 .. list-table::
    :header-rows: 1

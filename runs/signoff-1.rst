@@ -1,9 +1,10 @@
 signoff-1: first whole sign-off run
 ===================================
 
-``signoff run signoff/asansol_epi.toml -j 10`` on the layout of route-1 (both
-modes; slow, typical and fast corners), 65 minutes, of which the DRC deck
-took 52. Verdict: SIGNOFF FAIL, 25 checks passed. The figures line::
+We ran ``signoff run signoff/asansol_epi.toml -j 10`` on the layout of
+route-1, in both modes at the slow, typical and fast corners. It took 65
+minutes, 52 of them in the DRC deck, and ended in SIGNOFF FAIL with 25 checks
+passed. The figures line::
 
     figures: bench_cycles_per_kpixel=4000 bench_row_latency_cycles=33 
     synth_cells=31264 die_area_um2=6.6424e+06 core_area_um2=6.5307e+06 
@@ -26,7 +27,7 @@ Checks that failed, with the report lines::
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for asansol_epi: run once with --record, and commit it
 
-Follow-up, each in its own commit before route-2:
+Each failed check got a fix in a separate commit before route-2:
 
 =============  ==============================================================
 check          fix
@@ -45,7 +46,7 @@ record         needs a whole run with ``--record``
 
 Findings of the design review that this run shows closed on route-1:
 DR-5 by gatesim (16 of 16, each reset at several points of the cycle), DR-8
-by electrical (no slew item on an unlisted macro pin; the only slew misses
-were on the reset tree), DR-9 by power (177 mW) and ir, DR-10 by sdc (23 of
-23). The mutation check passed its bars with three survivors; one of them
-(window priming never reset) is caught by the bench since.
+by electrical (no slew item on an unlisted macro pin, and the only slew
+misses were on the reset tree), DR-9 by power (177 mW) and ir, DR-10 by sdc
+(23 of 23). The mutation check passed its bars with three survivors. One of
+them (window priming without reset) has been caught by the bench since.

@@ -1,9 +1,10 @@
 signoff-2: whole sign-off on route-4
 ====================================
 
-``signoff run signoff/asansol_epi.toml -j 10 --record`` on the layout and
-GDS of route-4 (both modes; slow, typical and fast corners), 65 minutes, of
-which the DRC deck took 65 and LVS 36 in parallel with the rest. Verdict::
+We ran ``signoff run signoff/asansol_epi.toml -j 10 --record`` on the layout
+and GDS of route-4, in both modes at the slow, typical and fast corners. It
+took 65 minutes, with the DRC deck (65) and LVS (36) in parallel with the
+rest. The verdict::
 
     SIGNOFF PASS asansol_epi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -38,14 +39,27 @@ Other lines of the report::
     drc deck                  ran 236 KLayout rules, 0 markers
     routing                   0 of 45777 signal nets open, 0 violations, 0 shorts
 
-The misses of signoff-1 are all gone: structure and electrical since
-route-2, the GDS of the SRAM (lvs gds/macros) and the npc.2 notch beside
-and2_0 (drc) on this first run over the new stream.
+All misses of signoff-1 are gone. Structure and electrical have passed since
+route-2, and the SRAM's GDS (lvs gds/macros) and the npc.2 notch beside
+and2_0 (drc) pass on this first run over the new stream.
+
+=========================================  ==================  ==================
+figure                                     signoff-1           signoff-2
+=========================================  ==================  ==================
+verdict                                    SIGNOFF FAIL        SIGNOFF PASS
+checks passed                              25                  29
+setup slack (ns)                           0.19039             0.39665
+hold slack (ns)                            0.046131            0.082462
+data pins over 0.75 ns slew at ss          25                  0
+npc.2 DRC markers                          1                   0
+SRAM GDS in LVS                            differs             passes
+power (mW)                                 177.05              177.9
+=========================================  ==================  ==================
 
 Sign-off does not judge three of our items, which stay open in
 ``signoff/pending``. Its electrical check holds clock pins to the 0.75 ns
-data limit, so our clock-slew check reads the specification's 0.40 ns on
-sign-off's own slow-corner parasitics (``make check-clock-slew
+data limit, and our clock-slew check reads the specification's 0.40 ns on
+the slow-corner parasitics of sign-off (``make check-clock-slew
 CLOCK_SLEW_SPEF=build/signoff/whole2/parasitics/ss_100C_1v60.spef``)::
 
     Clock slew: 11773 clock pins, worst 0.484 ns, 46 over the limit

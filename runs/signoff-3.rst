@@ -1,12 +1,13 @@
 signoff-3: whole sign-off on route-5
 ====================================
 
-``signoff run signoff/asansol_epi.toml --record -j 10`` on the layout and
-GDS of route-5, in a clean clone of commit a79fbd1 whose build folder was
-route-5's (both modes; slow, typical and fast corners), 55 minutes, of which
-the DRC deck took 55 and LVS 30 in parallel with the rest. The lock check
-found no lock beside the clone; run in the project on the same commits
-(``--only lock``) it passed, 2 of 2. Verdict::
+We ran ``signoff run signoff/asansol_epi.toml --record -j 10`` on the layout
+and GDS of route-5, in both modes at the slow, typical and fast corners. It
+ran in a clean clone of commit a79fbd1 whose build folder was that of
+route-5, and took 55 minutes, with the DRC deck (55) and LVS (30) in parallel
+with the rest. The lock check found no lock beside the clone. Run in the
+project on the same commits (``--only lock``), it passed 2 of 2. The
+verdict::
 
     SIGNOFF PASS asansol_epi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -45,12 +46,25 @@ Other lines of the report::
     routing                   0 of 47557 signal nets open, 0 violations, 0 shorts
 
 Against signoff-2 on route-4, setup slack fell from +0.397 to +0.096 ns and
-power rose from 177.9 to 199.1 mW: the planned trees carry 1,646 clock gates
+power rose from 177.9 to 199.1 mW. The planned trees carry 1,646 clock gates
 and some 1,150 clkbuf_16, and the mean clock arrival at ss rose from 3.97 to
 4.69 ns, which costs the west input paths under the grade's clock derates.
 The worst path is now a west input into the input register.
 
-Our own checks on the same layout and parasitics:
+=========================================  ==================  ==================
+figure                                     signoff-2           signoff-3
+=========================================  ==================  ==================
+setup slack (ns)                           0.39665             0.096078
+hold slack (ns)                            0.082462            0.054949
+power (mW)                                 177.9               199.133
+worst IR drop                              1.0709 % (vccd1)    1.2442 % (vssd1)
+clock-pin slew at tt (ps)                  147.29              118.05
+port skew at ss (ns)                       0.29298             0.26169
+clock-net slew at ss, our check (ns)       0.484, 46 over      0.3005, 0 over
+mutants, control draw                      18 of 20            19 of 20
+=========================================  ==================  ==================
+
+Our checks on the same layout and parasitics:
 
 ``make check-clock-slew CLOCK_SIGNOFF_DIR=build/signoff/whole3``::
 

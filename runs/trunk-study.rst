@@ -1,9 +1,9 @@
 trunk-study: why clock trunks leave met4 and met5 at double width
 =================================================================
 
-The trunk report fails on every routed layout so far (323 faults on route-2,
+The trunk report fails on each routed layout so far (323 faults on route-2,
 207 on route-4). We looked for the cause on a rebuild of the route-3 flow
-files at 4 threads (349 faults, 2.1 mm), in a build folder of its own. Net
+files at 4 threads (349 faults, 2.1 mm), in a separate build folder. Net
 names below are from that rebuild.
 
 Two causes showed up.
@@ -22,21 +22,29 @@ Two causes showed up.
   skipped in the router, the trunks were the same apart from one net, which
   then lost 218 um of wrong-way met3 in the west channel.
 
-No fault is a misreading of the script. Every width fault is exactly the
-minimum (0.30 um on met4, 1.60 um on met5), and about 25 segments (105 um)
+No fault is a misreading of the script. Each width fault is at the minimum
+width (0.30 um on met4, 1.60 um on met5), and about 25 segments (105 um)
 that start within 0.7 um of a buffer pin are tapers at pin access that run
 a little over the report's 3 um reach.
 
 We tried met5 straps of 3.2 um at 54.4 um (the same metal) with trunk tracks
 at a quarter of the strap step, three between each pair of straps. Faults
-fell from 349 to 175, and the router's own trunk faults by 73%. But the
-faulted length rose from 2115 to 2290 um, since the antenna bridges then
-moved long runs of two trunks to met2 and met3 (778 and 820 um), and setup
-read -0.33 ns against -0.12 ns in the flow. We could not tell that change
-from run-to-run variation of the tree. Diodes on the trunk nets before the
-route made it worse (206 faults, 2.1 mm of met3), and were dropped.
+fell from 349 to 175, and the trunk faults that the router made fell by 73%.
+But the faulted length rose from 2115 to 2290 um, because the antenna bridges
+then moved long runs of two trunks to met2 and met3 (778 and 820 um), and
+setup read -0.33 ns against -0.12 ns in the flow. We could not tell that
+change from run-to-run variation of the tree. Diodes on the trunk nets before
+the route made it worse (206 faults, 2.1 mm of met3), and were dropped.
 
-Neither change was taken into the flow. What is left to try: wider met5
-trunk capacity together with diodes placed on the trunk nets before fill,
-so that the router need not bridge them. IR drop and the grid checks were
-not run on the wider straps.
+=========================================  ==================  ==================
+figure                                     rebuild of route-3  wider met5 straps
+=========================================  ==================  ==================
+trunk faults                               349                 175
+faulted trunk length (um)                  2115                2290
+setup WNS (flow, ns)                       -0.12               -0.33
+=========================================  ==================  ==================
+
+Neither change was taken into the flow. What is left to try is wider met5
+trunk capacity together with diodes placed on the trunk nets before fill, so
+that the router need not bridge them. IR drop and the grid checks were not
+run on the wider straps.
