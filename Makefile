@@ -61,9 +61,8 @@ include scripts/clock_checks.mk
 -include tests/formal/formal.mk
 
 # Stages and their stamps
-# Each stage is remade when the content of its inputs changes, not their dates. scripts/stamp.sh
-# writes the hashes of the inputs to a stamp, which it rewrites only on a change, and the stage
-# depends on that stamp.
+# Each stage depends on a stamp of its inputs' hashes (scripts/stamp.sh), so it is remade when their
+# content changes, not their dates.
 
 # Grade
 grade: $(GRADE_FILES)
@@ -193,7 +192,7 @@ $(VIEW_SDC_DIR)/constraints/func.sdc: $(SDC_FILES)
 	@for file in $(SDC_FILES); do grep -v '^set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$file; done
 	@ln -s $(abspath $(GRADE_DIR)) $(VIEW_SDC_DIR)/build/grade
 
-# One session for each corner, with that corner's library alone
+# One run for each corner, with that corner's library alone
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb $(FLOW_DIR)/final.%.spef $(VIEW_SDC_DIR)/constraints/func.sdc \
     flow/timing_model.tcl
 	$(FLOW_ENV) STD_LIB=$(if $(filter fast,$*),$(FAST_LIB),$(if $(filter typ,$*),$(TYP_LIB),$(STD_LIB))) SDC=$(VIEW_SDC_DIR)/constraints/func.sdc \
@@ -208,7 +207,7 @@ CHECK_ENV = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) SYNCHRO
 check-floorplan: $(FLOW_DIR)/scan_swap.def $(FLOW_DIR)/detail_place.def
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Own checks of the final layout
+# Checks of the final layout
 OWN_CHECK_ENV = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF)
 
 trunk-report: $(FLOW_DIR)/final.def
@@ -226,7 +225,7 @@ measure-floorplan: $(FLOW_DIR)/floorplan.def
 
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
-# Sign-off: every layout stage again from its inputs, the whole sign-off, then the own checks
+# Sign-off: every layout stage again, the whole sign-off, then our checks of the layout
 signoff:
 	rm -rf $(FLOW_STAMPS)
 	$(MAKE) views

@@ -1,10 +1,10 @@
 # South: scan chain ports, shared by both modes
 
-# Each chain holds flops of one clock, but the stitching decides which chains take the reg_clk flops.
-# So each port is timed against the clock of the register that it feeds or that drives it, at 40% of
-# that clock's period, and against clk while nothing is stitched. In functional mode the chains carry
-# no data, yet the scan flops still check their scan input and the last flop still drives scan_out.
-# The mode sets core_clock and register_clock beforehand.
+# Each port is timed against the clock of the register that it feeds or that drives it, at 40% of
+# that clock's period, because the stitching decides which chains take the reg_clk flops. Before
+# stitching every port counts as clk. Functional mode times them too, since the scan flops still
+# check their scan input and the last flop still drives scan_out. The mode sets core_clock and
+# register_clock beforehand.
 set register_names [lmap flop [all_registers -clock reg_clk] { get_full_name $flop }]
 
 foreach port [get_ports {scan_in[*]}] {

@@ -1,6 +1,6 @@
-# Clock structure: clock gates by location and the planned trunks, sourced by the clock tree stage
+# Clock gates by location and planned clock trunks, sourced by the clock tree stage
 
-# Pin places
+# Pin positions
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -41,11 +41,10 @@ proc new_clock_cell {master_name name x y} {
 }
 
 # Clock gates by location
-# Each gate of the netlist drives all registers of one enable, which placement spreads over up to
-# 650 um. A gate whose registers span more than a leaf cluster is copied, one copy for each group
-# of nearby registers, and each copy sits among its own registers. The copies share the gate's
-# clock, enable and test enable, so every register keeps its clock function. Gates and copies take
-# the drive of four, since a copy drives its registers without a buffer where they are few.
+# Placement spreads the registers of one enable over up to 650 um. They are cut into groups of at
+# most fanout registers within span_um, the gate moves to the centre of the first group, and a
+# copy with the gate's clock, enable and test enable goes to the centre of each other group.
+# Gates and copies take the drive of four, because a copy drives its registers without a buffer.
 proc split_clock_gates {fanout span_um} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -107,16 +106,10 @@ proc split_clock_gates {fanout span_um} {
 }
 
 # Planned trunk
-# A clock's pins are cut into regions of equal pin count, by halves across the longer side of the
-# pins each time. The branching list gives the cuts at each level of the trunk: 2 halves the
-# pins, 8 cuts them three times. Each region gets a tap buffer at its centroid, and each branch
-# point, at the centroid of its children's points, one buffer for each child. Every tap is then
-# the same number of levels from the port, and each buffer drives one segment, with repeaters
-# where it would run longer than the segment budget.
-#
-# Below a tap the tree has one level more. The tap drives the clock gates of its region, each of
-# which drives its own registers, and leaf buffers, each of which drives a cluster of the region's
-# other registers and macro clock pins. Gated and free registers are then two cells below the tap.
+# A clock's pins are cut into regions of equal pin count, by halves across the longer side, as
+# the branching list gives (2 halves the pins, 8 cuts them three times). Each branch point lies at
+# the centroid of its children and has one buffer for each child, and each region has one or more
+# taps at its centre. Repeaters break any segment longer than the segment budget.
 proc split_by {items count} {
   set groups [list $items]
   while {[llength $groups] < $count} {
@@ -129,15 +122,17 @@ proc split_by {items count} {
   return $groups
 }
 
-# The taps and leaf buffers of a region all sit at its centroid, so that the trunk ends there and
-# the wires that reach out to the registers, a macro's clock pin in a channel among them, are leaves.
+# Region taps
+# The taps and leaf buffers of a region sit at its centre, so that the trunk ends there and the
+# wires out to the registers are leaves. A tap drives at most tap_fanout clock gates or leaf
+# buffers within tap_span, so a large region gets several taps.
 proc region_node {items prefix} {
   global trunk_buffer leaf_buffer leaf_fanout leaf_span tap_fanout tap_span trunk_cells tap_nets
   global macro_reach macro_segment
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [centroid $items] x y
-  # Loads of the taps: the region's clock gates, and a leaf buffer for each cluster of the others
+  # Tap loads: clock gates, feeds of far macro clock pins, and leaf buffers for the rest
   set loads {}
   set free {}
   set macro_index 0
@@ -240,8 +235,8 @@ proc trunk_node {items branching prefix} {
   return [list $inputs $x $y $taps]
 }
 
-# Repeaters on a segment from a branch point back to the child point that it feeds, so that no
-# net runs further than the longest segment. Returns the pins that the branch buffer is to drive.
+# Repeaters from a buffer to the point that it feeds, at most one segment apart. Returns the pins
+# that the buffer is to drive.
 proc repeat_segment {loads child_x child_y x y prefix {segment_um ""}} {
   global trunk_buffer trunk_cells trunk_nets clock_trunk_segment
   set block [ord::get_db_block]
@@ -268,8 +263,8 @@ proc repeat_segment {loads child_x child_y x y prefix {segment_um ""}} {
   return $loads
 }
 
-# The port drives one root buffer beside it, and a run of repeaters, none further than the longest
-# segment from the next, brings the clock north first and then east or west to the top branch point.
+# Trunk of one clock port. A root buffer sits beside the port, and repeaters at most one segment
+# apart run in from the port's edge and then east or west to the top branch point.
 proc build_trunk {port branching prefix segment_um} {
   global trunk_buffer trunk_cells trunk_nets
   set block [ord::get_db_block]
@@ -339,7 +334,7 @@ proc build_trunk {port branching prefix segment_um} {
     [expr {$top_x / double($dbu)}] [expr {$top_y / double($dbu)}]]
 }
 
-# Length and load of each planned trunk net, for the plan's segment budget
+# Length and load of each planned trunk net
 proc report_trunk_nets {file_name} {
   global trunk_nets tap_nets
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -360,8 +355,8 @@ proc report_trunk_nets {file_name} {
     [llength $trunk_nets] [llength $tap_nets] $longest]
 }
 
-# Register clock pins below a net, through buffers, inverters and clock gates. The macros' clock
-# pins are left out: the far ones wait behind their repeaters, and the tap balance leaves them be.
+# Register clock pins below a net, through buffers, inverters and clock gates. Macro clock pins
+# are left out of the tap balance, since the far ones sit behind repeaters of their own.
 proc clock_sink_pins {net} {
   set pins {}
   set pending [list $net]
@@ -407,7 +402,7 @@ proc pin_arrival {name} {
   return $arrival
 }
 
-# Latency below each tap, from the tap's input to its latest register or macro clock pin
+# Latency below each tap, from its input to its latest register clock pin
 proc tap_latencies {} {
   global tap_nets
   set latencies [dict create]
@@ -428,11 +423,10 @@ proc tap_latencies {} {
 }
 
 # Tap balance
-# Branches of the trunk that run longer carry more repeaters, and the branch points lie at the
-# centroids of their regions, so taps near the port are early. Each tap is set a number of stage
-# delays by which its latest clock pin lies ahead of the latest tap of its clock. The stages go in
-# front of the highest branch buffer that all of a group of taps share, as many as the least of
-# those taps needs, so that one chain serves a whole branch, and the rest in front of the taps.
+# Taps near the port, and taps with fewer repeaters on their branch, are early. Each tap needs as
+# many stage delays as its latest clock pin lies ahead of the latest tap of its clock. The stages
+# that a group of taps all need go in front of their highest shared branch buffer, and the rest
+# in front of each tap.
 proc insert_delay {cell stages stage_master} {
   global trunk_cells trunk_nets
   set block [ord::get_db_block]

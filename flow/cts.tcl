@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Reset and test trees
-# Placement repair strung the core reset into a chain of buffers some fifteen deep. The buffers and
-# inverters behind each wide net are taken out and the sinks are regrouped under a tree, built
-# bottom up from clusters of nearby pins.
+# The buffers and inverters behind each wide net are taken out and its sinks regrouped under a tree
+# built from clusters of nearby pins, because placement repair strung the core reset into a chain
+# some fifteen buffers deep.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -96,10 +96,9 @@ proc add_repeater {master_name name x y input_net} {
   return [list $inst $net]
 }
 
-# Builds the levels from the sinks up, each branch level over twice the span of the one below,
-# and hangs the single top buffer on the parent net, so that a port drives one buffer alone.
-# Above the first branch level the nets run for a millimetre or more, so those levels take fewer
-# branches and a stronger buffer.
+# Levels from the sinks up, each branch level over twice the span of the one below, with the single
+# top buffer on the parent net. Above the first branch level the nets span 500 um or more, so those
+# levels take fewer branches and a stronger buffer.
 proc build_spread_tree {parent sinks prefix} {
   global spread_leaf_fanout spread_leaf_span spread_branch_fanout spread_branch_span
   global spread_leaf_buffer spread_branch_buffer spread_top_fanout spread_top_buffer dbu
@@ -186,9 +185,9 @@ proc rebuild_as_tree {root prefix} {
 source [file join [file dirname [info script]] clock_plan.tcl]
 split_clock_gates $clock_gate_fanout $clock_gate_span
 
-# Roots: the test ports, and every net behind which the asynchronous set and reset pins of many
-# flops hang. The test ports are constant under the functional constraints, so the repairs would
-# never buffer them.
+# Tree roots
+# The test ports, and each net that feeds the asynchronous set and reset pins of many flops. The
+# repairs leave the test ports unbuffered, since they are constant under the functional constraints.
 set roots [dict create [[$block findBTerm $scan_enable_port] getNet] scan_enable_tree \
   [[$block findBTerm $scan_mode_port] getNet] scan_mode_tree]
 set reset_roots [dict create]
@@ -213,14 +212,13 @@ dict for {net prefix} $roots {
   rebuild_as_tree $net $prefix
 }
 
-# The repairs would merge and restring the tree buffers. The scan enable is constant under the
-# functional constraints, so nothing there would ever mend its slew again.
+# The repairs would merge and restring the tree buffers, and with the scan enable constant under
+# the functional constraints nothing would mend its slew again.
 set_dont_touch [get_cells $spread_cells]
 set_dont_touch [get_nets $spread_nets]
 
 # Port buffers
-# Every port that switches meets a buffer first. buffer_ports leaves out the inputs under case
-# analysis, which drive their trees.
+# buffer_ports leaves out the inputs under case analysis, which drive their trees.
 buffer_ports -inputs -outputs
 global_connect
 set_placement_padding -global -left $cell_padding -right $cell_padding
@@ -228,7 +226,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # Clock trees
-# The trees are planned from the pins (clock_plan.tcl) down to the registers, and kept as they are.
+# Planned from the placed pins by clock_plan.tcl, with no tree builder, and kept as built
 set trunk_cells {}
 set trunk_nets {}
 set tap_nets {}
@@ -243,8 +241,9 @@ detailed_placement
 report_trunk_nets [file join $::env(FLOW_DIR) reports cts.trunk_plan.rpt]
 create_ndr -name $clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
 
-# Tap balance, in two rounds, with the trunks priced at the capacitance of a double-width wire.
-# The trunks are priced by the layers that they will take; signals by met1's values.
+# Tap balance
+# Two rounds, with the trunk layers priced at the capacitance of a double-width wire. Signals keep
+# the estimate of met1.
 set_propagated_clock [all_clocks]
 foreach {layer resistance capacitance} $trunk_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance

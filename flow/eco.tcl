@@ -1,4 +1,4 @@
-# ECO on the routed database: timing repair where the extracted timing still misses
+# Timing repair on the routed database where the extracted timing still misses
 
 set corner_timing 1
 source [file join [file dirname [info script]] load.tcl]
@@ -16,7 +16,6 @@ puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the ex
   $setup_slack $hold_slack]
 
 # Repair round
-# It runs while setup or hold slack is under the ECO's margins or any pin breaks a slew limit.
 # Fill comes out so that new and resized cells find room, and goes back before the route. Nets
 # whose pins moved lose their wires and are routed again.
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::max_slew_violation_count] > 0} {

@@ -19,12 +19,12 @@ save_stage final 1
 write_verilog [file join $::env(FLOW_DIR) final.v]
 write_sdc [file join $::env(FLOW_DIR) final.sdc]
 
-# make follows each stage by a database of the stage's own name
+# make tracks each stage by a database of the stage's name
 set mark [file join $::env(FLOW_DIR) finish.odb]
 file delete $mark
 file link -hard $mark [file join $::env(FLOW_DIR) final.odb]
 
-# The typical view has parasitics of its own from the nominal rules, outside the timed corners.
+# The typical view takes parasitics from the nominal rules, outside the timed corners.
 extract_parasitics -ext_model_file $nominal_extraction_rules
 write_spef [file join $::env(FLOW_DIR) final.typ.spef]
 extract_corners final

@@ -9,8 +9,8 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set_global_routing_layer_adjustment met1-met4 $routing_adjustment
-# The router writes its congestion report only where some gcell edge is over capacity, so the
-# report goes before every route, and what is left after one is that route's own.
+# The congestion report is deleted before every route, because the router writes one only when
+# some gcell edge is over capacity.
 set congestion_report [file join $::env(FLOW_DIR) reports global_route.congestion.rpt]
 proc fresh_route {args} {
   file delete $::congestion_report
@@ -19,14 +19,13 @@ proc fresh_route {args} {
 fresh_route -congestion_report_file $congestion_report -verbose
 
 # Repair on the global routes
-# Cells that the repairs add or move are legalized and their nets routed again.
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 fresh_route -end_incremental
 
-# Hold buffers can land far from their loads, so slew is repaired again after them.
+# Slew is repaired again after hold repair, whose buffers can land far from their loads.
 estimate_parasitics -global_routing
 set_repair_price $repair_area_per_period
 repair_timing -setup -setup_margin $setup_margin
@@ -37,9 +36,9 @@ detailed_placement
 fresh_route -end_incremental
 
 # Antennas on the trunks
-# A trunk runs on met4 and met5 alone, so all of its metal counts against each buffer input that it
-# reaches, and the router would mend that with bridges on the lower metals or diodes far off. Each
-# trunk longer than a few gcells gets a diode beside every load before the route instead.
+# Each trunk of trunk_diode_length or more (half perimeter) gets a diode beside every load before
+# the route. A trunk runs on met4 and met5 alone, so all of its metal counts against each buffer
+# input, and the router would mend that with bridges on the lower metals or with distant diodes.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $diode_cell]
@@ -76,10 +75,9 @@ fresh_route -end_incremental
 puts "Trunk diodes: $trunk_diodes"
 
 # Overflow relief
-# The routes can end with a gcell edge or two over the reserved capacity, in dense register
-# arrays where the pins of neighbouring cells crowd met2. The cells under each such edge get two
-# sites of room on either side and are legalized again, and the touched nets routed again, until
-# no edge is over. The congestion report lists the edges over capacity after each route.
+# A route can leave a gcell edge or two over capacity in dense register arrays, where the pins of
+# neighbouring cells crowd met2. Cells within reach of each such edge get two sites of room on
+# either side and the route is redone, for a given number of rounds or until no edge is over.
 proc overflow_boxes {report} {
   set boxes {}
   if {[file exists $report]} {
@@ -140,9 +138,8 @@ set antenna_report [file join $::env(FLOW_DIR) reports global_route.antenna.rpt]
 puts "Antenna violations after repair: [check_antennas -report_file $antenna_report]"
 
 # Line-buffer write bus
-# The port-0 pins of the line buffers are fed from the input register at the west edge, across
-# the channels along the north and south edges. Their routed length is set against their half
-# perimeter, which shows any detour round crowded gcells.
+# Routed length of the nets into port 0 of the line buffers, and their half perimeter, to show any
+# detour round crowded gcells in the north and south channels
 set block [ord::get_db_block]
 set write_nets [dict create]
 foreach inst [$block getInsts] {

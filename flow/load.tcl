@@ -20,8 +20,8 @@ if {[info exists corner_timing] && $corner_timing} {
 }
 
 # Tool hooks
-# These procs do nothing here. The make include may name a file that gives them the layout tool's
-# own commands.
+# These procs do nothing here. The make include may name a file that fills them with the layout
+# tool's commands.
 proc keep_net_layers {nets layers} {}
 proc set_repair_price {area_per_period} {}
 proc first_route_options {nets} {

@@ -40,10 +40,10 @@ foreach net_name [list $power_net $ground_net] {
 }
 
 # Met5 tracks for the clock trunks
-# A trunk at twice the width and spacing of met5 needs 5.6 um from its centre to a strap's centre.
-# On the kit's 3.4 um tracks the global router gave that rule no met5 capacity at all, and the
-# trunks went down to met3 and met1. Met5 carries no signal, so its horizontal tracks are laid again
-# for the trunks alone, one midway between each pair of straps (6.8 um from both at 13.6 um).
+# The horizontal met5 tracks are laid again for the trunks alone, one midway between each pair of
+# straps (6.8 um from both, at a 13.6 um pitch). A double-width trunk needs 5.6 um from its centre
+# to a strap's centre, and on the kit's 3.4 um tracks the global router gave it no met5 capacity,
+# so the trunks went down to met3 and met1.
 set tech [ord::get_db_tech]
 set met5 [$tech findLayer met5]
 set strap_rows {}

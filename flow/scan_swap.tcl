@@ -1,4 +1,4 @@
-# Scan flops: every flop but those of the synchronizers becomes its scan twin
+# Scan swap of the flops outside the synchronizers
 
 source [file join [file dirname [info script]] load.tcl]
 # The constraints are left out, since exceptions on the old flops would not pass to the new ones.

@@ -106,31 +106,32 @@ set spread_tree_min_sinks 500
 set clock_trunk_rule clock_trunk
 set clock_trunk_width {met4 *2 met5 *2}
 set clock_trunk_spacing {met4 *2 met5 *2}
-# A gate copy drives its registers without a buffer: sdlclkp_4 gives 0.16 ns of slew into 52 fF
+# A gate copy drives its registers without a buffer. sdlclkp_4 gives 0.16 ns of slew into 52 fF
 # at tt, so a copy takes at most 8 registers within 40 um.
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_fanout 8
 set clock_gate_span 40.0
 # The trunk's clkbuf_16 gives 0.29 ns of slew into 0.18 pF at ss, and 0.41 ns into 0.25 pF.
 # Trunk nets of 300 um and more took 0.22 fF/um with their pins on the slow extraction (clock
-# trials), so a segment runs 400 um at most (see the plan, Clock structure).
+# trials), so a segment runs 400 um at most.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_segment 400.0
-# The platform's estimate gives met4 and met5 0.15 fF/um; the trunks are priced at 0.22 fF/um and
+# The platform's estimate gives met4 and met5 0.15 fF/um. The trunks are priced at 0.22 fF/um and
 # the resistance of twice the width, in kohm/um.
 set trunk_layer_rc {met4 7.835e-05 2.2e-04 met5 8.905e-06 2.2e-04}
-# clk: four levels of halves and one of eighths, 128 regions of some 30 pins; reg_clk: eight
+# clk has four levels of halves and one of eighths (128 regions of some 30 pins), reg_clk eighths
 set clock_trunk_branching {2 2 2 2 8}
 set reg_clock_trunk_branching {8}
 # A leaf buffer drives at most 12 free registers or macro clock pins within 80 um.
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_fanout 12
 set leaf_span 80.0
-# A macro clock pin further than this from its region's centre gets a buffer of its own.
+# A macro clock pin further than this from its region's centre gets a buffer beside it, fed by
+# repeaters at most macro_segment apart.
 set macro_reach 200.0
 set macro_segment 300.0
-# A tap drives at most 12 clock gates or leaf buffers within 150 um; a region with more gets more
-# taps on its branch.
+# A tap drives at most 12 clock gates or leaf buffers within 150 um, so a region with more gets
+# several taps at its centre.
 set tap_fanout 12
 set tap_span 150.0
 set trunk_cell_padding 4

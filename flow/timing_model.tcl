@@ -1,4 +1,4 @@
-# Liberty view of the final layout for one corner, in a session of its own
+# Liberty view of the final layout, one corner a run
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1

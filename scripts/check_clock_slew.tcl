@@ -1,6 +1,6 @@
-# Clock slew of a routed DEF at one corner, with that corner's library and parasitics (openroad -exit)
-# The sign-off electrical check holds clock pins to the 0.75 ns data limit alone, so the clock-net
-# limit of the specification is judged here, one corner a session.
+# Clock-net slew of a routed DEF at one corner (openroad -exit)
+# The sign-off electrical check holds clock pins only to the 0.75 ns data limit, so the clock-net
+# limit is checked here, one corner a run.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -40,7 +40,7 @@ proc check_annotation {nets} {
   }
 }
 
-# Judges a dict of pin names and timing pins, lists the pins over the limit and the worst ones
+# Pins over the limit and the worst pins, from a dict of names and timing pins
 proc judge_slew {title pins limit listing} {
   set slews {}
   dict for {name pin} $pins {

@@ -20,7 +20,7 @@ proc finish {} {
   exit [expr {$failures > 0 ? 1 : 0}]
 }
 
-# Targets of the specification
+# Targets
 set target_utilization 0.46
 set utilization_tolerance 0.01
 set target_aspect 1.6

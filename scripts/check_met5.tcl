@@ -1,4 +1,4 @@
-# No signal net has a met5 shape; met5 is left to the supplies and the clock trunks (openroad -exit)
+# Signal shapes on met5 in a routed DEF, clock trunks and supplies excepted (openroad -exit)
 
 set clock_ports {clk reg_clk}
 set top_signal_layer met4

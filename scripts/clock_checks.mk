@@ -1,4 +1,4 @@
-# Own clock checks of the routed layout, included by the Makefile
+# Clock checks of the routed layout, included by the Makefile
 
 .PHONY: check-clock-slew clock-report
 
@@ -24,17 +24,16 @@ CLOCK_SPEF_ss = $(FLOW_DIR)/final.slow.spef
 CLOCK_SPEF_ff = $(FLOW_DIR)/final.fast.spef
 CLOCK_SPEF_tt = $(FLOW_DIR)/final.typ.spef
 CLOCK_DIR ?= $(BUILD)/clock/flow
-# The flow's own layout is made first when it is the one judged
+# The flow's layout is made first when it is the one checked
 CLOCK_INPUTS = $(CLOCK_DEF) $(CLOCK_SPEF_ss) $(CLOCK_SPEF_ff) $(CLOCK_SPEF_tt)
 endif
 
-# One session for each corner, with that corner's library and parasitics alone
+# One run for each corner, with that corner's library and parasitics alone
 clock_session = TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SDC=$(SDC) \
   CHECK_DEF=$(CLOCK_DEF) STD_LIB=$(CLOCK_LIB_$(2)) CHECK_SPEF=$(CLOCK_SPEF_$(2)) CLOCK_CORNER=$(2) $(3) \
   $(OPENROAD) -threads $(CLOCK_THREADS) scripts/$(1).tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1 & sessions+=($$!);
 
-# A corner passes on its session's exit status together with its own last line, which a crash
-# never prints
+# A corner passes on its exit status together with its result line, which a crash does not print
 clock_verdict = failed=0; \
   for session in $${sessions[@]}; do wait $$session || failed=1; done; \
   for corner in ss ff tt; do \
@@ -44,8 +43,7 @@ clock_verdict = failed=0; \
   done
 
 # Clock slew
-# The specification's clock-net limit holds at ss and ff. The sign-off limit on the register clock
-# pins at tt is reported with its margin, and fails only when exceeded.
+# The clock-net limit is checked at ss and ff, and the sign-off limit on register clock pins at tt.
 check-clock-slew: $(CLOCK_INPUTS)
 	@mkdir -p $(CLOCK_DIR)
 	@sessions=(); \

@@ -1,7 +1,6 @@
-# Clock trunk and leaf nets of a DEF read into openroad, traced from the clock ports
+# Clock trunk and leaf nets, traced from the clock ports
 # A net is a trunk when every load is a buffer or inverter, and a leaf when it reaches a register,
-# a clock gate or a macro; antenna diodes are no loads. The trace passes through buffers, inverters
-# and clock gates.
+# a clock gate or a macro. Antenna diodes are not loads.
 
 proc is_clock_repeater {master_name} {
   return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master_name]
@@ -58,7 +57,7 @@ proc trace_clock_nets {ports} {
   return [list $trunks $leaves]
 }
 
-# Shapes of a routed wire as {via layer xMin yMin xMax yMax taper}; a via gives its top layer.
+# Shapes of a routed wire as {via layer xMin yMin xMax yMax taper}, a via by its top layer.
 # On a net with a non-default rule, a path that the router writes without the rule is a taper
 # (DEF TAPER), which it draws at the default width on the way to a pin.
 proc wire_shapes {wire} {

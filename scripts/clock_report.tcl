@@ -39,7 +39,7 @@ proc check_annotation {nets} {
   }
 }
 
-# Clock pins reached from a port as {iterm gated inverted}, and the clock gates' own clock pins
+# Clock pins reached from a port as {iterm gated inverted}, and the clock pins of the clock gates
 proc trace_sinks {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -271,7 +271,7 @@ if {[catch {
   }
   puts $listing ""
 
-  # The timer's own figure takes every timed pair, clock gate enables included, with late launch,
+  # The timer's figure takes every timed pair, clock gate enables included, with late launch,
   # early capture, CRPR and uncertainty, so it stands here for comparison only.
   foreach check {setup hold} {
     sta::redirect_string_begin

@@ -1,5 +1,4 @@
-# GDS of the final DEF with the cells' own layouts (klayout -zz -r scripts/gds.py -rd name=value ...)
-# Variables: def_file, gds_file, technology (.lyt), lef_files and cell_gds (space-separated lists)
+# GDS of the final DEF with the cells' layouts (klayout -zz -r scripts/gds.py -rd name=value ...)
 import sys
 import pya
 
@@ -8,7 +7,7 @@ reader.load(technology)
 options = reader.load_layout_options
 config = options.lefdef_config
 
-# LEF views by full path, since the technology's own list counts from the DEF's folder
+# LEF views by full path, since the technology's list counts from the DEF's folder
 config.lef_files = lef_files.split()
 config.read_lef_with_def = False
 
@@ -22,8 +21,8 @@ for path in cell_gds.split():
     cell_names.update(cell.name for cell in layout.each_cell())
 config.macro_layouts = cell_layouts
 
-# The SRAM's LEF has no FOREIGN statement, so its layout is taken by name from the cell layouts,
-# never drawn from the LEF abstract
+# The SRAM's LEF has no FOREIGN statement, so its layout is taken by name from the cell layouts
+# rather than drawn from the LEF abstract
 config.macro_resolution_mode = 2
 
 design = pya.Layout()

@@ -39,7 +39,7 @@ proc write_lines {path lines} {
 # SRAM Liberty
 # The macro limits the slew on its address and mask pins to 0.04 ns, which no kit cell can drive
 # (buf_16 gives 0.05 ns into 10 fF at ss) and which stops slew repair. The bus-level limit is dropped
-# on exactly these buses, which are then held to the SDC's limit as listed macro pins.
+# on these buses alone, which are then held to the SDC's limit as listed macro pins.
 set slew_limited_buses {addr0 addr1 wmask0}
 set liberty [read_lines $option(-liberty)]
 if {[lsearch -regexp $liberty "^\\s*cell\\s*\\(\\s*\"?$macro\"?\\s*\\)"] < 0} {

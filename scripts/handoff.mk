@@ -41,7 +41,7 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,$(TOP).def $(TOP).gds $(TOP).lef $
   $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
 
 # Mode constraints
-# The mode files source the shared ones, the grade fragment and the sign-off helper for the port
+# The mode files source the shared ones, the grade fragment and sign-off's SDC procs for the port
 # budgets, so each mode is read on the final layout as the flow reads it and written out whole.
 MODE_SDC_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP).,func.sdc shift.sdc)
 

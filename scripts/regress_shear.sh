@@ -14,7 +14,7 @@ for shear in 6 8 10; do
   dir=$work/$shear
   mkdir -p "$dir/logs"
 
-  # the top with only its SHEAR default changed
+  # Top with only its SHEAR default changed
   sed -E "s/(parameter[[:space:]]+int[[:space:]]+SHEAR[[:space:]]*=[[:space:]]*)[0-9]+/\1$shear/" rtl/asansol_epi.sv > "$dir/asansol_epi.sv"
   if [ "$(grep -cE "parameter[[:space:]]+int[[:space:]]+SHEAR[[:space:]]*=[[:space:]]*$shear\b" "$dir/asansol_epi.sv")" != 1 ]; then
     echo "SHEAR $shear: the parameter default of rtl/asansol_epi.sv was not found exactly once"

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scan shift simulation: scan_shift.sh NETLIST_OR_PLACED_DEF CHAIN_LISTING [WORK_DIR], with TOP and SIMULATOR (verilator or icarus)
+# Scan shift simulation through every chain of a netlist or placed DEF
 set -eu
 
 if [ $# -lt 2 ]; then
@@ -66,7 +66,7 @@ status=0
 case $simulator in
   verilator)
     command -v verilator >/dev/null || { echo "scan_shift: verilator is not on PATH" >&2; exit 1; }
-    # The C++ is built without optimization: at the default -Os the netlist of route-5 took over
+    # The C++ is built without optimization. At the default -Os the netlist of route-5 took over
     # 25 minutes to build, and unoptimized it builds in about two and runs in under half a minute.
     timeout 1500 verilator --binary --timing -j 3 --threads 1 --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
@@ -79,7 +79,7 @@ case $simulator in
   icarus)
     command -v iverilog >/dev/null || { echo "scan_shift: iverilog is not on PATH" >&2; exit 1; }
     # With the zero-delay cell models, flops behind deeper clock paths sample their neighbours'
-    # new values: on route-5 six chains failed here while they pass in Verilator.
+    # new values. On route-5 six chains failed here while they pass in Verilator.
     # The kit's macro model does not elaborate here, and no macro is on a chain, so a shell stands in.
     if grep -q sky130_sram_2kbyte_1rw1r_32x512_8 "$netlist"; then
       cat > macro_shell.v <<EOF

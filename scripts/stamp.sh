@@ -1,6 +1,5 @@
 #!/bin/sh
-# Content stamp for make: STAMP gets the hashes of the named files and the words given as =WORD,
-# and is rewritten only when they change, so that targets behind it are remade on content, not dates.
+# Content stamp for make, rewritten only when the hashes of its files or its =WORD words change
 set -eu
 
 stamp=$1

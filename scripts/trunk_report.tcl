@@ -1,16 +1,12 @@
 # Clock trunk segments of a routed DEF with their layer and width (openroad -exit)
-# Fails when a trunk wire outside pin access is not on met4 or met5 at twice the minimum width.
 
 set clock_ports {clk reg_clk}
 set trunk_layers {met4 met5}
 set width_factor 2.0
-# Pin access: wire within the first reach of one of the net's pins, and a taper within the second.
-# A buffer's pin lies on li1 or met1, and the router climbs to the trunk layers beside it,
-# stepping aside on met1 to met3 where a strap or a neighbour's pins cover it: in the clock trials
-# such steps ran up to 7.7 um from the pin, a gcell (6.9 um) and a little more. A taper is a path
-# that the router writes without the trunk's rule (DEF TAPER), at the default width, to meet a
-# pin from the trunk's layer and width; in the clock trials the longest ran 17 um from the pin
-# that it served. Any other wire off the trunk layers or width is a fault.
+# Pin access is wire within pin_reach of one of the net's pins, and a taper within taper_reach.
+# In the clock trials the router's steps on met1 to met3 beside a buffer pin ran up to 7.7 um from
+# the pin (a gcell is 6.9 um), and the longest taper, a path at default width without the trunk's
+# rule (DEF TAPER), ran 17 um.
 set pin_reach 10.0
 set taper_reach 25.0
 

@@ -14,7 +14,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Graded run-time copies from scripts/grade.tcl; the kit has a typical view only
+# Graded run-time copies from scripts/grade.tcl, typical view only
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -24,7 +24,7 @@ lib = { typical = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the macro's 0.04 ns limit on its address and mask pins is met by no kit cell (buf_16 gives 0.05 ns into 10 fF at ss), so the graded Liberty drops it and these pins are held to the SDC's 0.75 ns"
 
-# Handshake bits, each into its own epi_sync
+# Handshake bits
 [[crossing]]
 scheme = "synchroniser"
 from = ["*config_request", "*status_acknowledge"]
@@ -74,7 +74,7 @@ output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-# Clock and core reset pins in functional mode, which no budget of the specification names
+# Clock and core reset pins in functional mode, which have no port budget
 [[timing.port]]
 name = "clk"
 modes = ["func"]
