@@ -12,7 +12,7 @@ EQUIV_DEF := $(FLOW_DIR)/detail_place.def
 EQUIV_NETLIST := $(EQUIV_DIR)/placed/$(TOP).v
 
 # Both clocks are listed, so control_rule is off and the check sees no glitch on a clock or clear
-# and no clock domain crossing. Sign-off covers the crossings. Scan is held off by scan_en, and
+# and no clock domain crossing, which sign-off checks. Scan is held off by scan_en, and
 # the scan outputs, which the RTL ties low, are taken off both designs.
 EQUIV_CLOCKS := clk reg_clk
 
@@ -31,7 +31,7 @@ $(EQUIV_NETLIST): $(EQUIV_DEF) scripts/write_netlist.tcl
 	  NETLIST_DROP_PORTS=scan_out $(OPENROAD) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || (tail -n 20 $(@D)/write_netlist.log; rm -f $@; exit 1)
 
-# Only exit 0 passes: 1 is a difference, and 2 to 5 leave the question open.
+# Only exit 0 passes. Exit 1 is a difference, and 2 to 5 leave the question open.
 equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST) tools/equiv_job.sh
 	@tools/equiv_job.sh $(EQUIV_DIR)/equiv.yaml $(TOP) $(EQUIV_REFERENCE:$(EQUIV_DIR)/%=%) \
 	  $(EQUIV_NETLIST:$(EQUIV_DIR)/%=%) "$(EQUIV_LIBS)" "$(EQUIV_CLOCKS)" $(EQUIV_HINTS) \

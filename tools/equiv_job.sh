@@ -1,5 +1,5 @@
 #!/bin/sh
-# eqcheck job: equiv_job.sh JOB TOP REFERENCE NETLIST "LIBERTY.." "CLOCK.." HINTS WALL_S THREADS
+# eqcheck job file for the equiv target
 # The reference and netlist are given relative to the folder of JOB, where eqcheck runs.
 set -eu
 
@@ -14,7 +14,7 @@ quoted() {
   printf "'%s', " "$@" | sed 's/, $//'
 }
 
-# scan_mode stays free: it only selects the raw resets past their synchronizers, in both designs alike.
+# scan_mode stays free, since it only selects the raw resets past their synchronizers in both designs.
 cat > "$job" <<JOB
 input_paths:
   - ['$reference', '$reference.boxes']

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state reset check in Poppy: fourstate.sh [-r RTL_DIR | -n NETLIST] [-w WORK_DIR]
+# Four-state reset check of the RTL or a netlist in Poppy
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)

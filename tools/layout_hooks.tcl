@@ -1,4 +1,4 @@
-# laypnr's own commands behind the hook procs of flow/load.tcl
+# laypnr commands behind the hook procs of flow/load.tcl
 
 # Per-net layer range, which the global and detailed router and the repairs keep to
 proc keep_net_layers {nets layers} {

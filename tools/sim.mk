@@ -9,7 +9,7 @@ SIM_CELLS := tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sky130_fd_sc_hd__sdlclkp
 SIM_BENCH := model/epi_model.sv $(SIM_CELLS) tb/asansol_epi_tb.sv
 SIM_DATA := tests/cases/model_hand.txt tests/cases/model_rows.txt
 
-# one entry a run; commas separate plusargs
+# One entry a run, with commas between plusargs
 SIM_RUNS ?= test=workload test=stalls,seed=1 test=order test=resets test=config test=edges \
             test=random,seed=2 test=random,seed=3
 
@@ -26,7 +26,7 @@ $(SIM_DIR)/verilator/V$(SIM_TOP): $(SIM_RTL) $(SIM_BENCH)
 
 sim-build: $(SIM_DIR)/verilator/V$(SIM_TOP)
 
-# Every run must end on BENCH PASS; the run time of each is printed
+# Every run must end on BENCH PASS, and its run time is printed
 sim: $(SIM_DIR)/verilator/V$(SIM_TOP) $(SIM_DATA)
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; \

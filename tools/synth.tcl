@@ -1,4 +1,4 @@
-# gatesyn script: the block at the slow corner, flat, registers as written
+# gatesyn script for the flat block at the slow corner
 
 set top      $::env(DESIGN_TOP)
 set out_dir  $::env(SYNTH_DIR)

@@ -6,8 +6,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 SYNTH_TOOL_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 
-# Layout: laypnr runs the OpenROAD scripts of flow/, one stage a call, with its own commands for
-# the hook procs of flow/load.tcl
+# Layout: laypnr runs the OpenROAD scripts of flow/, one stage a call, with its commands in the
+# hook procs of flow/load.tcl
 LAYOUT = laypnr -exit
 LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
