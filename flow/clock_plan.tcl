@@ -329,7 +329,7 @@ proc build_trunk {port branching prefix segment_um} {
   [$root_buffer findITerm A] connect $root
   lappend trunk_cells $root_buffer
   lappend trunk_nets $net
-  puts [format "Trunk %s: %d sinks, %d taps, %d feed repeaters over %.0f um, top branch at %.0f %.0f um" \
+  puts [format "Trunk %s: %d sinks, %d regions, %d feed repeaters over %.0f um, top branch at %.0f %.0f um" \
     $port [llength $items] [::tcl::mathop::* {*}$branching] [llength $points] [expr {$length / double($dbu)}] \
     [expr {$top_x / double($dbu)}] [expr {$top_y / double($dbu)}]]
 }

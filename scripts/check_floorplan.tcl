@@ -2,6 +2,7 @@
 
 set failures 0
 set passes 0
+set skips 0
 
 proc result {ok name detail} {
   global failures passes
@@ -14,9 +15,15 @@ proc result {ok name detail} {
   }
 }
 
+proc skip {name reason} {
+  global skips
+  incr skips
+  puts "SKIP $name: $reason"
+}
+
 proc finish {} {
-  global failures passes
-  puts "$passes passed, $failures failed"
+  global failures passes skips
+  puts "$passes passed, $failures failed, $skips skipped"
   exit [expr {$failures > 0 ? 1 : 0}]
 }
 
@@ -114,8 +121,13 @@ foreach net [$block getNets] {
     lappend met5_nets [$net getName]
   }
 }
-result [expr {$met5_signals == 0}] layers.met5_wires \
-  "$met5_signals shapes above met4 on [llength $met5_nets] nets other than the [llength $trunks] clock trunks [lrange $met5_nets 0 3], $routed_nets nets with wires"
+# A placed DEF has no signal wires, and the routed layout is judged by check_met5.tcl.
+if {$routed_nets == 0} {
+  skip layers.met5_wires "no net of $::env(PLACED_DEF) has wires"
+} else {
+  result [expr {$met5_signals == 0}] layers.met5_wires \
+    "$met5_signals shapes above met4 on [llength $met5_nets] nets other than the [llength $trunks] clock trunks [lrange $met5_nets 0 3], $routed_nets nets with wires"
+}
 
 # Outline
 # Utilization is taken at the scan swap, before placement adds buffers, with macros and without taps.
