@@ -305,9 +305,10 @@ Clock gates by location
   over up to 650 um, and sixteen gates of the lanes overlapped in the middle
   of the die. We therefore copy each gate, one copy for each group of at
   most 8 of its registers within 40 um. A copy sits among its registers and
-  takes the gate's clock, enable and test enable. This gives 100 gates and
-  1,552 copies. Gates and copies are sdlclkp_4, which gives 0.16 ns of slew
-  into 52 fF at tt, so a copy drives its registers without a buffer.
+  takes the gate's clock, enable and test enable. On route-5 this gave 100
+  gates and 1,546 copies. Gates and copies are sdlclkp_4, whose tt Liberty
+  table gives 0.16 ns of slew into 52 fF, so a copy drives its registers
+  without a buffer.
 
 Trunk
   The pins of a clock (register clock pins outside the gates, the gates'
@@ -318,8 +319,8 @@ Trunk
   branch point lies at the centroid of its children and has one clkbuf_16
   for each child, a quarter of the way towards it, so that the buffers of
   one point do not crowd each other's pins. The port drives one clkbuf_16
-  beside it, and two repeaters bring the clock 1135 um north to the top
-  branch point in the middle of the die.
+  beside it, and two repeaters bring the clock north to the top branch
+  point in the middle of the die (1130 um on route-5).
 
 Regions
   A region's clock gates and leaf buffers hang on taps at its centre, at
