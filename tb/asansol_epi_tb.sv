@@ -326,6 +326,8 @@ module asansol_epi_tb;
   longint last_window = 0;
   int rows_checked = 0;
   int rows_unchecked = 0;
+  int discards_taking_restart = 0;
+  int discards_holding_config = 0;
   int observations_checked = 0;
   int observations_skipped = 0;
 
@@ -1047,9 +1049,8 @@ module asansol_epi_tb;
 
   function automatic bit check_discard(check_item it, bit final_pass);
     longint high;
-    epi_core_state started [$];
-    epi_core_state other;
-    int index;
+    bit restart_in_all;
+    bit held_in_all;
     if (!it.began_in_order)
       return 1;
     if (received.size() > 0 && received[0].epoch == it.epoch)
@@ -1065,26 +1066,22 @@ module asansol_epi_tb;
 
     flush_observations(it.start_cycle);
     branch_events(it.start_cycle, high);
-    // A discarded set that lands on a frame start is accepted with or without the pending
-    // configuration applied, and with or without a pending restart taken.
+
+    // The set uses up a pending restart and applies no configuration, even at row index 0.
+    restart_in_all = 1;
+    held_in_all = 1;
     foreach (hypotheses[h]) begin
-      if (hypotheses[h].restart_pending) begin
-        other = hypotheses[h].copy();
-        other.restart_pending = 0;
-        other.start_row(other.next_index == 0);
-        other.restart_pending = 1;
-        started.push_back(other);
-      end
-      index = hypotheses[h].restart_pending ? 0 : hypotheses[h].next_index;
-      if (index == 0 && hypotheses[h].pending != hypotheses[h].applied) begin
-        other = hypotheses[h].copy();
-        other.start_row(0);
-        started.push_back(other);
-      end
-      hypotheses[h].start_row(1);
-      started.push_back(hypotheses[h]);
+      if (!hypotheses[h].restart_pending)
+        restart_in_all = 0;
+      if ((!hypotheses[h].restart_pending && hypotheses[h].next_index != 0) ||
+          hypotheses[h].pending == hypotheses[h].applied)
+        held_in_all = 0;
+      hypotheses[h].start_row(0);
     end
-    hypotheses = started;
+    if (restart_in_all)
+      discards_taking_restart++;
+    if (held_in_all)
+      discards_holding_config++;
     unique_hypotheses();
     last_window = high;
     return 1;
@@ -1964,6 +1961,35 @@ module asansol_epi_tb;
     if (value[31:16] != 1)
       fail($sformatf("SETS_DROPPED reads %0d after one discarded set since the core reset", value[31:16]));
     reg_read_word(ADDRESS_STATUS, value);
+
+    // discarded set taking a pending restart
+    reg_write_word(ADDRESS_COMMAND, COMMAND_RESTART);
+    wait_config_taken();
+    wait_cycles(config_window);
+    set_words(scenes.make_random_set(), list);
+    list[2 * WORDS + 40].view = 4'd3;
+    push_words(list);
+    frame_marks.push_back(-1);
+    push_frame_row(scenes.make_mixed_scene(2), 1);
+    push_frame_row(scenes.make_random_set(), 2);
+    push_frame_row(scenes.make_mixed_scene(2), 3);
+    wait_rows_done();
+
+    // discarded set at row 0 with new tuning pending
+    set_tuning(1, 5);
+    wait_config_taken();
+    wait_cycles(config_window);
+    set_words(scenes.make_mixed_scene(2), list);
+    list[6 * WORDS + 9].view = 4'd5;
+    push_words(list);
+    frame_marks.push_back(-1);
+    push_frame_row(scenes.make_random_set(), 1);
+    push_frame_row(scenes.make_mixed_scene(2), 2);
+    push_frame_row(scenes.make_random_set(), 3);
+    push_frame_row(scenes.make_mixed_scene(2), 0);
+    wait_rows_done();
+    if (frame_marks.size() != 0)
+      fail($sformatf("%0d marked sets never completed", frame_marks.size()));
   endtask
 
   // Resets alone in mid-traffic, accesses right after them, configuration across them
@@ -2582,6 +2608,8 @@ module asansol_epi_tb;
     $display("INFO %s: %0d rows checked, %0d rows not checked, %0d register reads of applied values checked, %0d skipped, %0d cycles",
              test_name, rows_checked, rows_unchecked, observations_checked, observations_skipped, cycle);
     $display("INFO %s: longest run of output words on consecutive cycles %0d", test_name, longest_burst);
+    $display("INFO %s: discarded sets at a frame start: %0d took a pending restart, %0d left a pending configuration unapplied",
+             test_name, discards_taking_restart, discards_holding_config);
     $display("INFO %s: held rows timed against the row before: %0d back to back, %0d after priming (%0d slots, first result up to %0d cycles after the set's last word)",
              test_name, starts_back_to_back, starts_after_priming, prime_slots, primed_latency_max);
 
@@ -2599,6 +2627,8 @@ module asansol_epi_tb;
     end
     if (rows_checked == 0)
       fail("no row was checked");
+    if (test_name == "order" && (discards_taking_restart == 0 || discards_holding_config == 0))
+      fail("no discarded set met a pending restart, or none met a pending configuration at row index 0");
     if (errors == 0)
       $display("BENCH PASS");
     else begin

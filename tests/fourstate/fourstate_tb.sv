@@ -102,6 +102,7 @@ module fourstate_tb;
   int register_checks = 0;
   int unknown_count = 0;
   int data_unknown_count = 0;
+  int check_failures = 0;
 
   task automatic report_unknown(string name, logic [7:0] value, string side);
     unknown_count++;
@@ -153,6 +154,7 @@ module fourstate_tb;
       @(negedge reg_clk);
       waited++;
       if (waited > 16) begin
+        check_failures++;
         $error("no reg_ack for address 0x%02h", address);
         break;
       end
@@ -165,8 +167,10 @@ module fourstate_tb;
 
   task automatic register_read(input logic [7:0] address, output logic [31:0] read_data);
     register_access(1'b0, address, 32'd0, read_data);
-    if ($isunknown(read_data))
+    if ($isunknown(read_data)) begin
+      check_failures++;
       $error("read of 0x%02h returned %h", address, read_data);
+    end
     reads_done++;
   endtask
 
@@ -217,8 +221,10 @@ module fourstate_tb;
       send_words(0, 24);
       begin
         register_read(8'h00, value);
-        if (value !== ID_VALUE)
+        if (value !== ID_VALUE) begin
+          check_failures++;
           $error("ID reads %h, expected %h", value, ID_VALUE);
+        end
         register_read(8'h04, value);
         register_read(8'h10, value);
         register_access(1'b1, 8'h08, 32'h0000_0503, value);
@@ -244,18 +250,23 @@ module fourstate_tb;
     register_read(8'h14, value);
     repeat (20) @(negedge reg_clk);
 
-    if (words_taken < 30)
+    if (words_taken < 30) begin
+      check_failures++;
       $error("only %0d input words taken", words_taken);
-    if (core_checks < 100 || register_checks < 40)
+    end
+    if (core_checks < 100 || register_checks < 40) begin
+      check_failures++;
       $error("too few checks: %0d core, %0d register", core_checks, register_checks);
+    end
     $display("fourstate: %0d core and %0d register cycles checked, %0d words taken, %0d reads",
              core_checks, register_checks, words_taken, reads_done);
     $display("fourstate: %0d unknown control outputs, %0d cycles with unknown data outputs",
              unknown_count, data_unknown_count);
-    if (unknown_count == 0)
+    $display("fourstate: %0d failed sanity checks", check_failures);
+    if (unknown_count == 0 && check_failures == 0)
       $display("PASS");
     else
-      $display("FAIL");
+      $display("FAIL: %0d unknown control outputs, %0d failed sanity checks", unknown_count, check_failures);
     $finish;
   end
 

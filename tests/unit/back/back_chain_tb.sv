@@ -324,6 +324,13 @@ module back_chain_tb;
   int words_taken = 0;
   int credit_pulses = 0;
 
+  function automatic void require_seen(int count, string name);
+    if (count == 0) begin
+      $display("corner case never reached: %s", name);
+      errors++;
+    end
+  endfunction
+
   function automatic slot_t junk_slot(int phase);
     slot_t junk;
     logic [31:0] noise;
@@ -605,6 +612,18 @@ module back_chain_tb;
              seen_neighbour_second, seen_edge_slope);
     $display("fits: %0d up, %0d down, %0d at 8, %0d flat; tails: %0d in flush slots, %0d in columns 0 and 1",
              seen_fit_up, seen_fit_down, seen_fit_eight, seen_flat, seen_tail_flush, seen_tail_column);
+
+    // corner cases the stimulus must reach
+    // A zero fit divisor is not asked for. It cannot occur, because a tie goes to the lower slope,
+    // so B(s* - 1) lies above the minimum for any s* inside the range.
+    require_seen(seen_tie, "tie for the minimum");
+    require_seen(seen_neighbour_second, "neighbour of the best below the second best");
+    require_seen(seen_edge_slope, "best at slope 0 or 15");
+    require_seen(seen_fit_up, "fit offset above 0");
+    require_seen(seen_fit_down, "fit offset below 0");
+    require_seen(seen_fit_eight, "fit offset of 8");
+    require_seen(seen_tail_flush, "row tail in a flush slot");
+    require_seen(seen_tail_column, "row tail in columns 0 and 1");
     $display("SHEAR %0d seed %0d: %0d rows, %0d words, %0d cycles, worst latency %0d, %0d errors", SHEAR, seed,
              ROWS, words_taken, cycle, latency_worst, errors);
     if (errors == 0)
