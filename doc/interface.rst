@@ -72,7 +72,7 @@ expected view and its ``in_last`` is set exactly when the expected word is
   including the next word with ``in_view`` = 8 and ``in_last``, and then
   expects view 0, word 0.
 * A discarded set that began with a word in order takes a row index, as a
-  row would. It wraps with FRAME_ROWS and uses up a pending RESTART, and the
+  row would. It wraps with the FRAME_ROWS in use and uses up a pending RESTART, and the
   next row gets the index after it. It applies no configuration even when its
   index is 0, so a pending configuration then waits for the next row that
   starts with index 0. A discarded set that began out of order, such as the
