@@ -136,3 +136,12 @@ name.
      - 0
      - 31,923 (sign-off count)
      - 582,969 logic
+   * - release-1.0
+     - make signoff and the release run on commit 2b64702, both SIGNOFF PASS, same layout as route-5
+     - +0.096
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 31,923 (sign-off count)
+     - 582,969 logic
