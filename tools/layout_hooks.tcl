@@ -20,3 +20,11 @@ proc first_route_options {nets} {
   }
   return [list -first_nets [lmap net $nets {$net getName}]]
 }
+
+# Hold repair aims at the margin and pads no end that meets it. By default the repair aims past the
+# margin and sizes its padding by the slow corner's miss with the fast corner's cell delays: on a
+# routed trial an input that missed by 0.25 ns (fast) and 0.60 ns (slow) got twelve buffers and
+# ended 0.46 and 1.37 ns past its hold, which the slow corner's setup then paid for.
+proc hold_repair_options {} {
+  return {-hold_beyond 0 -hold_missed_only}
+}
