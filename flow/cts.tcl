@@ -11,15 +11,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The buffers and inverters behind each wide net are taken out and its sinks regrouped under a tree
 # built from clusters of nearby pins, because placement repair strung the core reset into a chain
 # some fifteen buffers deep.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc repeater_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [driver_of $net]
@@ -231,6 +222,8 @@ set trunk_cells {}
 set trunk_nets {}
 set tap_nets {}
 set branch_taps {}
+set macro_taps {}
+set sized_drivers {}
 build_trunk clk $clock_trunk_branching clk_trunk $clock_trunk_segment
 build_trunk reg_clk $reg_clock_trunk_branching reg_clk_trunk $clock_trunk_segment
 global_connect
@@ -238,19 +231,27 @@ global_connect
 set_placement_padding -instances [get_cells [lmap inst $trunk_cells {$inst getName}]] \
   -left $trunk_cell_padding -right $trunk_cell_padding
 detailed_placement
-report_trunk_nets [file join $::env(FLOW_DIR) reports cts.trunk_plan.rpt]
-create_ndr -name $clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
 
-# Tap balance
-# Two rounds, with the trunk layers priced at the capacitance of a double-width wire. Signals keep
-# the estimate of met1.
+# Drive by load
+# The trunk layers are priced at the capacitance of a double-width wire, and signals keep the
+# estimate of met1.
 set_propagated_clock [all_clocks]
 foreach {layer resistance capacitance} $trunk_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
+estimate_parasitics -placement
+size_clock_drivers
+global_connect
+set_placement_padding -instances [get_cells [lmap inst $trunk_cells {$inst getName}]] \
+  -left $trunk_cell_padding -right $trunk_cell_padding
+detailed_placement
+report_trunk_nets [file join $::env(FLOW_DIR) reports cts.trunk_plan.rpt]
+create_ndr -name $clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
+
+# Tap balance
 foreach round {1 2} {
   estimate_parasitics -placement
-  balance_taps $tap_delay_buffer $tap_stage_delay
+  balance_taps $tap_delay_cells $tap_stage_delay
   global_connect
   detailed_placement
 }
@@ -270,7 +271,7 @@ puts "Clock trunks: [keep_clock_trunks]"
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

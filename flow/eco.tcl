@@ -33,7 +33,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set_repair_price $repair_area_per_period
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
   repair_design -slew_margin $repair_slew_margin
   detailed_placement
   set touched [dict create]
@@ -63,6 +63,41 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::
     -droute_end_iter $route_iterations -verbose 1 {*}[first_route_options $trunks]
 } else {
   puts "ECO: nothing to repair"
+}
+
+# Trunk repair
+# The router leaves a few trunk segments a little past a pin on met1 to met3, or at the minimum
+# width, where the trunk report takes them for faults (1 to 7 on the trials of the run record clock-power). Those nets
+# lose their wires and are routed again, for up to four rounds.
+source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round($trunk_pin_reach * $dbu)}]
+set taper_span [expr {round($trunk_taper_reach * $dbu)}]
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [clock_nets] trunks leaves
+  set faulty {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach segment [trunk_segments $net $trunk_layers $trunk_width_factor $reach $taper_span] {
+      if {[string match FAIL* [lindex $segment 3]]} {
+        lappend faulty $net
+        break
+      }
+    }
+  }
+  puts "Trunk repair, round $round: [llength $faulty] trunk nets with faults"
+  if {[llength $faulty] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $faulty {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \
+    -droute_end_iter $route_iterations -verbose 1 {*}[first_route_options $trunks]
 }
 
 check_placement -verbose

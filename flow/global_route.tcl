@@ -29,7 +29,7 @@ fresh_route -end_incremental
 estimate_parasitics -global_routing
 set_repair_price $repair_area_per_period
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement

@@ -27,6 +27,9 @@ proc set_repair_price {area_per_period} {}
 proc first_route_options {nets} {
   return {}
 }
+proc hold_repair_options {} {
+  return {}
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -135,8 +138,9 @@ proc plain_name {name} {
 
 # Clock networks
 # A clock net is a trunk when every load is a buffer or inverter of the tree, and a leaf when it
-# reaches a register, a clock gate or a macro. Nets behind clock gates count the same way, and
-# antenna diodes are no loads.
+# reaches a register, a clock gate or a macro. The trunk ends at the clock gates, so every net
+# behind a gate is a leaf, the gate's short net into its own buffer too. Antenna diodes are no
+# loads.
 proc is_repeater {master_name} {
   return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master_name]
 }
@@ -150,19 +154,19 @@ proc clock_nets {} {
     foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
       if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        lappend pending [$bterm getNet]
+        lappend pending [list [$bterm getNet] 0]
       }
     }
   }
   set seen [dict create]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gated
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
-    set leaf 0
+    set leaf $gated
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -174,7 +178,7 @@ proc clock_nets {} {
       } elseif {[is_repeater $master_name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] $gated]
           }
         }
       } else {
@@ -182,7 +186,7 @@ proc clock_nets {} {
         if {[string match *clkp_* $master_name]} {
           set output [$inst findITerm GCLK]
           if {[$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] 1]
           }
         }
       }

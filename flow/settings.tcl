@@ -106,20 +106,22 @@ set spread_tree_min_sinks 500
 set clock_trunk_rule clock_trunk
 set clock_trunk_width {met4 *2 met5 *2}
 set clock_trunk_spacing {met4 *2 met5 *2}
-# A gate copy drives its registers without a buffer. sdlclkp_4 gives 0.16 ns of slew into 52 fF
-# at tt, so a copy takes at most 8 registers within 40 um.
-set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_gate_fanout 8
-set clock_gate_span 40.0
-# The trunk's clkbuf_16 gives 0.29 ns of slew into 0.18 pF at ss, and 0.41 ns into 0.25 pF.
-# Trunk nets of 300 um and more took 0.22 fF/um with their pins on the slow extraction (clock
-# trials), so a segment runs 400 um at most.
+# Gate copies take at most 16 registers within 80 um, through a buffer after the gate.
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_2
+set clock_gate_fanout 16
+set clock_gate_span 80.0
+# Trunk segments and branches keep clkbuf_16, which gives 0.24 ns of slew into 0.14 pF at ss. A
+# segment of 600 um at 0.22 fF/um (twice-width met4 or met5 with its pins on the slow extraction)
+# is 0.13 pF, so two segments bring the clock from the pin to the middle of the die.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_segment 400.0
+# The feed and the upper levels are clkinv_16, which takes 0.2 ns into 0.2 pF at ss where clkbuf_16
+# takes 0.44 ns into 0.14 pF, for about the same power with its 38 fF input.
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set clock_trunk_segment 600.0
 # The platform's estimate gives met4 and met5 0.15 fF/um. The trunks are priced at 0.22 fF/um and
 # the resistance of twice the width, in kohm/um.
 set trunk_layer_rc {met4 7.835e-05 2.2e-04 met5 8.905e-06 2.2e-04}
-# clk has four levels of halves and one of eighths (128 regions of some 30 pins), reg_clk eighths
+# clk has four levels of halves and one of eighths (128 regions of some 20 pins), reg_clk eighths
 set clock_trunk_branching {2 2 2 2 8}
 set reg_clock_trunk_branching {8}
 # A leaf buffer drives at most 12 free registers or macro clock pins within 80 um.
@@ -136,10 +138,18 @@ set tap_fanout 12
 set tap_span 150.0
 set trunk_cell_padding 4
 set branch_offset 0.25
-# Taps whose registers are early wait behind clkbuf_16 stages of about 0.25 ns each at ss. A
-# smaller buffer's input breaks the antenna rule under 50 um of trunk without a diode.
-set tap_delay_buffer sky130_fd_sc_hd__clkbuf_16
-set tap_stage_delay 0.25
+# Largest load in pF for each cell, from the Liberty tables. A net into register clock pins is held
+# to 0.10 ns of slew at tt, and a net into buffer and gate inputs to 0.25 ns at ss.
+set drive_limits {
+  leaf {sky130_fd_sc_hd__clkbuf_4 0.028 sky130_fd_sc_hd__clkbuf_8 0.050 sky130_fd_sc_hd__clkbuf_16 0.083}
+  trunk {sky130_fd_sc_hd__clkbuf_8 0.087 sky130_fd_sc_hd__clkbuf_16 0.150}
+}
+# Taps whose registers are early wait behind delay stages of about 0.27 ns each at ss. The first
+# stage of a chain faces a trunk, whose metal a small buffer input cannot carry under the antenna
+# rule even with its diode (clkbuf_4, 0.21 um2 of gate, left 27 trunk faults), so it is a clkinv_2
+# (0.58 um2) and a clkinv_1. The later stages face only the stage before and are clkbuf_2.
+set tap_delay_cells {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkbuf_2}
+set tap_stage_delay 0.27
 
 # Timing repair
 # The hold margin covers the spread between the flow's extraction and the sign-off extraction at
@@ -155,7 +165,7 @@ set repair_area_per_period 20
 # The ECO aims past the small spread between the flow's and sign-off's slow-corner setup slack
 # (route-2: -0.015 against -0.0096 ns on one endpoint, +0.19 ns apart on route-1's worst path).
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+set eco_hold_margin 0.05
 
 # Global routing
 # Met5 is left to the clock trunks, over the power straps that already take most of it.

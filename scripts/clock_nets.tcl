@@ -1,6 +1,7 @@
 # Clock trunk and leaf nets, traced from the clock ports
 # A net is a trunk when every load is a buffer or inverter, and a leaf when it reaches a register,
-# a clock gate or a macro. Antenna diodes are not loads.
+# a clock gate or a macro. The trunk ends at the clock gates, so every net behind a gate is a leaf.
+# Antenna diodes are not loads.
 
 proc is_clock_repeater {master_name} {
   return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master_name]
@@ -14,19 +15,19 @@ proc trace_clock_nets {ports} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "clock port $port is missing or unconnected"
     }
-    lappend pending [$bterm getNet]
+    lappend pending [list [$bterm getNet] 0]
   }
   set trunks {}
   set leaves {}
   set seen [dict create]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gated
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
-    set leaf 0
+    set leaf $gated
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -38,13 +39,13 @@ proc trace_clock_nets {ports} {
       } elseif {[is_clock_repeater $master_name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] $gated]
           }
         }
       } else {
         set leaf 1
         if {[string match *clkp_* $master_name] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-          lappend pending [[$inst findITerm GCLK] getNet]
+          lappend pending [list [[$inst findITerm GCLK] getNet] 1]
         }
       }
     }
@@ -80,4 +81,59 @@ proc wire_shapes {wire} {
     }
   }
   return $shapes
+}
+
+# Verdict on each wire segment of a trunk: pin access near one of the net's pins, a taper a little
+# further, and otherwise a fault off the trunk layers or under twice the minimum width. Returns
+# {layer width length verdict} for each segment, in database units.
+# In the clock trials the router's steps on met1 to met3 beside a buffer pin ran up to 7.7 um from
+# the pin (a gcell is 6.9 um), and the longest taper, a path at default width without the trunk's
+# rule (DEF TAPER), ran 17 um.
+set trunk_layers {met4 met5}
+set trunk_width_factor 2.0
+set trunk_pin_reach 10.0
+set trunk_taper_reach 25.0
+
+proc trunk_segments {net trunk_layers width_factor reach taper_span} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      lappend pins [$pin getBBox]
+    }
+  }
+  set segments {}
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape via layer x_min y_min x_max y_max taper
+    if {$via} {
+      continue
+    }
+    set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
+    set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
+    if {[near_pin $pins $x_min $y_min $x_max $y_max $reach]} {
+      set verdict "pin access"
+    } elseif {$taper && [near_pin $pins $x_min $y_min $x_max $y_max $taper_span]} {
+      set verdict "taper"
+    } elseif {[$layer getName] ni $trunk_layers} {
+      set verdict "FAIL layer"
+    } elseif {$width < $width_factor * [$layer getWidth]} {
+      set verdict "FAIL width"
+    } else {
+      set verdict ok
+    }
+    lappend segments [list $layer $width $length $verdict]
+  }
+  return $segments
+}
+
+proc near_pin {pins x_min y_min x_max y_max reach} {
+  foreach box $pins {
+    if {$x_min >= [$box xMin] - $reach && $x_max <= [$box xMax] + $reach &&
+        $y_min >= [$box yMin] - $reach && $y_max <= [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
 }

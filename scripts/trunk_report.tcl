@@ -1,24 +1,6 @@
 # Clock trunk segments of a routed DEF with their layer and width (openroad -exit)
 
 set clock_ports {clk reg_clk}
-set trunk_layers {met4 met5}
-set width_factor 2.0
-# Pin access is wire within pin_reach of one of the net's pins, and a taper within taper_reach.
-# In the clock trials the router's steps on met1 to met3 beside a buffer pin ran up to 7.7 um from
-# the pin (a gcell is 6.9 um), and the longest taper, a path at default width without the trunk's
-# rule (DEF TAPER), ran 17 um.
-set pin_reach 10.0
-set taper_reach 25.0
-
-proc near_pin {pins x_min y_min x_max y_max reach} {
-  foreach box $pins {
-    if {$x_min >= [$box xMin] - $reach && $x_max <= [$box xMax] + $reach &&
-        $y_min >= [$box yMin] - $reach && $y_max <= [$box yMax] + $reach} {
-      return 1
-    }
-  }
-  return 0
-}
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -32,8 +14,8 @@ if {[catch {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
-  set reach [expr {round($pin_reach * $dbu)}]
-  set taper_span [expr {round($taper_reach * $dbu)}]
+  set reach [expr {round($trunk_pin_reach * $dbu)}]
+  set taper_span [expr {round($trunk_taper_reach * $dbu)}]
   lassign [trace_clock_nets $clock_ports] trunks leaves
 
   set listing [open $::env(TRUNK_REPORT) w]
@@ -41,40 +23,15 @@ if {[catch {
   set lengths [dict create]
   set unrouted {}
   foreach net $trunks {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        lappend pins [$pin getBBox]
-      }
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
       lappend unrouted [$net getName]
       continue
     }
-    foreach shape [wire_shapes $wire] {
-      lassign $shape via layer x_min y_min x_max y_max taper
-      if {$via} {
-        continue
-      }
+    foreach segment [trunk_segments $net $trunk_layers $trunk_width_factor $reach $taper_span] {
+      lassign $segment layer width length verdict
       set layer_name [$layer getName]
-      set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
-      set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
-      if {[near_pin $pins $x_min $y_min $x_max $y_max $reach]} {
-        set verdict "pin access"
-      } elseif {$taper && [near_pin $pins $x_min $y_min $x_max $y_max $taper_span]} {
-        set verdict "taper"
-      } elseif {$layer_name ni $trunk_layers} {
-        set verdict "FAIL layer"
+      if {[string match FAIL* $verdict]} {
         incr faults
-      } elseif {$width < $width_factor * [$layer getWidth]} {
-        set verdict "FAIL width"
-        incr faults
-      } else {
-        set verdict ok
       }
       set key "$layer_name $verdict"
       if {![dict exists $lengths $key]} {
