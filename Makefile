@@ -116,7 +116,7 @@ detail_place_input := $(FLOW_DIR)/scan_stitch.odb
 cts_input := $(FLOW_DIR)/detail_place.odb flow/clock_plan.tcl
 global_route_input := $(FLOW_DIR)/cts.odb
 detail_route_input := $(FLOW_DIR)/global_route.odb
-eco_input := $(FLOW_DIR)/detail_route.odb
+eco_input := $(FLOW_DIR)/detail_route.odb scripts/clock_nets.tcl
 finish_input := $(FLOW_DIR)/eco.odb
 
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -225,12 +225,13 @@ measure-floorplan: $(FLOW_DIR)/floorplan.def
 
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
-# Sign-off: every layout stage again, the whole sign-off, then our checks of the layout
+# Sign-off: every layout stage again, the whole sign-off, then our checks of the layout, the clock
+# checks on the parasitics of that sign-off run
 signoff:
 	rm -rf $(FLOW_STAMPS)
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
-	$(MAKE) own-checks
+	$(MAKE) own-checks clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
 early: $(FLOW_DIR)/detail_place.def
