@@ -3,7 +3,9 @@ Asansol-EPI design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan added the cases R2-1 to R2-5. Each row gives the failing
+review of the plan added the cases R2-1 to R2-5. The clock structure of
+release 1.1 was reviewed the same way before its layout was built, which added
+C-1 to C-8. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that checks it. A name in the last column is a run of the top-level
 testbench (``+test=NAME``) or a flow or sign-off run recorded in ``runs/``.
@@ -178,3 +180,89 @@ Second review
        be view 0, word 0.
      - ``order`` (early ``in_last`` at word 100 of view 8, and word 127 of
        view 8 as the first word after a core reset)
+
+Clock structure review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C-1
+     - high
+     - The register clock-pin aim of 0.11 ns is set at tt. At ss the same
+       loads give 0.17 ns, over 150 ps.
+     - None needed. The 150 ps limit on register clock pins is judged at tt,
+       as sign-off judges it, and every clock net is held to 0.40 ns at ss and
+       ff. The plan now names the corner of each limit. The aim was lowered to
+       0.10 ns at tt for routed wire that the estimate misses.
+     - ``make check-clock-slew`` (tt register pins, ss and ff clock nets)
+   * - C-2
+     - high
+     - 3.9 ns of late insertion delay plus clock to Q leaves the ``in_ready``
+       output 0.8 ns short of its 7.9 ns output delay.
+     - None needed. Port budgets are measured from the mean clock arrival, so
+       the insertion delay cancels apart from a register's offset from the
+       mean and the derate spread. The Budgets section now says so.
+     - sign-off slack (``in_ready`` and every port path)
+   * - C-3
+     - medium
+     - The first level of halves carries 858 um of trunk and 0.27 pF, so its
+       slew is 0.29 ns at ss, not the 0.22 ns of a 600 um segment. One
+       inverting repeater there would make the inverters odd.
+     - The segment budget now applies from a driver to its branch point, and
+       the plan gives the 0.2 to 0.3 pF and 0.25 to 0.3 ns of the nets at
+       the branch points. Every level above the regions has the same segment
+       count, and the feed takes one segment more where the inverters would
+       be odd.
+     - ``make check-clock-slew`` (ss), ``Trunk clk`` line of the clock tree
+       stage log (segments by level, feed repeaters)
+   * - C-4
+     - medium
+     - The stage budget counts 0.29 ns of derate spread, where the unshared
+       clock path of the new tree gives up to 0.49 ns, and the balance
+       leaves up to half a stage of skew.
+     - Stages are rounded to the nearest count. The stage budget now counts
+       0.21 to 0.49 ns of derate spread and 0.14 ns of balance residue.
+     - sign-off slack at ss, ``make clock-report`` (local skew)
+   * - C-5
+     - medium
+     - Hold at ff between flops that share little of the tree (0.31 ns needed
+       against 0.19 ns of clock to Q) has no plan.
+     - None needed in the plan. Hold is repaired at both corners in the clock
+       tree, global route and ECO stages, aimed at the margin only.
+     - sign-off slack (hold at every corner in both modes), hold buffers in
+       the run record clock-power
+   * - C-6
+     - medium
+     - The nets from a tap to its leaf buffers lie before the last buffer
+       level and so are trunks, but the plan could be read to end the trunk
+       at the taps.
+     - The plan now says that those nets are trunks. They are routed at
+       twice the width on met4 and met5, and are short since the tap and
+       its leaf buffers sit at the region's centre.
+     - ``make trunk-report``
+   * - C-7
+     - medium
+     - A far macro pin 760 um round its macro takes 1.41 ns from the region's
+       branch net, against 1.11 ns for a tap, gate and buffer, so it can be
+       the latest pin, which the balance cannot mend. A clkbuf_4 macro buffer
+       carries only 246 um of met5 under the antenna rule.
+     - The feed starts one stage earlier, at the net above the region's
+       branch buffer, with 300 um segments. Macro buffers take at least a
+       clkbuf_8 (about 700 um with its diode).
+     - ``make clock-report`` (macro clock pins), ``make check-clock-slew``,
+       sign-off antenna
+   * - C-8
+     - low
+     - Pins between 80 and 200 um from a region's centre fit neither the
+       leaf-buffer reach nor the far-pin rule.
+     - None needed. The 80 um is the span of a leaf buffer's group, not its
+       distance from the centre. A leaf buffer at the centre drives its
+       group wherever it lies in the region and is sized to that load.
+     - ``make check-clock-slew`` (tt register pins, ss clock nets)
