@@ -297,85 +297,144 @@ Clock structure
 ---------------
 
 The clock trees are planned from the placed pins by ``flow/clock_plan.tcl``
-in the clock tree stage, and no tree builder runs. The trials that led to
-this structure are in the run record clock-trials.
+in the clock tree stage, and no tree builder runs. Each driver is sized to
+its load from the Liberty tables, the upper levels are inverters, and the
+trees are balanced by their structure first and by small delay stages last.
+The trials that led to this structure are in the run records clock-trials
+and clock-power.
 
 Clock gates by location
   Synthesis gives each enable one gate, whose registers placement spreads
-  over up to 650 um, and sixteen gates of the lanes overlapped in the middle
-  of the die. We therefore copy each gate, one copy for each group of at
-  most 8 of its registers within 40 um. A copy sits among its registers and
-  takes the gate's clock, enable and test enable. On route-5 this gave 100
-  gates and 1,546 copies. Gates and copies are sdlclkp_4, whose tt Liberty
-  table gives 0.16 ns of slew into 52 fF, so a copy drives its registers
-  without a buffer.
+  over up to 650 um. We copy each gate, one copy for each group of at most
+  16 of its registers within 80 um, which gives 943 gates and copies (100
+  gates, 843 copies) where the earlier groups of 8 within 40 um gave 1,646. A copy sits among its
+  registers, takes the gate's clock, enable and test enable, and drives them
+  through a buffer beside it. The gate is an sdlclkp_2. Its own clock pin
+  and latch cost about 2.3 uW at every edge whether it is open or not,
+  while the buffer after it toggles only while the gate is open (23% of
+  the cycles on the workload, on average). The trunk ends at the gates, so
+  the nets behind a gate are leaves. The nets from a tap to its leaf buffers
+  are trunks.
 
 Trunk
-  The pins of a clock (register clock pins outside the gates, the gates'
-  clock pins and the macros' clock pins) are cut into regions of equal pin
-  count, by halves across the longer side of the pins each time. The ``clk``
-  trunk has four levels of halves and one of eighths, which give 128 regions
-  of about 30 pins. The ``reg_clk`` trunk has one level of eighths. Each
-  branch point lies at the centroid of its children and has one clkbuf_16
-  for each child, a quarter of the way towards it, so that the buffers of
-  one point do not crowd each other's pins. The port drives one clkbuf_16
-  beside it, and two repeaters bring the clock north to the top branch
-  point in the middle of the die (1130 um on route-5).
+  The pins of a clock (the gates' clock pins, the registers outside the
+  gates and the macros' clock pins) are cut into regions of equal pin count,
+  by halves across the longer side of the pins each time. The ``clk`` trunk
+  has four levels of halves and one of eighths, which give 128 regions of
+  about 24 pins. The ``reg_clk`` trunk has one level of eighths. Each branch
+  point lies at the centroid of its children and has one driver for each
+  child, a quarter of the way towards it. The whole tree is planned before
+  any cell goes in, so that every branch of one level above the regions gets
+  the same number of segments, and every path from the port passes the same
+  number of cells. The branches into the regions keep their own count, since
+  one long branch there would add a repeater to each of the 128.
 
-Regions
-  A region's clock gates and leaf buffers hang on taps at its centre, at
-  most 12 loads and 150 um to a tap. A leaf buffer drives at most 12
-  registers within 80 um, so gated and free registers both lie two cells
-  below their tap. A macro clock pin further than 200 um from its region's
-  centre (the write-port clocks at the macros' outer corners) gets a buffer
-  of its own beside the pin, fed by repeaters every 300 um, since that way
-  runs round the macro.
-
-Tap balance
-  Taps near the port, and those with fewer repeaters on their branch, are
-  early. Each tap is set the number of 0.25 ns stages (a lightly loaded
-  clkbuf_16 at ss) by which its latest register lies ahead of the latest
-  tap of its clock. The stages go in front of the highest branch buffer
-  that a group of such taps shares, as many as the least of them needs, and
-  the rest in front of the taps. Two rounds run on the placement estimates.
-  The macro clock pins are left out of the balance.
+Inverters
+  The feed from the port and the four levels of halves are clkinv_16. At ss
+  a clkinv_16 takes 0.2 to 0.27 ns into 0.2 pF, where a clkbuf_16 takes
+  0.37 to 0.44 ns into 0.14 pF (input slews of 0.1 to 0.25 ns), so each of
+  these stages costs about half the delay.
+  Power stays the same: the inverter's internal energy is 0.07 pJ a cycle
+  and its 38 fF input adds 0.12 pJ, against 0.18 and 0.02 pJ for the
+  buffer. The root beside the port is a clkbuf_16, whose 7 fF input keeps
+  the slew at the port pin low, and the feed has as many segments as keep
+  the number of inverters on every path even (two inverters over 1157 um on
+  ``clk``). The branches into the regions and everything below are
+  buffers.
 
 Segment budget
-  clkbuf_16 gives 0.29 ns of slew into 0.18 pF and 0.41 ns into 0.25 pF at
-  ss. A trunk at twice the width and spacing took 0.22 fF/um with its pins
-  on the slow extraction, where the kit's estimate gives met4 and met5
-  0.15 fF/um, so the balance prices the trunk layers at 0.22 fF/um. A trunk
-  net runs at most 400 um between buffers, about 0.09 pF of wire, which
-  with its loads keeps the slew near 0.2 ns at ss. The wire's resistance
-  counts for little. Twice-width met4 has 0.078 ohm/um and met5
-  0.009 ohm/um, and 400 um of met4 is 31 ohm against some 670 ohm of
-  driver. The aim is 0.40 ns on every clock net at ss and ff with the
-  flow's parasitics. Sign-off's parasitics read the worst clock pin
-  0.023 ns higher than the flow's on trial clock-10a and 0.09 ns lower on
-  route-4, and to leave room for that difference the segment budget keeps
-  the trunks near half the limit.
+  A trunk segment runs at most 600 um from a driver to the branch point it
+  feeds. At twice the width and spacing a trunk takes 0.22 fF/um with its
+  pins on the slow extraction, so 600 um is 0.13 pF, and with two clkinv_16
+  inputs 0.21 pF, which a clkinv_16 drives with 0.22 ns of slew at ss. The
+  net at a branch point also carries the wire out to its children's drivers,
+  a quarter of the way to each, so the upper nets reach 0.2 to 0.3 pF and
+  0.25 to 0.3 ns at ss, inside the 0.40 ns limit. With this budget no level
+  above the regions needs a repeater, and the feed from the port takes one
+  segment more than its 1157 um need, to keep the inverters even. The wire's
+  resistance counts for little (twice-width met4 has 0.078 ohm/um and met5
+  0.009 ohm/um).
+
+Regions
+  A region's taps and leaf buffers sit at its centre, so that the trunk ends
+  there and the wires out to the registers are leaves. Gates and leaf
+  buffers hang on taps of their own, at most 12 loads within 150 um to a
+  tap, because a gate and its buffer are two cells where a leaf buffer is
+  one, and the balance can then delay the leaf buffers' taps alone. A leaf
+  buffer drives at most 12 free registers or near macro clock pins within
+  80 um.
+
+Drive by load
+  Once the tree is placed, each tap, leaf buffer, gate buffer and macro
+  buffer takes the smallest cell whose slew at its estimated load stays
+  within its aim. The register clock pins are held to 150 ps at tt, and
+  every clock net to 0.40 ns at ss and ff. A net into register clock pins
+  aims at 0.10 ns at tt, which leaves room for routed wire that the
+  placement estimate does not see (0.134 ns routed where 0.11 was aimed at
+  on trial cp-13). It then stays near 0.17 ns at ss. A net into buffer and
+  gate inputs aims at 0.25 ns at ss. From the Liberty tables:
+
+  ==================  ==========================  ============================
+  cell                largest load, register      largest load, buffer and
+                      pins (tt, 0.10 ns)          gate inputs (ss, 0.25 ns)
+  ==================  ==========================  ============================
+  clkbuf_4            0.028 pF                    not used
+  clkbuf_8            0.050 pF                    0.087 pF
+  clkbuf_16           0.083 pF                    0.150 pF
+  ==================  ==========================  ============================
+
+  Taps and macro buffers take no clkbuf_4. Its 0.21 um2 of gate cannot
+  carry a trunk's metal under the antenna rule, where clkbuf_8 carries
+  about 700 um with its diode.
+
+Far macro clock pins
+  A macro clock pin further than 200 um from its region's centre (the
+  write-port clocks at the macros' outer corners) gets a buffer of its own
+  beside the pin, fed by repeaters every 300 um from the net above the
+  region's branch buffer. The way to the corner runs round the macro, so
+  these segments are shorter, and the feed starts one stage earlier than the
+  taps so that it does not arrive after them. These pins are in the
+  balance, which can only delay them.
+
+Balance
+  After the tree is placed and sized, each tap is set the number of delay
+  stages by which its latest clock pin lies ahead of the latest register tap
+  of its clock, in two rounds on the placement estimate. A stage takes about
+  0.27 ns at ss. The first stage of a chain faces a trunk, whose metal a
+  small buffer input cannot carry under the antenna rule even with its
+  diode (clkbuf_4 stages left 15 to 27 trunk faults), so it is a clkinv_2
+  (0.58 um2 of gate) followed by a clkinv_1. The later stages face only the
+  stage before and are clkbuf_2. Either takes about a quarter of a
+  clkbuf_16's power. The stages that a group of
+  taps all need go in front of their highest shared branch buffer, never in
+  front of a trunk inverter, whose 38 fF input would double a stage's delay.
+  The far macro buffers are brought to the same time but never set it.
 
 Layers, antennas and routing
   Trunks, from the port to the taps, are routed at twice the minimum width
   and spacing on met4 and met5. Leaf nets keep to met1 to met4. The
   power-grid step lays one met5 track midway between each pair of met5
   straps over the whole core, so a trunk can run at any row. Met5 carries
-  no signal. A trunk drives only clkbuf_16 inputs (0.852 um2 of gate),
-  which under met4's side-area ratio of 400 take about 200 um of trunk
-  without a diode. Every trunk of 100 um or more gets a diode beside each
-  load before the route, which is good for about 1400 um. The router
-  routes the trunks first.
+  no signal. Every trunk of 100 um or more gets a diode beside each load
+  before the route, and the router routes the trunks first. The router
+  still leaves a few trunk segments a little past a pin on met1 to met3, or
+  at the minimum width, so the ECO stage judges every trunk segment as the
+  trunk report does and routes the nets with a fault again.
 
 Measured
-  These figures were measured on route-5 with sign-off's parasitics
-  (signoff-3) by ``make clock-report`` and ``make check-clock-slew``. The
-  latest clock-net slew is 0.301 ns at ss and 0.140 ns at ff, and the
-  register clock pins see at most 118 ps at tt. ``clk`` reaches its
-  registers behind the gates 4.86 to 5.37 ns after the port at ss (late
-  derates), with 0.54 ns of local skew between the launch and capture
-  registers of the worst paths. The far macro clock pins come latest, up to
-  6.11 ns. ``reg_clk`` reaches its registers 1.29 to 1.34 ns after its
-  port. At ff ``clk`` arrives 1.78 to 2.28 ns after its port.
+  These figures were measured on cp-15 with sign-off's parasitics
+  (signoff-4) by ``make clock-report`` and ``make check-clock-slew``. The
+  trees hold 943 gates and copies, 32 clkinv_16, 146 clkbuf_16, 1,072
+  clkbuf_8 and 526 clkbuf_4, and 601 delay stages. ``clk`` reaches its sinks
+  3.44 to 4.13 ns after the port at ss with the late derates, 3.82 ns on
+  average, and sign-off's mean arrival, midway between early and late, is
+  3.50 ns. The local skew between the launch and capture registers of the
+  worst paths is 0.46 ns. The macro clock pins lie inside that range, at
+  3.58 to 3.88 ns. At ff ``clk`` arrives 1.31 to 1.54 ns after its port,
+  and ``reg_clk`` reaches its registers 1.26 to 1.35 ns after its port at
+  ss. The latest clock-net slew is 0.315 ns at ss and 0.132 ns at ff, and
+  the register clock pins see at most 132 ps at tt. Sign-off estimates the
+  clock power at 29.0 mW of the block's 188.4 mW.
 
 Floorplan
 ---------
@@ -414,10 +473,13 @@ Budgets
 budget                       figure
 ===========================  =====================================================
 stage logic                  12.12 - 0.364 setup uncertainty - 0.79 clock to Q -
-                             0.47 scan flop setup - 0.29 derate spread on the
-                             unshared trunk, with the late derate: about 9.2 ns of
-                             underated delay, 6 full-adder or mux4 levels at ss,
-                             5 in a stage that also crosses a millimetre
+                             0.47 scan flop setup - 0.21 to 0.49 derate spread on
+                             the unshared clock path (0.19 of its 1.1 ns inside a
+                             region, 2.6 ns across the die) - 0.14 balance residue
+                             (half a delay stage), with the late derate: 8.9 to
+                             9.1 ns of underated delay, 6 full-adder or mux4
+                             levels at ss, 5 in a stage that also crosses a
+                             millimetre
 west input to first flop     12.12 - 7.9 - 0.364 = 3.86 ns
 clock to in_ready pin        3.86 ns
 east ports                   12.12 - 5.5 - 0.364 = 6.26 ns
@@ -429,6 +491,10 @@ hold                         50 ps uncertainty, early derate 0.95 on cells and
 slew                         0.75 ns on data nets, 0.40 ns on clock nets
 IR drop                      2% of 1.8 V = 36 mV on each rail at the typical corner
 ===========================  =====================================================
+
+The port budgets are measured from the mean clock arrival at the registers,
+as the specification states them, so the insertion delay cancels, apart from
+a register's offset from the mean and the derate spread on its latency.
 
 The aging grade is applied at every corner. It gives a late derate of
 1.05 x 1.06 = 1.113 on all cells and 1.166 on the macros, and early derates of

@@ -145,3 +145,147 @@ name.
      - 0
      - 31,923 (sign-off count)
      - 582,969 logic
+   * - cp-1
+     - routed trial (clock-power), buffer trunk sized by load, gates of 16
+     - +0.601 (sign-off)
+     - 0
+     - +0.065
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-2
+     - routed trial, inverter trunk, gate buffers, tap classes
+     - +0.082 (sign-off)
+     - 0
+     - +0.059
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-3
+     - routed trial, balance round on the global routes, dropped
+     - +0.07 (flow)
+     - 0
+     - +0.08 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-4
+     - routed trial, no hold repair at the clock tree stage
+     - +0.116 (sign-off)
+     - 0
+     - +0.068
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-5
+     - routed trial, input hold repaired on the extracted route
+     - +0.205 (sign-off)
+     - 0
+     - +0.071
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-6
+     - routed trial, feed all inverters, one segment longer
+     - -0.025 (sign-off)
+     - not read
+     - +0.072
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-7
+     - routed trial, hold repair aimed at the margin only
+     - +0.907 (sign-off)
+     - 0
+     - +0.015
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-8
+     - routed trial, trunk report 43 faults
+     - +0.21 (flow)
+     - 0
+     - +0.04 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-9
+     - routed trial, leaf buffers at the centre, trunk report 15 faults
+     - +0.48 (flow)
+     - 0
+     - +0.05 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-10
+     - routed trial, nets behind gates as leaves, trunk report 27 faults
+     - +0.70 (flow)
+     - 0
+     - +0.05 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-11
+     - routed trial, clkbuf_16 delay stages, trunk report 5 faults
+     - +0.09 (flow)
+     - 0
+     - +0.06 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-12
+     - routed trial, inverter delay stages, trunk report 7 faults
+     - +0.12 (flow)
+     - 0
+     - +0.05 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-13
+     - routed trial, trunk repair in the ECO stage, trunk report clean
+     - +0.709 (sign-off)
+     - 0
+     - +0.035
+     - -
+     - 0 (router)
+     - 31,932 at synthesis
+     - -
+   * - cp-14
+     - routed trial, far macro feed one stage earlier
+     - +0.61 (flow)
+     - 0
+     - +0.05 (flow)
+     - -
+     - -
+     - 31,932 at synthesis
+     - -
+   * - cp-15
+     - routed, GDS, views, the layout kept for release 1.1
+     - +0.630 (sign-off)
+     - 0
+     - +0.049
+     - 0
+     - 0 (router)
+     - 31,932 at synthesis
+     - -
+   * - signoff-4
+     - whole sign-off on cp-15 with the release 1.1 goals, SIGNOFF PASS
+     - +0.630
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 31,923 (sign-off count), 43,594 placed
+     - 560,575 logic, 48.7% of the core
