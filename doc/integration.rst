@@ -8,8 +8,9 @@ supply enters on the north and south edges. Ports, registers and the
 behaviour at the ports are given in the *Asansol-EPI interface*, and the
 function, clocking and budgets in the *Asansol-EPI design plan*.
 
-The layout described here is route-5 (commit 3507fc4), and signoff-3 is the
-whole sign-off of that layout, which ended in SIGNOFF PASS. Their records are
+The layout described here is cp-15 of the run record clock-power, and
+signoff-4 is the whole sign-off of that layout, which ended in SIGNOFF PASS.
+``make signoff`` rebuilds it from commit fc7d3f8 (release-1.1). Their records are
 in ``runs/``, and each figure below names the run that made it. The pin map
 and the scan chain table are generated from the layout by ``make pin-map``
 and ``make scan-table``, which print the run in the table header. Figures
@@ -52,8 +53,8 @@ digest.
 Each Liberty view is written by a separate timer run with one corner loaded,
 from constraints without ``set_driving_cell``, so that the arcs belong to the
 block alone. The views are timed on the flow's parasitics, which read the slow
-corner a little tighter than sign-off does (setup +0.08 ns in route-5
-against +0.096 ns in signoff-3). Their arcs are referred to the ``clk`` and
+corner a little tighter than sign-off does (setup +0.52 ns in cp-15
+against +0.630 ns in signoff-4). Their arcs are referred to the ``clk`` and
 ``reg_clk`` pins and include the block's clock trees. Every port is
 registered in flops, so no port arc passes through an SRAM, but the minimum
 period in the views covers paths through the macros and is an estimate.
@@ -70,7 +71,7 @@ on the SRAM name the macro's Liberty library, so a timing run on the netlist
 with these files must also load the graded SRAM views. These are made by
 ``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
 
-The trunk report passes on route-5. Every trunk segment lies on met4 or
+The trunk report passes on cp-15. Every trunk segment lies on met4 or
 met5 at twice the minimum width, apart from pin access as the report
 defines it (wire within 10 um of a pin of its net, and the router's tapers
 within 25 um). Were it to fail, ``make handoff`` would still complete the
@@ -82,7 +83,7 @@ Outline and pins
 
 The outline comes from 46% starting utilization at an aspect of 1.6:1, and
 the core is held at the size declared at RTL freeze. Measured by
-``make measure-outline`` on route-5:
+``make measure-outline`` on cp-15:
 
 =======  ==========  ===========  ============
 outline  width (um)  height (um)  area (um2)
@@ -118,18 +119,22 @@ at the block's registers, not from the pin. The chip's clock tree must
 therefore treat each clock pin as a sink with the block's insertion delay,
 so that the neighbours' registers are balanced against the block's
 registers. The Liberty views carry this delay as clock-tree path arcs. The
-mean arrivals in signoff-3 were:
+mean arrivals in signoff-4 were:
 
 ===========  ==========  =========  ==========
 clock        ss 100 C    tt 25 C    ff -40 C
 ===========  ==========  =========  ==========
-``clk``      4.693 ns    2.584 ns   1.737 ns
-``reg_clk``  1.207 ns    0.680 ns   0.462 ns
+``clk``      3.499 ns    1.941 ns   1.314 ns
+``reg_clk``  1.185 ns    0.655 ns   0.440 ns
 ===========  ==========  =========  ==========
 
 The registers at the ports stay close to that mean. At ss the 339 port
-registers on ``clk`` were at most 0.262 ns from it, and the 57 on
-``reg_clk`` at most 0.021 ns (signoff-3). The trees themselves are described
+registers on ``clk`` were at most 0.249 ns from it, and the 57 on
+``reg_clk`` at most 0.054 ns (signoff-4). Every ``clk`` sink, the nine SRAMs'
+clock pins included, sees the clock 3.44 to 4.13 ns after the pin at ss with
+the grade's late derates, and 1.31 to 1.54 ns at ff, on sign-off's
+parasitics (``make clock-report``, signoff-4). The register clock pins see
+at most 132 ps of slew at tt, and every clock net at most 0.315 ns at ss. The trees themselves are described
 in *Asansol-EPI design plan*, Clock structure.
 
 Resets
@@ -146,7 +151,7 @@ shorter than one period. Hold ``rst_n`` low for at least two ``clk`` cycles
 (24.24 ns) and ``reg_rst_n`` for at least two ``reg_clk`` cycles (80 ns), so
 that at least one edge samples it cleanly whatever its phase. The top-level
 testbench applies core resets of 1 to 20 ``clk`` cycles and register resets
-of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-3
+of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-4
 asserted each reset at several points of the cycle.
 
 Either reset can be applied alone, and the other domain keeps running:
@@ -251,36 +256,35 @@ The source on the west edge drives data straight from its SRAM read and
 samples ``in_ready`` into its read enable, which is why the west edge leaves
 the block only a third of the period.
 
-What the block meets against these budgets, from signoff-3 with sign-off's
+What the block meets against these budgets, from signoff-4 with sign-off's
 parasitics and the grade's derates:
 
 ==================================  =========  ============================================
 check                               slack      where
 ==================================  =========  ============================================
-setup, functional, ss               +0.096 ns  worst of the block, west input ``in_data[5]``
-setup, functional, tt               +1.960 ns  west input ``in_valid``
-setup, functional, ff               +2.645 ns  west input ``in_data[15]``
-output setup, functional, ss        +1.782 ns  ``in_ready``, worst output
-hold, functional, ff                +0.055 ns  worst of the block, write enable into an SRAM
-output hold, functional, ff         +0.233 ns  ``reg_ack``, worst output
-setup, shift, ss                    +9.937 ns  worst of the block
-output setup, shift, ss             +20.00 ns  ``scan_out[7]``
-recovery, shift, ss                 +7.711 ns  ``rst_n`` to a clear pin
+setup, functional, ss               +0.630 ns  worst of the block, west input ``in_view[2]``
+setup, functional, tt               +2.230 ns  west input ``in_view[2]``
+setup, functional, ff               +2.811 ns  west input ``in_view[2]``
+output setup, functional, ss        +2.100 ns  ``in_ready``, worst output
+hold, functional, ff                +0.049 ns  worst of the block, between two core registers
+output hold, functional, ff         +0.227 ns  ``reg_rdata[7]``, worst output
+setup, shift, ss                    +9.896 ns  worst of the block
+output setup, shift, ss             +20.35 ns  ``scan_out[7]``
+recovery, shift, ss                 +6.773 ns  ``rst_n`` to a clear pin
 ==================================  =========  ============================================
 
 Slack of a path into or out of an SRAM is an estimate in every row, since
 the macro has a typical view only (derated by 1.166 late and 0.90 early at
 every corner) and its tables end at 0.04 ns of input slew and 27.6 fF of
-load. Of the worst paths named above only the hold path into the SRAM's
-write enable touches a macro. Sign-off gives only the worst port path of
+load. None of the worst paths named above touches a macro. Sign-off gives only the worst port path of
 each kind, so the slack at each west and east input at ss was not read out.
 
 Power
 -----
 
 The supply nets are ``vccd1`` (1.8 V) and ``vssd1``. Sign-off estimated
-199.1 mW for the sustained workload of the testbench, with ``clk`` at
-12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-3). Every
+188.4 mW for the sustained workload of the testbench, with ``clk`` at
+12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-4). Every
 figure below is an estimate, because the SRAMs have no characterized power
 and the activity comes from a simulation without cell delays, which leaves
 out glitches.
@@ -289,15 +293,17 @@ out glitches.
 group                 power
 ====================  ========
 SRAMs                 113.2 mW
-sequential cells      29.4 mW
-clock tree            40.1 mW
-combinational cells   16.3 mW
-total                 199.1 mW
+sequential cells      29.9 mW
+clock tree            29.0 mW
+combinational cells   16.2 mW
+total                 188.4 mW
 ====================  ========
 
-Sign-off adds 8 mW to the Liberty power of each of the nine macros (72 mW in
-all), and the rest of the SRAMs' 113.2 mW is the clock-pin power of the
-macro's Liberty view.
+The SRAMs' share is made as follows. The kit's typical Liberty view gives
+the nine macros 41.0 mW on the workload, their clock-pin power, and
+sign-off adds the specification's 8 mW to each of them on top of that. That
+gives 113.2 mW in all, about 12.6 mW for each macro, and the IR drop below is
+computed at this figure, which we take to be on the high side.
 
 Power grid
 ~~~~~~~~~~
@@ -319,8 +325,8 @@ li1 to met5 over the whole outline.
 IR drop
 ~~~~~~~
 
-The static drop in signoff-3 was 1.22% (22.0 mV) on ``vccd1`` and 1.24%
-(22.4 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
+The static drop in signoff-4 was 1.15% (20.6 mV) on ``vccd1`` and 1.17%
+(21.1 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
 at the typical corner. Both are estimates, as they rest on the power above.
 The worst point is the line-buffer macro at the west middle
 (``g_linebuf[2]``), which lies farthest from the north and south edges.
@@ -362,4 +368,4 @@ outputs then show the last flop of each chain, which is a functional flop,
 so they toggle with the data and must be ignored. Each chain ends on the
 flop with an asynchronous reset or set that lies nearest its output pin, so
 every ``scan_out`` bit is known from reset on. The four-state simulation of
-the routed netlist of route-5 showed no unknown output after reset.
+the routed netlist of cp-15 showed no unknown output after reset.
