@@ -289,3 +289,12 @@ name.
      - 0
      - 31,923 (sign-off count), 43,594 placed
      - 560,575 logic, 48.7% of the core
+   * - release-1.1
+     - make signoff on commit fc7d3f8, SIGNOFF PASS, same layout as cp-15
+     - +0.630
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 31,923 (sign-off count), 43,594 placed
+     - 560,575 logic, 48.7% of the core
