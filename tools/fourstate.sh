@@ -7,18 +7,20 @@ rtl_dir=$root/rtl
 netlist=
 work=
 
-while getopts r:n:w: option; do
+bench=$root/tests/fourstate/fourstate_tb.sv
+
+while getopts r:n:w:b: option; do
   case $option in
     r) rtl_dir=$(cd "$OPTARG" && pwd) ;;
     n) netlist=$(cd "$(dirname "$OPTARG")" && pwd)/$(basename "$OPTARG") ;;
     w) work=$OPTARG ;;
-    *) echo "usage: $0 [-r RTL_DIR | -n NETLIST] [-w WORK_DIR]" >&2; exit 2 ;;
+    b) bench=$(cd "$(dirname "$OPTARG")" && pwd)/$(basename "$OPTARG") ;;
+    *) echo "usage: $0 [-r RTL_DIR | -n NETLIST] [-w WORK_DIR] [-b BENCH]" >&2; exit 2 ;;
   esac
 done
 
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macro=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-bench=$root/tests/fourstate/fourstate_tb.sv
 
 if [ -n "$netlist" ]; then
   work=${work:-$root/build/checks/fourstate/netlist}
