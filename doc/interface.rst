@@ -323,3 +323,64 @@ out_ready during a core reset                   out_valid is low; nothing moves
 RESTART and a set completing in one cycle       the row of that set is row 0 only if the
                                                 command was taken before the row started
 ==============================================  ===========================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds a confidence floor to the output stream. Everything above
+holds for release 1.2 as well, except for the register fields and the output
+words described here. With a floor of 0, which is the reset value, release
+1.2 sends word for word what release 1.1 sends.
+
+Registers
+~~~~~~~~~
+
+======  ==============  ====  ===========  ============================================
+offset  name            type  reset        fields from release 1.2
+======  ==============  ====  ===========  ============================================
+0x00    ID              RO    0x4550492A   [7:4] version 2; the other fields as before
+0x08    TUNING          RW    0x00000402   [23:16] CONFIDENCE_FLOOR (0), beside
+                                           RECURSION_SHIFT and COST_SHIFT; other bits
+                                           read 0
+0x18    APPLIED_TUNING  RO    0x00000402   [23:16] the floor that the core applies
+======  ==============  ====  ===========  ============================================
+
+CONFIDENCE_FLOOR crosses with the rest of the configuration and takes effect
+exactly as the other TUNING fields do: at the next frame start after it has
+crossed. A register reset returns it to 0, and the value then crosses again.
+A core reset alone returns the applied floor to 0 until the next frame start,
+at which the register value applies again. APPLIED_TUNING[23:16] shows the
+applied floor, with the same copy delay as the other status fields.
+
+Output words
+~~~~~~~~~~~~
+
+Each row takes the floor that applies when the row starts (its column 0
+issues), and keeps it for all of its 512 words, even when the next row starts
+with another floor before the last words of the row have left. A word whose
+confidence (``out_data[7:0]``) is below the floor of its row leaves with
+``out_data`` = 0, that is depth 0 and confidence 0. A word whose confidence
+equals the floor leaves unchanged, so a floor of 255 passes only words of
+confidence 255, and a floor of 0 passes every word.
+
+``out_valid``, ``out_last``, the number and order of the words, the
+back-pressure rules and the row latency do not change. A zeroed word is a
+word like any other: it is offered, held under back-pressure and counted as
+before, and ``out_last`` still marks pixel 511 when that pixel is zeroed.
+
+==============================================  ==========================================
+case                                            outcome
+==============================================  ==========================================
+floor written in mid-frame                      rows of the running frame keep the old
+                                                floor; the first row of the next frame
+                                                starting after the floor has crossed uses
+                                                the new one, and APPLIED_TUNING shows it
+                                                from that frame start on
+next row starts with a new floor while the      the last words of the old row keep the
+last words of a row are still in the engine     old floor
+confidence equal to the floor                   the word passes unchanged
+core reset with a floor set                     applied floor 0 until the next frame
+                                                start, then the register value
+register reset with a floor set                 TUNING returns to 0x00000402; the core
+                                                applies floor 0 at its next frame start
+==============================================  ==========================================

@@ -531,3 +531,115 @@ review or a failing test, named in its commit. The outline stays as given. We
 later let synthesis time with 5% more late derate as room for the layout.
 That gave 31,932 cells for the same RTL (route-4), and the floorplan takes
 the frozen core for it (46.0%).
+
+Release 1.2: confidence floor
+-----------------------------
+
+Release 1.2 zeroes output words whose confidence is below a floor set in
+TUNING[23:16], as the *Asansol-EPI interface*, Release 1.2, specifies. It is
+made as a functional ECO on the routed database of release 1.1, whose RTL,
+scripts and layout stay as they are.
+
+New registers
+~~~~~~~~~~~~~
+
+The floor follows the path of the other TUNING fields, eight bits wide at
+every step, and adds 57 flops:
+
+===============================  ======  =====  ======================================
+register                         clock   bits   loaded
+===============================  ======  =====  ======================================
+u_regs.confidence_floor          reg_clk 8      on a write to TUNING, reset 0
+u_regs.config_bus_confidence_    reg_clk 8      with the rest of the configuration bus
+floor
+u_regs.pending_confidence_floor  clk     8      when the core takes the bus, reset 0
+u_sequencer.applied_confidence_  clk     8      at a frame start, with the other
+floor                                           applied fields, reset 0
+u_regs.status_bus_confidence_    clk     8      with the rest of the status bus
+floor
+u_regs.copy_confidence_floor     reg_clk 8      when the register side takes the
+                                                status bus, reset 0
+u_select.row_floor               clk     8      when the output register loads a word
+u_select.row_starts              clk     1      when the output register loads a word,
+                                                reset 1
+===============================  ======  =====  ======================================
+
+The two buses stay without reset, like the rest of them, and their crossing
+entries already match the new bits by name. The read path of the register
+file gains bits 23:16 for TUNING and APPLIED_TUNING, and the ID constant
+changes in bits 5:4.
+
+How a row keeps its floor
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floor is applied where the word enters the output register, after the
+FIFO, so the compare and the zeroing sit in front of a flop and every output
+still comes from one. The slot does not carry the floor. Instead the select
+keeps it per row:
+
+* The applied floor changes only when a row with a frame start starts.
+* The first word of a row reaches the output register before the next row
+  can start. The next row starts only after column 511 of this row has
+  issued, and columns 2 to 511 each need an output credit, so at least
+  510 - 16 words of this row have been taken by then.
+* So the first word of a row takes the applied floor, and ``row_floor`` keeps
+  that value for the rest of the row. ``row_starts`` is set by a word with
+  ``out_last`` and cleared by the next word.
+* The last words of a row can leave after the next row has started (pixels
+  510 and 511 are carried by the next row's columns 0 and 1). They take
+  ``row_floor``, which still holds their own row's floor.
+
+The word that the output register takes next is the FIFO head when the FIFO
+holds a word and the result of the division otherwise. The compare looks at
+that word's confidence, so it does not wait for ``out_ready``. Only the final
+zeroing and the load of ``row_floor`` depend on ``out_ready``.
+
+Timing
+~~~~~~
+
+On the sign-off parasitics of release 1.1 (signoff-4, slow corner) the
+output register's inputs had 0.78 ns of slack from ``out_ready`` and 1.38 ns
+from the last step of the division. The compare of eight bits and the
+zeroing add two to three gate levels, about 0.5 to 0.8 ns at the slow corner,
+on the path from the division. Synthesis times the new cone with its usual
+margin, and the ECO repairs what the layout still misses. The register file
+paths run at 40 ns and have more than 17 ns to spare.
+
+Netlist difference
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL with the script of release 1.1 gives 31,878
+cells (31,932 before). It restructures the logic of most registers even
+where their function is unchanged, so the ECO does not take the new netlist
+whole. It copies into the routed database only the fan-in cones of the
+registers whose function changes, which are the 57 new flops,
+``out_data[15:0]``, and ``reg_rdata`` bits 4, 5 and 16 to 23. In the patched
+netlist these cones hold about 630 gates (about 440 of them for
+``out_data``, which include a copy of the last division step and of the FIFO
+read mux). Their inputs connect to the existing registers, ports and
+macros of the same names. Gates of the old cones that then drive nothing are
+removed and listed in the frozen check's exceptions. The eight inputs
+``reg_wdata[23:16]``, unread in release 1.1, get input buffers.
+
+The equivalence check then compares the ECO's netlist with the patched
+netlist register by register. A register whose function changes but is left
+off the list above would show there as a failing point.
+
+Layout
+~~~~~~
+
+Release 1.1 has no spare cells, so the ECO adds cells and wires on every
+layer. Utilization is 48.7%, and the new cells go into free sites next to
+the cells they connect to, with fill taken out first and put back at the
+end. No existing cell moves. New flops are scan flops. Each joins the scan
+chain of the nearest existing flop of its clock, right after that flop, and
+hangs on the clock leaf that drives that flop, which adds a sink or two to
+that leaf. Only leaves that reach no clock gate are used. Their resets and scan enable connect to the nearest
+net of the existing reset and scan-enable trees. Only the new and touched
+nets are routed again, incrementally, and timing, hold and slew are repaired
+on what changed.
+
+The ECO has its own sign-off configuration with the limits of release 1.1, a
+frozen check against the routed layout of release 1.1 (placement, pins, pin
+order and outline kept), and the goals of release 1.1 (clock power at most
+30 mW, power at most 189 mW, setup slack at least 0.25 ns).
