@@ -12,9 +12,10 @@ since a whole flow from the clock tree on takes about three minutes.
 
 The sign-off figures below come from ``signoff run --only slack,electrical``
 and ``--only power`` into folders of their own, on the routed layout of each
-trial. Clock arrival and skew come from ``make clock-report`` on the flow's
-parasitics (late derates, ss), and the trunk faults from ``make
-trunk-report``. A dash means the item was not run on that trial.
+trial. The clock mean and local skew are those that ``make clock-report``
+prints for ``clk`` at ss with late derates, the mean taken over all 9,393
+sinks. The trunk faults come from ``make trunk-report``. A dash means the
+item was not run on that trial.
 
 What each trial changed
 -----------------------
@@ -75,9 +76,10 @@ Results
 
 =====  ======  =====  =======  =======  ======  ==========  =======  ======
 trial  setup   hold   clock    total    hold    clk mean /  trunk    setup
-       (ns)    (ns)   (mW)     (mW)     bufs    skew (ns)   faults   (flow)
+       (ns)    (ns)   (mW)     (mW)     bufs    local       faults   (flow)
+                                                skew (ns)
 =====  ======  =====  =======  =======  ======  ==========  =======  ======
-1.0    +0.096  0.055  40.13    199.13   1,097   4.77* /     0        +0.08
+1.0    +0.096  0.055  40.13    199.13   1,097   5.130* /    0        +0.08
                                                 0.538*
 cp-1   +0.601  0.065  24.94    184.05   1,169   4.824 /     -        +0.35
                                                 0.687
@@ -103,10 +105,16 @@ cp-15  +0.630  0.049  29.00    188.38   434     4.129 /     0        +0.52
                                                 0.521
 =====  ======  =====  =======  =======  ======  ==========  =======  ======
 
-The release 1.0 row is from its sign-off (signoff-3), and its clock
-figures, marked with a star, were read on sign-off's parasitics. The
-setup and hold columns are sign-off's worst slack in functional mode at ss
-and over every corner.
+The release 1.0 row is from its sign-off (signoff-3). Its clock figures,
+marked with a star, were read on sign-off's parasitics, and the trials'
+on the flow's own. The two do not compare directly. On cp-15 the flow's
+parasitics give a mean of 4.129 ns and a local skew of 0.521 ns, and
+sign-off's give 3.821 and 0.463 ns (signoff-4). Only the release 1.0 and
+cp-15 cells were checked against a clock report log that still exists. The
+logs and flow parasitics of cp-1 to cp-13 are gone, so their cells hold the
+figures as they were written during the trials and were not re-measured.
+The setup and hold columns are sign-off's worst slack in functional mode at
+ss and over every corner.
 
 Power
 -----
@@ -171,11 +179,14 @@ second 1 and the third none.
 Clock arrival and skew
 ----------------------
 
-The inverter trunk brought the clock gate inputs to 3.2 to 3.8 ns at ss,
-against about 4.4 ns behind the buffer trunk, and the far macro clock pins
-into the balance (3.86 to 4.22 ns on cp-15, against up to 6.11 ns on release
-1.0). The mean arrival stayed near 4.0 to 4.1 ns and the local skew near
-0.45 to 0.52 ns. A gate and its buffer are two cells where a leaf buffer is
+The inverter trunk brought the clock gate inputs of cp-15 to 3.22 to
+3.82 ns at ss on the flow's parasitics, and the far macro clock pins into
+the balance (3.86 to 4.22 ns). On sign-off's parasitics cp-15 reads 2.94 to
+3.44 ns at the gate inputs and 3.58 to 3.88 ns at the macro pins, against
+4.45 to 4.96 ns and up to 6.11 ns on release 1.0. Across the inverter
+trunks from cp-2 on, the table's mean arrival stayed between 4.02 and
+4.26 ns and its local skew between 0.45 and 0.58 ns, on the flow's
+parasitics. A gate and its buffer are two cells where a leaf buffer is
 one, so the leaf taps wait behind delay stages, and the balance works on the
 placement estimate, which the routed arrivals miss by up to 0.4 ns, unevenly.
 A balance round on the global routes (cp-3) added latency and did not pay.

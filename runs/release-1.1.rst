@@ -69,26 +69,50 @@ corner's delays, and the shorter clock trees show in every corner.
 Against release 1.0
 -------------------
 
-=================================  ==============  ==============
-figure                             release 1.0     release 1.1
-=================================  ==============  ==============
-setup slack at ss                  +0.096 ns       +0.630 ns
-hold slack, worst corner           +0.055 ns       +0.049 ns
-power (estimate)                   199.1 mW        188.4 mW
-clock power (estimate)             40.1 mW         29.0 mW
-hold buffers                       1,097           434
-mean ``clk`` arrival at ss         4.693 ns        3.499 ns
-local skew at ss (own report)      0.538 ns        0.463 ns
-latest macro clock pin at ss       6.109 ns        3.879 ns
-clock-net slew at ss (own check)   0.3005 ns       0.3150 ns
-register clock-pin slew at tt      118 ps          132 ps
-port skew at ss                    0.262 ns        0.249 ns
-IR drop (estimate)                 1.24%           1.17%
-cell area                          582,969 um2     560,575 um2
-=================================  ==============  ==============
+========================================  ==============  ==============
+figure                                    release 1.0     release 1.1
+========================================  ==============  ==============
+setup slack at ss                         +0.096 ns       +0.630 ns
+hold slack, worst corner                  +0.055 ns       +0.049 ns
+power (estimate)                          199.1 mW        188.4 mW
+clock power (estimate)                    40.1 mW         29.0 mW
+hold buffers                              1,097           434
+mean ``clk`` arrival at ss, sign-off      4.693 ns        3.499 ns
+mean ``clk`` arrival at ss, own report    5.130 ns        3.821 ns
+spread of ``clk`` arrivals, sign-off      0.550 ns        0.634 ns
+local skew at ss, own report              0.538 ns        0.463 ns
+latest macro clock pin at ss              6.109 ns        3.879 ns
+clock-net slew at ss (own check)          0.3005 ns       0.3150 ns
+register clock-pin slew at tt             118 ps          132 ps
+port skew at ss                           0.262 ns        0.249 ns
+IR drop (estimate)                        1.24%           1.17%
+cell area                                 582,969 um2     560,575 um2
+========================================  ==============  ==============
 
 The release 1.0 figures are from signoff-3 and its parasitics, and the
 release 1.1 figures from signoff-4 and its parasitics.
+
+Sign-off and our clock report measure the clock differently, and each row
+compares one figure of both releases. Sign-off's mean arrival
+(``clock_latency_ns``) is taken over the 9,375 register clock pins of
+``clk``, each midway between its early and late arrival, and its port skew
+is measured from that mean. Our clock report's mean takes late arrivals
+over 9,393 sinks, the SRAM clock pins included. Sign-off's spread
+(``clock_skew_ns``) is the latest register clock pin less the earliest,
+wherever they sit, and sign-off sets no limit on it.
+
+The spread rose while our local skew fell because the spread pairs
+registers that never exchange data. Between the 1st and the 99th
+percentile the arrivals spread by 0.468 ns, against 0.469 ns on release
+1.0. The rise comes mostly from one tap at the north edge
+(``clk_trunk11017_tap0``), whose 25 registers of ``u_regs`` and
+``u_input`` arrive up to 0.12 ns ahead of the 1st percentile. The latest
+registers are 24 select registers of ``g_window[1]`` behind two gate
+copies. No timing path joins the two groups, so they never form a launch
+and capture pair in our local skew. That is set by the pairs that do
+exchange data, and its two worst pairs on release 1.1 run from
+``u_sequencer`` clamp registers to window registers on the other half of
+the trunk. The run record signoff-4 has the trace.
 
 Open and not checked
 --------------------

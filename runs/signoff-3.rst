@@ -31,8 +31,8 @@ Other lines of the report::
 
     slew/func/ss_100C_1v60    0 pins over; worst hold12018/A 0.7118 ns (at most 0.75)
     clocks slew/func/tt       118.05 ps (at most 150), g_window[1].u_window.staging[9]$_DFF_PN0_/CLK
-    port_skew/func/ss/clk     0.26169 ns (at most 0.5), 0 of 339 port registers over
-    clock latency, skew       4.693 ns mean arrival at ss, 0.550 ns skew
+    port_skew/func/ss/clk     0.26169 ns (at most 0.5), u_select.fifo_word[7][12]$_DFFE_PP_/CLK at 4.432,
+                              mean 4.693; 0 of 339 port registers over
     ir drop/vssd1             1.2442 % (at most 2), 22.4 mV at g_linebuf[2].u_linebuf.u_sram.u_macro
     power total               199.1 mW on the run test=workload, mode func, corner tt_025C_1v80
                               (clock 40.1 mW, macros 113.2 mW)
@@ -44,6 +44,17 @@ Other lines of the report::
     lvs top/asansol_epi       compared 389046 instances, 47654 nets and 157 ports
     drc deck                  ran 236 KLayout rules, 0 markers
     routing                   0 of 47557 signal nets open, 0 violations, 0 shorts
+
+Two clock figures of ``report.json`` have no line of their own and are not
+written to ``runs/signoff.csv``: ``clock_latency_ns`` is 4.6933 and
+``clock_skew_ns`` is 0.55049. Sign-off takes each register clock pin's
+arrival at ss midway between its early and late value. The first figure is
+the mean of these arrivals over the 9,375 register clock pins of ``clk``,
+and it is the same mean that the port skew line above measures from. The
+second is their spread, from ``g_window[8].u_window.high_bound[11]`` at
+4.364 ns to ``g_lane[0].u_lane.gradient_error[5][5]`` at 4.915 ns (read
+from the run's ``timing/func/ss_100C_1v60`` tables). The run record
+signoff-4 compares both with release 1.1.
 
 Against signoff-2 on route-4, setup slack fell from +0.397 to +0.096 ns and
 power rose from 177.9 to 199.1 mW. The planned trees carry 1,646 clock gates
@@ -76,11 +87,16 @@ Our checks on the same layout and parasitics:
 arrivals with the grade's derates; local skew over the launch and capture
 registers of the worst setup and hold path into each endpoint)::
 
-    ss clk: 9393 sinks (7232 behind gates, 18 macro pins), late insertion 4.769 to 6.109 ns, mean 5.130, local skew 0.538 ns
+    Clock report ss clk: 9393 sinks (7232 behind gates, 18 macro pins), late insertion 4.769 to 6.109 ns, mean 5.130, spread 1.340 ns, local skew 0.538 ns over 26703 register pairs
     ss clk behind a clock gate: 4.862 to 5.372 ns; macro clock pins 4.792 to 6.109 ns
     ss reg_clk: 135 sinks, late insertion 1.290 to 1.339 ns, local skew 0.045 ns
     ff clk: late insertion 1.778 to 2.284 ns, local skew 0.186 ns
     tt clk: late insertion 2.641 to 3.386 ns, local skew 0.269 ns
+
+The 9,393 sinks are the 9,375 register clock pins and the 18 SRAM clock
+pins, and the mean of 5.130 ns is taken over all of them with late
+arrivals. It is not the sign-off figure of 4.693 ns above, which leaves the
+SRAMs out and takes each arrival midway between early and late.
 
 The trunk report, the met5 check, the outline, both four-state runs and the
 floorplan check passed on route-5 (run record route-5). Findings of the
