@@ -59,6 +59,7 @@ all: place
 -include scripts/checks.mk
 include scripts/clock_checks.mk
 -include tests/formal/formal.mk
+include eco/eco.mk
 
 # Stages and their stamps
 # Each stage depends on a stamp of its inputs' hashes (scripts/stamp.sh), so it is remade when their
@@ -226,12 +227,13 @@ measure-floorplan: $(FLOW_DIR)/floorplan.def
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
 # Sign-off: every layout stage again, the whole sign-off, then our checks of the layout, the clock
-# checks on the parasitics of that sign-off run
+# checks on the parasitics of that sign-off run, and the same for release 1.2
 signoff:
-	rm -rf $(FLOW_STAMPS)
+	rm -rf $(FLOW_STAMPS) $(ECO_DIR)/stamps
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
 	$(MAKE) own-checks clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
+	$(MAKE) eco-signoff
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
 early: $(FLOW_DIR)/detail_place.def
