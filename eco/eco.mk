@@ -138,8 +138,12 @@ eco-fourstate: $(ECO_SRC)/patched $(ECO_FLOW_DIR)/finish.odb
 eco-handoff: $(ECO_FLOW_DIR)/finish.odb
 	$(ECO_MAKE) handoff-views
 
-.PHONY: handoff
+.PHONY: handoff eco-picture
 handoff: eco-handoff
+
+# The README's picture is the routed layout of the release
+eco-picture: $(ECO_FLOW_DIR)/finish.odb
+	$(ECO_MAKE) picture-routed
 
 # Sign-off of release 1.2, then our checks of its layout
 eco-signoff: eco-views eco-check-except
