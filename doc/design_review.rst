@@ -266,3 +266,107 @@ Clock structure review
        distance from the centre. A leaf buffer at the centre drives its
        group wherever it lies in the region and is sized to that load.
      - ``make check-clock-slew`` (tt register pins, ss clock nets)
+
+Release 1.2 review
+------------------
+
+The plan's section on release 1.2 (the confidence floor as an ECO) was
+reviewed from the requirements and the plan alone, before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E-1
+     - high
+     - If synthesis puts each enable into a clock gate, copying only the data
+       cones and hanging the new flops on free leaves makes them load on
+       every edge (TUNING[23:16] would follow any write).
+     - None needed. Synthesis infers no clock gate here, so each load
+       condition is a hold mux in the copied cone. The plan now says so.
+     - sign-off equiv and rtl on the ECO's layout, ``floor_frames``
+   * - E-2
+     - high
+     - A reset net chosen by distance alone can put a clk flop of the
+       register file on the register reset, so a register reset would clear
+       the core's pending floor.
+     - A new flop takes the reset tree of an existing register on the same
+       reset net in the patched netlist, and the nearest net of that tree
+       only.
+     - sign-off equiv (resets) and crossings, ``floor_resets``
+   * - E-3
+     - medium
+     - What a core reset alone or a register reset alone does to the floor
+       is not stated.
+     - The interface and the plan now state both.
+     - ``floor_resets``
+   * - E-4
+     - medium
+     - The copied division step is unsized, the compare fans out to 16
+       zeroing gates, and the ``out_ready`` path gains a level, so the quoted
+       slack does not carry over.
+     - The compare now uses the signs of the last step's trial subtractions
+       and does not wait for ``out_ready``, which only loads the register.
+       The repair aims at 0.30 ns.
+     - run eco-1 (setup at ss, east port budget in sign-off slack)
+   * - E-5
+     - medium
+     - Two clock pins and a spur can push a leaf past the 150 ps clock-pin
+       limit, and a leaf's existing flops move with it.
+     - Leaves are chosen by the load their buffer was sized for. Seven leaf
+       buffers that had no room took the next size in place.
+     - ``make eco-own-checks`` (clock slew), sign-off clocks and slack on the
+       whole layout
+   * - E-6
+     - medium
+     - Repairs that resize or move cells of release 1.1, and fill put back
+       in other places, would fail the frozen placement check.
+     - Cells of release 1.1 are locked and held from resizing through the
+       repairs. Only the seven leaf buffers are resized in place, and the
+       removed cells are listed. The frozen check does not count fill.
+     - sign-off frozen (cells_moved 0)
+   * - E-7
+     - medium
+     - The nearest clk flop can be a synchronizer, which is on no chain, and
+       bits that pick the same neighbour have no order.
+     - The nearest chained flop of the clock is used, in name order, and
+       the chain listing is written again.
+     - ``make eco-scan-shift`` (8 chains, 9,553 flops)
+   * - E-8
+     - medium
+     - Equivalence with the patched netlist alone copies a synthesis fault
+       into the pass.
+     - Sign-off's rtl check also compares the ECO's netlist with the patched
+       RTL. Both hold ``scan_en`` at 0.
+     - sign-off equiv and rtl
+   * - E-9
+     - medium
+     - The section names no test of the floor, and no case where the next
+       row starts while the previous row's last words are in flight.
+     - Four bench runs written from the interface. ``floor_frames`` runs
+       rows back to back with a new floor each, holds pixel 510 under
+       back-pressure and keeps the FIFO full across a row start.
+     - ``floor_zero``, ``floor_frames``, ``floor_values``, ``floor_resets``
+   * - E-10
+     - low
+     - The credit count, the load condition and the clock of the register
+       file's paths are loosely worded.
+     - Reworded.
+     - none
+   * - E-11
+     - low
+     - 31,878 cells against 31,932 before suggests the synthesis run missed
+       the 5% margin.
+     - None needed. The same run on the frozen RTL gives release 1.1's
+       netlist bit for bit. The final patch gives 31,729 cells.
+     - ``make eco-synth``
+   * - E-12
+     - low
+     - "Wires on every layer" contradicts the met5 rule.
+     - Reworded: signals on met1 to met4.
+     - ``make eco-own-checks`` (met5 check)

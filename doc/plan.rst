@@ -546,28 +546,32 @@ New registers
 The floor follows the path of the other TUNING fields, eight bits wide at
 every step, and adds 57 flops:
 
-===============================  ======  =====  ======================================
-register                         clock   bits   loaded
-===============================  ======  =====  ======================================
-u_regs.confidence_floor          reg_clk 8      on a write to TUNING, reset 0
-u_regs.config_bus_confidence_    reg_clk 8      with the rest of the configuration bus
-floor
-u_regs.pending_confidence_floor  clk     8      when the core takes the bus, reset 0
-u_sequencer.applied_confidence_  clk     8      at a frame start, with the other
-floor                                           applied fields, reset 0
-u_regs.status_bus_confidence_    clk     8      with the rest of the status bus
-floor
-u_regs.copy_confidence_floor     reg_clk 8      when the register side takes the
-                                                status bus, reset 0
-u_select.row_floor               clk     8      when the output register loads a word
-u_select.row_starts              clk     1      when the output register loads a word,
-                                                reset 1
-===============================  ======  =====  ======================================
+====================================  =======  ====  ========================================================
+register                              clock    bits  loaded
+====================================  =======  ====  ========================================================
+u_regs.confidence_floor               reg_clk  8     on a write to TUNING, reset 0
+u_regs.config_bus_confidence_floor    reg_clk  8     with the rest of the configuration bus
+u_regs.pending_confidence_floor       clk      8     when the core takes the bus, reset 0
+u_sequencer.applied_confidence_floor  clk      8     at a frame start, with the other applied fields, reset 0
+u_regs.status_bus_confidence_floor    clk      8     with the rest of the status bus
+u_regs.copy_confidence_floor          reg_clk  8     when the register side takes the status bus, reset 0
+u_select.row_floor                    clk      8     when the output register loads a word
+u_select.row_starts                   clk      1     when the output register loads a word, reset 1
+====================================  =======  ====  ========================================================
 
 The two buses stay without reset, like the rest of them, and their crossing
-entries already match the new bits by name. The read path of the register
-file gains bits 23:16 for TUNING and APPLIED_TUNING, and the ID constant
-changes in bits 5:4.
+entries already match the new bits by name. Synthesis infers no clock gate
+(the only gates are the instantiated ones of the datapath), so every load
+condition above is a hold mux in front of its flop. The read path of the
+register file gains bits 23:16 for TUNING and APPLIED_TUNING, and the ID
+constant changes in bits 5:4.
+
+Each reset works on the floor as on the other TUNING fields. A core reset
+alone clears the pending and applied floor, and the configuration-needed flag
+makes the register side send TUNING again, so the register value applies at
+the first frame start after the reset. A register reset alone clears TUNING
+and its copy, sends the reset values, and the core applies floor 0 at its
+next frame start.
 
 How a row keeps its floor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,8 +584,9 @@ keeps it per row:
 * The applied floor changes only when a row with a frame start starts.
 * The first word of a row reaches the output register before the next row
   can start. The next row starts only after column 511 of this row has
-  issued, and columns 2 to 511 each need an output credit, so at least
-  510 - 16 words of this row have been taken by then.
+  issued, and columns 2 to 511 each need one of the 16 output credits
+  (OUT_FIFO_DEPTH), so at least 510 - 16 words of this row have been taken
+  by then.
 * So the first word of a row takes the applied floor, and ``row_floor`` keeps
   that value for the rest of the row. ``row_starts`` is set by a word with
   ``out_last`` and cleared by the next word.
@@ -590,54 +595,87 @@ keeps it per row:
   ``row_floor``, which still holds their own row's floor.
 
 The word that the output register takes next is the FIFO head when the FIFO
-holds a word and the result of the division otherwise. The compare looks at
-that word's confidence, so it does not wait for ``out_ready``. Only the final
-zeroing and the load of ``row_floor`` depend on ``out_ready``.
+holds a word and the division result otherwise. The compare looks at that
+word, so it does not wait for ``out_ready``, which only decides whether the
+register loads. For a division result the compare does not wait for the last
+two confidence bits either. Those bits are below the floor's two low bits
+exactly when the matching trial subtraction of the last step went negative
+(the subtractions of 1, 2 and 3 times the divisor), so the quotient bits
+that are already registered are compared early, and the three signs only
+pass a mux that the floor's low bits select and one gate.
 
 Timing
 ~~~~~~
 
 On the sign-off parasitics of release 1.1 (signoff-4, slow corner) the
 output register's inputs had 0.78 ns of slack from ``out_ready`` and 1.38 ns
-from the last step of the division. The compare of eight bits and the
-zeroing add two to three gate levels, about 0.5 to 0.8 ns at the slow corner,
-on the path from the division. Synthesis times the new cone with its usual
-margin, and the ECO repairs what the layout still misses. The register file
-paths run at 40 ns and have more than 17 ns to spare.
+from the last step of the division. The ECO copies the last step of the
+division into the new cone, unsized and away from the old one, so its slack
+is set again by the repair. The first trial, with the compare on the
+confidence bits after the division, missed by 0.97 ns on the ECO's first
+route and by 0.37 ns after repair. With the compare on the signs of the
+trial subtractions the repair reached the figures of the run record eco-1.
+The register file paths run at 40 ns (reg_clk) and have more than 17 ns to
+spare, and its new clk flops (pending floor and status bus) load from a
+register or a held bus.
 
 Netlist difference
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis of the patched RTL with the script of release 1.1 gives 31,878
-cells (31,932 before). It restructures the logic of most registers even
-where their function is unchanged, so the ECO does not take the new netlist
-whole. It copies into the routed database only the fan-in cones of the
-registers whose function changes, which are the 57 new flops,
-``out_data[15:0]``, and ``reg_rdata`` bits 4, 5 and 16 to 23. In the patched
-netlist these cones hold about 630 gates (about 440 of them for
-``out_data``, which include a copy of the last division step and of the FIFO
-read mux). Their inputs connect to the existing registers, ports and
-macros of the same names. Gates of the old cones that then drive nothing are
-removed and listed in the frozen check's exceptions. The eight inputs
-``reg_wdata[23:16]``, unread in release 1.1, get input buffers.
+Synthesis of the patched RTL with the script and margin of release 1.1 gives
+31,729 cells (31,932 before). The same run on the frozen RTL reproduces
+release 1.1's netlist exactly. It restructures the logic of most registers
+even where their function is unchanged (6,894 of 9,519 register cones differ
+in structure), so the ECO does not take the new netlist whole. It copies into
+the routed database only the fan-in cones of the registers whose function
+changes, which are the 57 new flops, ``out_data[15:0]``, and ``reg_rdata``
+bits 4, 5 and 16 to 23 (``eco/changed_registers.txt``). Their inputs connect
+to the existing registers, ports and macros of the same names. Gates of the
+old cones that then drive nothing are removed and listed in the frozen
+check's exceptions, and make holds that list to the ECO's own list of
+removed cells. The eight inputs ``reg_wdata[23:16]``, unread in release 1.1,
+get input buffers.
 
-The equivalence check then compares the ECO's netlist with the patched
-netlist register by register. A register whose function changes but is left
-off the list above would show there as a failing point.
+The equivalence check compares the ECO's netlist with the patched netlist
+register by register, with ``scan_en`` held at 0, and the RTL check compares
+it with the patched RTL. A register whose function changes but is left off
+the list above shows there as a failing point.
 
 Layout
 ~~~~~~
 
-Release 1.1 has no spare cells, so the ECO adds cells and wires on every
-layer. Utilization is 48.7%, and the new cells go into free sites next to
-the cells they connect to, with fill taken out first and put back at the
-end. No existing cell moves. New flops are scan flops. Each joins the scan
-chain of the nearest existing flop of its clock, right after that flop, and
-hangs on the clock leaf that drives that flop, which adds a sink or two to
-that leaf. Only leaves that reach no clock gate are used. Their resets and scan enable connect to the nearest
-net of the existing reset and scan-enable trees. Only the new and touched
-nets are routed again, incrementally, and timing, hold and slew are repaired
-on what changed.
+Release 1.1 has no spare cells, so the ECO adds cells and wires on met1 to
+met4. Met5 keeps the power grid and the clock trunks, whose wires are routed
+again only if the trunk report of the flow's ECO stage would fault them.
+Utilization is 48.7%, and the new cells go into free sites next to the cells
+they connect to, with fill taken out first and put back at the end:
+
+* A new cell that reads a signal of release 1.1 or drives one of its
+  registers starts at the mean place of those drivers and registers.
+* A new register starts beside the existing registers that share its
+  enable or select in the patched netlist (``cost_shift`` for
+  ``confidence_floor``, ``out_data`` for ``row_floor``, and so on).
+* The rest start at the mean place of their new neighbours.
+* Every cell of release 1.1 is locked while the new cells are legalised and
+  while the repairs run, and the repairs may not resize it.
+
+New flops are scan flops. Each joins the scan chain right before the nearest
+chained flop of its clock, so that no chain changes its last flop, and the
+chain listing is written again for the scan shift check. Synchronizer flops
+are on no chain and are never picked. Each new flop hangs on the leaf of its
+clock with the nearest sink among the leaves that reach no clock gate, if the
+leaf buffer can still drive the added pin and a spur to it within the load
+that the clock plan sized it for (``drive_limits``). Where no leaf has that
+room, the nearest leaf within a leaf's span takes the next larger leaf buffer
+in its place, if the row has room for it. Resets come from the nearest net of
+the reset tree that an existing register on the same reset net uses, so each
+new flop stays in its own reset domain, and the scan enable from the nearest
+net of its tree.
+
+Only the new and touched nets are routed again, incrementally. The repair
+stage then repairs slew, setup (to 0.30 ns, above the goal of 0.25 ns at
+sign-off, where no path of release 1.1 is below that) and hold on what
+changed, for up to five rounds, each followed by an incremental route.
 
 The ECO has its own sign-off configuration with the limits of release 1.1, a
 frozen check against the routed layout of release 1.1 (placement, pins, pin
