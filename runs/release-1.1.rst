@@ -25,9 +25,16 @@ goals of release 1.1 among them (clock power 29.0 mW, power 188.4 mW, setup
 +0.630 ns). The lock check finds no lock beside a clone. In the project, on
 the same files, it passed 3 of 3 (signoff-4).
 
-``signoff run signoff/asansol_epi.toml --release`` was not run for this
-release. Release 1.0's
-release run passed on the same limits.
+``signoff run signoff/asansol_epi.toml --release`` was run later on the same
+layout in the project's build folder (DEF sha256 d1c34100..., 8 cores, 77
+minutes, DRC 74 of them), with the lock in place::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS asansol_epi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It passed every release bar, the lock check (3 of 3) and the record check
+against signoff-4's figures, with setup +0.630 ns and hold +0.049 ns.
 
 Our checks
 ----------
