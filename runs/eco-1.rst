@@ -98,3 +98,86 @@ repair. The cells removed are the gates of the old cones of ``out_data`` and
 ``reg_rdata`` that were left without loads, listed under ``[frozen]
 except``, and ``make eco-check-except`` holds that list to the ECO stage's
 own list.
+
+Sign-off (signoff-5)
+--------------------
+
+``signoff run signoff/asansol_epi_eco1.toml --record`` on the layout of trial
+f, with the patches of commit 0e50af0 (all cores, about 75 minutes, DRC most
+of it)::
+
+    PASS  frozen       5 of 5 items passed, 632 s
+    PASS  equiv        6 of 6 items passed, 272 s
+    PASS  rtl          6 of 6 items passed, 739 s
+    PASS  mutants      2 of 2 items passed, 699 s
+    PASS  lvs          10 of 10 items passed, 2256 s
+    setup/func/ss_100C_1v60 | 0.43777 ns (at least 0), u_select.confidence_divisor[2]$_DFF_P_/Q to u_select.out_data[0]$_DFFE_PN0P_/D
+    clock_power_mw | 29.133 (at most 30)
+    power_mw | 188.84 (at most 189)
+    setup_slack_ns | 0.43777 (at least 0.25)
+    SIGNOFF PASS asansol_epi_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The bench ran its 12 runs (the eight of release 1.1 and ``floor_zero``,
+``floor_frames``, ``floor_values``, ``floor_resets``) on the patched RTL and
+the gate-level netlist, with 4000 cycles a kpixel and a row latency of 33
+cycles. Mutants drawn in the patched RTL were caught 100% overall and 95% in
+control logic. The one survivor is release 1.1's ``write_pending`` of the
+cost slice, argued equivalent in the run record mutants.
+
+Against release 1.1
+-------------------
+
+=============================  ===================  ===================
+figure                         release 1.1          release 1.2
+                               (signoff-4)          (signoff-5)
+=============================  ===================  ===================
+setup slack at ss              +0.630 ns            +0.438 ns
+hold slack, worst corner       +0.049 ns            +0.049 ns
+hold buffers                   434                  434
+power (estimate)               188.4 mW             188.8 mW
+clock power (estimate)         29.0 mW              29.1 mW
+cells (sign-off count)         31,923               31,720
+placed cells                   43,594               44,290
+utilization                    48.7%                48.8%
+registers                      9,510                9,567
+local skew at ss, own report   0.463 ns             0.463 ns
+spread of clk arrivals         0.634 ns             0.609 ns
+port skew at ss                0.249 ns             0.209 ns
+clock-pin slew at tt           131.9 ps             131.9 ps
+static IR drop (estimate)      1.17%                1.17%
+DRC, LVS                       0, clean             0, clean
+=============================  ===================  ===================
+
+The setup path of release 1.2 is the new one, from the divisor flops through
+the copied last division step and the compare to ``out_data[0]``. The
+synthesized cell count fell because synthesis of the patched RTL took
+different choices elsewhere. The layout keeps release 1.1's cells and adds
+the cones. Our clock report on signoff-5's parasitics (``make
+eco-clock-checks``) gave local skew 0.463 ns at ss over 26,839 register
+pairs, clock-net slew 0.315 ns at ss and 0.132 ns at ff, and register
+clock-pin slew 0.1319 ns at tt.
+
+Our checks on this layout
+-------------------------
+
+``make eco-own-checks eco-check-floorplan eco-scan-shift eco-fourstate`` on
+the layout of trial f:
+
+* trunk report: every trunk segment on met4 or met5 at twice the minimum
+  width, 1,367 trunk nets,
+* met5 check: no signal net on met5,
+* outline: die 3252.20 x 2042.72 um, core 3231.96 x 2020.96 um,
+* floorplan check: 106 passed, 0 failed, 0 skipped,
+* scan shift: 8 chains, 9,553 flops, 0 errors on every chain,
+* four-state runs of the patched RTL and of the routed netlist: no unknown
+  control output after reset, and the ID sanity check at version 2.
+
+``make eco-handoff`` wrote the 16 files and the manifest of release 1.2 to
+``build/eco1/handoff``.
+
+What was not run
+----------------
+
+``make signoff`` from a clean checkout, which rebuilds release 1.1 and then
+release 1.2, has not been run yet, and neither has the ``--release`` run of
+the ECO's configuration. The bench runs were not repeated at SHEAR 6 and 8.

@@ -298,3 +298,21 @@ name.
      - 0
      - 31,923 (sign-off count), 43,594 placed
      - 560,575 logic, 48.7% of the core
+   * - eco-1
+     - functional ECO on release 1.1's routed database, trial f of six
+     - +0.20 (flow)
+     - 0
+     - +0.05 (flow)
+     - 0
+     - 0
+     - 943 added, 247 removed, 7 resized, 0 moved
+     - 566,263 logic, 48.8% of the core
+   * - signoff-5
+     - whole sign-off of release 1.2 (eco-1), SIGNOFF PASS, 30 checks
+     - +0.438
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 31,720 (sign-off count), 44,290 placed
+     - 566,263 logic, 48.8% of the core

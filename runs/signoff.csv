@@ -14,3 +14,18 @@ asansol_epi,setup_slack_ns,0.62962
 asansol_epi,synth_cells,31923
 asansol_epi,timed_endpoints,50106
 asansol_epi,wire_length_um,2.22718e+06
+asansol_epi_eco1,bench_cycles_per_kpixel,4000
+asansol_epi_eco1,bench_row_latency_cycles,33
+asansol_epi_eco1,cell_area_um2,566263
+asansol_epi_eco1,core_area_um2,6.53166e+06
+asansol_epi_eco1,die_area_um2,6.64333e+06
+asansol_epi_eco1,excepted_endpoints,9840
+asansol_epi_eco1,exceptions,10
+asansol_epi_eco1,hold_slack_ns,0.048759
+asansol_epi_eco1,max_delays_ns,12.12
+asansol_epi_eco1,period_ns,12.12
+asansol_epi_eco1,power_mw,188.838
+asansol_epi_eco1,setup_slack_ns,0.437771
+asansol_epi_eco1,synth_cells,31720
+asansol_epi_eco1,timed_endpoints,50416
+asansol_epi_eco1,wire_length_um,2.30931e+06
