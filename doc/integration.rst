@@ -8,21 +8,68 @@ supply enters on the north and south edges. Ports, registers and the
 behaviour at the ports are given in the *Asansol-EPI interface*, and the
 function, clocking and budgets in the *Asansol-EPI design plan*.
 
-The layout described here is cp-15 of the run record clock-power, and
-signoff-4 is the whole sign-off of that layout, which ended in SIGNOFF PASS.
-``make signoff`` rebuilds it from commit fc7d3f8 (release-1.1). Their records are
-in ``runs/``, and each figure below names the run that made it. The pin map
+The layout handed off is release 1.2, eco-1 of the run records, which is
+cp-15 of the run record clock-power (release 1.1) with the confidence floor
+added by a functional ECO. signoff-5 is the whole sign-off of eco-1 and
+signoff-4 that of cp-15, and both ended in SIGNOFF PASS. The section Release
+1.2 below gives what changed, and the other figures below are those of
+release 1.1 unless they name eco-1 or signoff-5. Their records are in
+``runs/``, and each figure names the run that made it. The pin map
 and the scan chain table are generated from the layout by ``make pin-map``
 and ``make scan-table``, which print the run in the table header. Figures
 that rest on the SRAM's typical-only timing view or on its slew tables are
 marked as estimates, and so are all power figures.
 
+
+Release 1.2
+-----------
+
+Release 1.2 adds one register field and changes the ID:
+
+=====================  ======  ============================================
+register               offset  change from release 1.1
+=====================  ======  ============================================
+ID                     0x00    reads 0x4550492A (version 2 in bits 7:4)
+TUNING                 0x08    [23:16] CONFIDENCE_FLOOR, reset 0
+APPLIED_TUNING         0x18    [23:16] the floor that the core applies
+=====================  ======  ============================================
+
+A depth word whose confidence is below the floor of its row leaves as 0.
+With the floor at 0, its reset value, the block sends word for word what
+release 1.1 sends, with the same throughput, latency and back-pressure. The
+*Asansol-EPI interface*, Release 1.2, specifies the field. ``reg_wdata[23:16]``
+are now read, and the pins, outline and pin order are those of release 1.1.
+
+The ECO (run record eco-1) added 943 cells, among them 57 scan flops, and
+removed 247 gates of the replaced logic. It moved no cell of release 1.1 and
+resized 7 clock leaf buffers in place. 2,026 nets were routed again, on met1
+to met4. The scan chains hold 9,553 flops, and the chain table below is that
+of eco-1. Release 1.1 had no spare cells, and release 1.2 adds none, so a
+later functional change is again an ECO with new cells and wires on every
+routing layer below met5.
+
+=============================  ===========  ===========
+figure                         signoff-4    signoff-5
+=============================  ===========  ===========
+setup slack at ss              +0.630 ns    +0.438 ns
+hold slack, worst corner       +0.049 ns    +0.049 ns
+power (estimate)               188.4 mW     188.8 mW
+clock power (estimate)         29.0 mW      29.1 mW
+mean clk arrival at ss         3.499 ns     3.501 ns
+port skew at ss                0.249 ns     0.209 ns
+static IR drop (estimate)      1.17%        1.17%
+=============================  ===========  ===========
+
+The Liberty views, SPEF and netlist of the hand-off set are written from
+eco-1 by ``make handoff``.
+
 Hand-off set
 ------------
 
-``make handoff`` collects the set into ``build/handoff/`` from the view
-targets (``views``, ``trunk-report``), so it reruns nothing of the layout when
-the build is current:
+``make handoff`` collects the set of release 1.2 into ``build/eco1/handoff/``
+from the view targets (``eco-views``, ``trunk-report``), so it reruns nothing
+of the layout when the build is current. ``make handoff-views`` collects
+release 1.1's into ``build/handoff/``:
 
 ==================================  ================================================
 file                                content
