@@ -181,3 +181,22 @@ What was not run
 ``make signoff`` from a clean checkout, which rebuilds release 1.1 and then
 release 1.2, has not been run yet, and neither has the ``--release`` run of
 the ECO's configuration. The bench runs were not repeated at SHEAR 6 and 8.
+
+Weaknesses found by probes
+--------------------------
+
+Two further mutant draws, outside sign-off, on the four modules that carry
+the change left these mutants alive. They are listed, not yet killed:
+
+* the status copy of the floor loading on every cycle, which only makes the
+  copy fresher and which a simulation without delays cannot tell apart,
+* in release 1.1's logic: bit 14 of ``ROWS_DONE`` stuck (the count never
+  reaches it in a short run), status and configuration bus loads and takes
+  stuck at 1 (the copies are only fresher), the reset of the acknowledge
+  synchronizer, the core reset of lane 3, and ``block_last`` and
+  ``whole_done`` of the select, of which ``block_last`` looks equivalent
+  since it is read only on the edge after its update.
+
+The twelve bench runs took 39 to 45 s in sign-off on a loaded machine,
+around the 40 s above which sign-off notes that gatesim and mutants slow
+down. The exact ID value is checked at SHEAR 10 only.
