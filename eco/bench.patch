@@ -174,7 +174,7 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
                             received[first_bad].transfer, model.words[first_bad], received[first_bad].data);
      end
  
-@@ -2492,6 +2526,676 @@
+@@ -2492,6 +2526,874 @@
      read_all_registers();
    endtask
  
@@ -399,6 +399,51 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +      fail($sformatf("%s: APPLIED_TUNING reads %h, expected %h", label, value, expected));
 +  endtask
 +
++  // Back-to-back reads of APPLIED_TUNING while a test runs
++  // Each read must give one whole configuration of tuning_sequence, never one before the last seen.
++  bit tuning_reader_on = 0;
++  bit tuning_reader_running = 0;
++  logic [31:0] tuning_sequence [$];
++  int tuning_reads = 0;
++  int tuning_changes = 0;
++
++  task automatic read_applied_tuning();
++    logic [31:0] value;
++    int position;
++    int found;
++    tuning_reader_on = 1;
++    tuning_reader_running = 1;
++    tuning_reads = 0;
++    tuning_changes = 0;
++    position = 0;
++    while (tuning_reader_on) begin
++      reg_read_word(ADDRESS_APPLIED_TUNING, value);
++      tuning_reads++;
++      found = -1;
++      for (int i = tuning_sequence.size() - 1; i >= position; i--)
++        if (value === tuning_sequence[i])
++          found = i;
++      if (found < 0)
++        fail($sformatf("APPLIED_TUNING reads %h, which is no configuration applied from %h on", value,
++                       tuning_sequence[position]));
++      else begin
++        tuning_changes += found - position;
++        position = found;
++      end
++    end
++    tuning_reader_running = 0;
++  endtask
++
++  task automatic stop_tuning_reader();
++    tuning_reader_on = 0;
++    while (tuning_reader_running)
++      @(posedge reg_clk);
++  endtask
++
++  // A late set's view has its head words written as the row before sends this pixel.
++  localparam int LATE_HEAD_PIXEL = 498;
++  localparam int HEAD_WORDS = 4;
++
 +  // Floor 0 on the workload: every word as release 1.1 gives it, at the same rate and latency
 +  task automatic test_floor_zero();
 +    int rows;
@@ -456,9 +501,38 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +      fail($sformatf("floor_zero: latency measured on %0d of %0d rows", latency_rows, rows));
 +    wait_cycles(2 * status_age);
 +    expect_applied_tuning(32'h00000402, "floor_zero");
++
++    // sets that start late, one for each view
++    // Each set starts so that the head words of one view, in turn, are written while the row before
++    // issues its last columns, after that view's window has run out of pixels and before the engine
++    // goes idle. The window then primes once the engine is idle, and the row must still meet the
++    // latency bound, because out_ready stays high.
++    wait_rows_done();
++    source_reread = 0;
++    base = rows_total;
++    push_set(scenes.make_mixed_scene(2));
++    for (int v = 0; v < VIEWS; v++) begin
++      longint start;
++      while (!row_first_transfer.exists(base + v))
++        @(posedge clk);
++      start = row_first_transfer[base + v] + 4 * LATE_HEAD_PIXEL - (v * WORDS + HEAD_WORDS);
++      while (cycle < start)
++        @(posedge clk);
++      push_set((v % 3 == 2) ? scenes.make_random_set() : scenes.make_mixed_scene(2));
++    end
++    wait_rows_done();
++    for (int v = 0; v < VIEWS; v++) begin
++      longint latency;
++      latency = row_first_transfer[base + v + 1] - row_complete[base + v + 1];
++      if (latency > LATENCY_LIMIT)
++        fail($sformatf("floor_zero: the set late on view %0d gave its first result %0d cycles after its last word",
++                       v, latency));
++    end
 +  endtask
 +
 +  // Floor changes at frame starts and at row boundaries
++  localparam int SWEEP_ROWS = 14;
++
 +  task automatic test_floor_frames();
 +    floor_row rows [$];
 +    floor_row row;
@@ -466,7 +540,12 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +    int old_floor;
 +    int new_floor;
 +    int floors [5];
++    int shifts [5];
 +    int differences;
++    int sweep_floor;
++    logic [31:0] sweep_tuning [2];
++    string sweep_offsets;
++    logic [31:0] value;
 +    source_reread = 1;
 +    source_percent = 100;
 +    source_garbage = 0;
@@ -527,6 +606,7 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +    rows.delete();
 +    for (int r = 0; r < 5; r++)
 +      rows.push_back(predict_row((r % 3 == 1) ? scenes.make_random_set() : scenes.make_mixed_scene(2), 1, 2, 4));
++    shifts = '{1, 5, 3, 7, 6};
 +    floors[0] = 0;
 +    floors[1] = 255;
 +    floors[2] = 0;
@@ -535,8 +615,17 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +      floors[4] = (confidence_of(rows[3], WIDTH - 1) < 255) ? confidence_of(rows[3], WIDTH - 1) + 1 : 0;
 +    else
 +      floors[4] = confidence_of(rows[3], WIDTH - 1);
-+    reg_write_word(ADDRESS_TUNING, tuning_with_floor(2, 4, floors[0]));
++    // K changes with the floor, though a frame's first row does not use it, so that a status copy
++    // that mixes two configurations shows in APPLIED_TUNING, which is read without pause meanwhile.
++    tuning_sequence.delete();
++    tuning_sequence.push_back(tuning_with_floor(2, 4, new_floor));
++    for (int r = 0; r < 5; r++)
++      tuning_sequence.push_back(tuning_with_floor(shifts[r], 4, floors[r]));
++    reg_write_word(ADDRESS_TUNING, tuning_sequence[1]);
 +    wait_config_taken();
++    fork
++      read_applied_tuning();
++    join_none
 +    base = rows_total;
 +    for (int r = 0; r < 5; r++) begin
 +      rows[r].serial = base + r;
@@ -545,7 +634,7 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +    end
 +    for (int r = 0; r < 4; r++) begin
 +      wait_row_word(base + r, 64);
-+      reg_write_word(ADDRESS_TUNING, tuning_with_floor(2, 4, floors[r + 1]));
++      reg_write_word(ADDRESS_TUNING, tuning_sequence[r + 2]);
 +      wait_config_taken();
 +      if (r == 1) begin
 +        sink_mode = SINK_HOLD_510;
@@ -564,6 +653,13 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +    end
 +    wait_rows_done();
 +
++    wait_cycles(2 * status_age);
++    stop_tuning_reader();
++    $display("INFO floor_frames: APPLIED_TUNING read %0d times over the five frame starts, %0d changes seen",
++             tuning_reads, tuning_changes);
++    if (tuning_changes != 5)
++      fail($sformatf("floor_frames: APPLIED_TUNING showed %0d of the 5 changes", tuning_changes));
++
 +    for (int r = 0; r < 5; r++)
 +      check_floor_row(rows[r], "floor_frames, floor changed every row");
 +    for (int r = 0; r < 4; r++) begin
@@ -579,6 +675,53 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +      fail($sformatf("floor_frames: pixel 510 was held in %0d rows, expected 2", holds_at_510));
 +    if (rows[3].at_floor == 0 || rows[3].just_below == 0)
 +      fail("floor_frames: row 3 has no word at its floor or none just below it");
++
++    // a TUNING write that crosses at a frame start
++    // Every row is a frame start, and held rows start 2048 cycles apart, so the set of each row
++    // completes 2048 cycles after the one before. The write for row r is timed so that the bus is
++    // loaded at a swept offset from that completion, which moves the core's take across the row
++    // start. The row may take either configuration, but never part of one and part of the other.
++    // The two differ in every field, and the floor is chosen to zero words under both cost shifts.
++    wait_rows_done();
++    start_prediction();
++    rows.delete();
++    for (int r = 0; r < 2; r++) begin
++      epi_row_set set;
++      set = scenes.make_mixed_scene(2);
++      rows.push_back(predict_row(set, 1, 2, 4));
++      rows.push_back(predict_row(set, 1, 2, 2));
++    end
++    sweep_floor = splitting_floor(rows);
++    sweep_tuning[0] = tuning_with_floor(1, 4, 0);
++    sweep_tuning[1] = tuning_with_floor(6, 2, sweep_floor);
++    reg_write_word(ADDRESS_TUNING, sweep_tuning[0]);
++    wait_config_taken();
++    base = rows_total;
++    for (int r = 0; r < SWEEP_ROWS; r++)
++      push_set(scenes.make_mixed_scene(2));
++    sweep_offsets = "";
++    for (int r = 2; r < SWEEP_ROWS; r++) begin
++      longint complete_ps;
++      longint load_ps;
++      while (!row_complete.exists(base + r - 1))
++        @(posedge clk);
++      complete_ps = (row_complete[base + r - 1] + ROW_CYCLES) * clk_period_ps;
++      load_ps = complete_ps + (r - 6) * clk_period_ps;
++      load_ps = REG_FIRST_EDGE_PS + (load_ps - REG_FIRST_EDGE_PS + 2 * REG_HALF_PS - 1) / (2 * REG_HALF_PS) * 2 * REG_HALF_PS;
++      // reg_req rises on the falling edge 1.5 reg_clk cycles before the load, so the request is
++      // queued half a cycle before that edge
++      #(real'(load_ps - 4 * REG_HALF_PS - longint'($realtime * 1000.0)) / 1000.0);
++      reg_write_word(ADDRESS_TUNING, sweep_tuning[r % 2]);
++      sweep_offsets = {sweep_offsets, $sformatf(" %.1f", real'(load_ps - complete_ps) / real'(clk_period_ps))};
++      wait_row_word(base + r, 200);
++      reg_read_word(ADDRESS_APPLIED_TUNING, value);
++      if (value !== sweep_tuning[0] && value !== sweep_tuning[1])
++        fail($sformatf("floor_frames: APPLIED_TUNING reads %h in a row of the sweep, expected %h or %h", value,
++                       sweep_tuning[0], sweep_tuning[1]));
++    end
++    wait_rows_done();
++    $display("INFO floor_frames: floor %0d in the sweep, bus loads at cycles%s from the set's completion",
++             sweep_floor, sweep_offsets);
 +  endtask
 +
 +  // ID, the floor's boundary, a floor of 255, and back-pressure on zeroed words
@@ -691,6 +834,11 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +        end
 +      endcase
 +    end
++    // No row follows the last one, which ends on a slow drip. Its column 511 then takes the last
++    // credit, and the two flush slots that carry pixels 510 and 511 must each wait for a credit.
++    wait_row_word(base + 4, 480);
++    sink_mode = SINK_EVERY;
++    sink_period = 40;
 +    wait_rows_done();
 +    sink_mode = SINK_READY;
 +
@@ -846,12 +994,62 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
 +      if (rows[r].floor != 0 && rows[r].below_floor < 16)
 +        fail($sformatf("floor_resets: row %0d has only %0d words below floor %0d", r, rows[r].below_floor, rows[r].floor));
 +    end
++
++    // a TUNING write whose bus is loaded just after the core enters reset, then a RESTART that a
++    // register reset clears before it crosses
++    // The core takes the write only after its reset, so CONFIG_BUSY stays 1 through the reset. The
++    // RESTART waits behind that handshake, and the register reset sends only reset values, so after
++    // both resets the rows run on as one frame of 384 rows.
++    wait_rows_done();
++    wait_config_taken();
++    start_prediction();
++    rows.delete();
++    for (int r = 0; r < 4; r++)
++      rows.push_back(predict_row((r % 2 == 1) ? scenes.make_random_set() : scenes.make_mixed_scene(2), r == 0, 2, 4));
++    fork
++      reg_write_word(ADDRESS_TUNING, tuning_with_floor(5, 3, 100));
++      begin
++        @(posedge reg_req);
++        @(posedge clk);
++        #3.1;
++        rst_n = 0;
++      end
++    join
++    while (core_sync2)
++      @(posedge clk);
++    reg_read_word(ADDRESS_STATUS, value);
++    if (value[1] !== 1'b1)
++      fail("floor_resets: STATUS.CONFIG_BUSY reads 0 in a core reset that holds back a TUNING write");
++    reg_write_word(ADDRESS_COMMAND, COMMAND_RESTART);
++    @(posedge reg_clk);
++    #7.3;
++    reg_rst_n = 0;
++    while (reg_sync2)
++      @(posedge reg_clk);
++    @(posedge clk);
++    #3.1;
++    rst_n = 1;
++    wait_core_running();
++    base = rows_total;
++    for (int r = 0; r < 4; r++) begin
++      rows[r].serial = base + r;
++      rows[r].floor = 0;
++      push_set(rows[r].set);
++    end
++    wait_row_word(base + 1, 100);
++    @(posedge reg_clk);
++    #7.3;
++    reg_rst_n = 1;
++    wait_rows_done();
++    for (int r = 0; r < 4; r++)
++      check_floor_row(rows[r], "floor_resets, RESTART before a register reset");
++    reg_read_word(ADDRESS_TUNING, value);
 +  endtask
 +
    // Watchdog
    longint cycle_limit = 400000;
  
-@@ -2522,6 +3226,7 @@
+@@ -2522,6 +3424,7 @@
      reg_frame_rows = CONFIG_RESET.frame_rows;
      reg_recursion_shift = CONFIG_RESET.recursion_shift;
      reg_cost_shift = CONFIG_RESET.cost_shift;
@@ -859,7 +1057,7 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
      core_exit_cycle = -1;
      core_entry_cycle = -2;
      reg_exit_cycle = -1;
-@@ -2567,7 +3272,7 @@
+@@ -2567,7 +3470,7 @@
  
      reg_read_word(ADDRESS_ID, id);
      shear = int'(id[3:0]);
@@ -868,7 +1066,7 @@ diff -ruN a/tb/asansol_epi_tb.sv b/tb/asansol_epi_tb.sv
        fail($sformatf("ID reads %h", id));
        shear = 8;
      end
-@@ -2598,6 +3303,14 @@
+@@ -2598,6 +3501,14 @@
          test_edges();
        "random":
          test_random();
