@@ -233,6 +233,7 @@ signoff:
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
 	$(MAKE) own-checks clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
+	$(MAKE) check-floorplan scan-shift fourstate fourstate-netlist
 	$(MAKE) eco-signoff
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
