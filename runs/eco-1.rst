@@ -178,25 +178,73 @@ the layout of trial f:
 What was not run
 ----------------
 
-``make signoff`` from a clean checkout, which rebuilds release 1.1 and then
-release 1.2, has not been run yet, and neither has the ``--release`` run of
-the ECO's configuration. The bench runs were not repeated at SHEAR 6 and 8.
+``make signoff`` from an empty build folder, which rebuilds release 1.1 and
+then release 1.2, and the ``--release`` run of the ECO's configuration came
+later and are in the run record release-1.2. The bench runs were not
+repeated at SHEAR 6 and 8.
 
 Weaknesses found by probes
 --------------------------
 
-Two further mutant draws, outside sign-off, on the four modules that carry
-the change left these mutants alive. They are listed, not yet killed:
+Mutant draws outside sign-off, of the ECO's configuration with the mutant
+check alone at seeds 1 to 6 (probe draws mut-1 to mut-6), left survivors in
+release 1.1's logic and in the floor's. Six of them change behavior that the
+interface states, and the floor runs of the patched bench (commit 250ca5b)
+now catch them:
 
-* the status copy of the floor loading on every cycle, which only makes the
-  copy fresher and which a simulation without delays cannot tell apart,
-* in release 1.1's logic: bit 14 of ``ROWS_DONE`` stuck (the count never
-  reaches it in a short run), status and configuration bus loads and takes
-  stuck at 1 (the copies are only fresher), the reset of the acknowledge
-  synchronizer, the core reset of lane 3, and ``block_last`` and
-  ``whole_done`` of the select, of which ``block_last`` looks equivalent
-  since it is read only on the edge after its update.
+==========  ==========================================  ================  ==============================
+draw / #    mutant                                      caught by         what the run sees
+==========  ==========================================  ================  ==============================
+2 / 93      status copy of the floor loads every cycle  ``floor_frames``  an APPLIED_TUNING read that is
+                                                                          no applied configuration
+2 / 100     pending COST_SHIFT taken every cycle        ``floor_frames``  a row with two configurations
+2 / 103     slot flush bit stuck at 1                   ``floor_values``  the run hangs (watchdog)
+1 / 16      head flag of window 2 inverted in priming   ``floor_zero``    a late set 56 cycles after
+                                                                          its last word (bound 36)
+3 / 100     COMMAND's RESTART bit without reset         ``floor_resets``  rows split over two frames
+5 / 100     configuration in-flight flag cleared        ``floor_resets``  CONFIG_BUSY reads 0 in a core
+            every cycle                                                   reset that holds a write back
+==========  ==========================================  ================  ==============================
 
-The twelve bench runs took 39 to 45 s in sign-off on a loaded machine,
-around the 40 s above which sign-off notes that gatesim and mutants slow
-down. The exact ID value is checked at SHEAR 10 only.
+The control scores of those draws went from 85% to 100% (seed 2), 95% to
+100% (seed 3) and 85% to 90% (seed 5), and the score over all logic of seed 1
+from 93.3% to 96.7%. Sign-off's own draw keeps 100% and 95%, with
+release 1.1's ``write_pending`` of the cost slice as its one survivor.
+
+The other survivors change nothing that the interface states, and stay
+listed:
+
+* copies that are only fresher or one cycle older: the status acknowledge
+  inverted and its synchronizer's second stage without reset, the status
+  copies of ORDER_ERROR, FRAME_ROWS, ROWS_DONE and SETS_DROPPED, the
+  configuration bus loads (the core takes the bus within 3 clk cycles, before
+  the next reg_clk edge), the reset of the configuration acknowledge
+  synchronizer and the core side's request synchronizer,
+* registers without reset whose stage before is reset and whose stage after
+  is still held in reset on the first edge, with a frame start after every
+  core reset: aggregate 3's ``read_capture``, lane 3's ``slot_transit.valid``,
+  ``slot_partial`` of lanes 2 and 0, aggregate 1's ``write_pending``,
+* tap clamps of two windows for slopes 2 and 8, where the quarter-pixel
+  fraction is 0 at SHEAR 10 and the tap has no weight,
+* the FIFO write bit inverted at its register, which the hold path undoes
+  between the writes of the four-cycle slot,
+* aggregate 3's history gate clocked on the other edge, which only moves a
+  value half a cycle earlier than any reader samples it,
+* bit 14 of ROWS_DONE, which 16,384 rows (about 33.5 million cycles) would
+  reach.
+
+A stuck take of FRAME_ROWS would not be caught, because the sweep keeps
+FRAME_ROWS at 1. None was drawn. ``block_last`` and ``whole_done`` of the
+select did not come up in these draws and were not looked at again.
+
+With a random start state (``+verilator+rand+reset+2``, seed 7), every bench
+run stops at 6 ns on the RTL assertion ``bounds_one_hot`` of the window,
+before the reset has reached the window's registers. Its disable condition
+reads the core reset after its synchronizer, whose two stages hold random
+values until the reset has passed through them. Sign-off's bench starts from a known state and is unaffected, and the
+RTL is frozen, so this stays a listed weakness.
+
+The twelve runs simulate 875,244 cycles with the new checks (807,381
+before), and took 16.7 s of run time in one bench check (15.3 s before, on
+the same loaded machine, 63.8 and 55.8 s with the build). The exact ID value
+is checked at SHEAR 10 only.
