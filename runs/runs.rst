@@ -316,3 +316,21 @@ name.
      - 0
      - 31,720 (sign-off count), 44,290 placed
      - 566,263 logic, 48.8% of the core
+   * - probe-slew
+     - electrical check alone on release 1.1 with a 0.20 ns clock-path limit: 0 pins over, the ``tool:`` row stays
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 31,923 (sign-off count)
+     - 560,575 logic
+   * - release-1.2
+     - make signoff from an empty build on 70836ba (both releases SIGNOFF PASS, same DEFs), then --release on 1d10add, SIGNOFF PASS, 31 checks
+     - +0.438
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 31,720 (sign-off count), 44,290 placed
+     - 566,263 logic, 48.8% of the core
