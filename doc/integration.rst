@@ -61,7 +61,13 @@ static IR drop (estimate)      1.17%        1.17%
 =============================  ===========  ===========
 
 The Liberty views, SPEF and netlist of the hand-off set are written from
-eco-1 by ``make handoff``.
+eco-1 by ``make handoff``. The port budgets below stay as they are. One gate
+of the floor logic hangs on the net of the ``out_valid`` register, so the
+slow view's clock-to-output of ``out_valid`` is 5.378 ns against 5.015 ns
+in release 1.1 (at the smallest slew and load, run record release-1.2),
+inside the 6.26 ns that the east budget leaves to the block. The worst
+output setup slack is still that of ``in_ready``, +2.087 ns at ss
+(signoff-5).
 
 Hand-off set
 ------------
