@@ -59,7 +59,6 @@ all: place
 -include scripts/checks.mk
 include scripts/clock_checks.mk
 -include tests/formal/formal.mk
-include eco/eco.mk
 
 # Stages and their stamps
 # Each stage depends on a stamp of its inputs' hashes (scripts/stamp.sh), so it is remade when their
@@ -226,15 +225,14 @@ measure-floorplan: $(FLOW_DIR)/floorplan.def
 
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
-# Sign-off: every layout stage again, the whole sign-off, then our checks of the layout, the clock
-# checks on the parasitics of that sign-off run, and the same for release 1.2
+# Sign-off: every layout stage again, the whole sign-off, then our checks of the layout and the clock
+# checks on the parasitics of that sign-off run
 signoff:
-	rm -rf $(FLOW_STAMPS) $(ECO_DIR)/stamps
+	rm -rf $(FLOW_STAMPS)
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
 	$(MAKE) own-checks clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
 	$(MAKE) check-floorplan scan-shift fourstate fourstate-netlist
-	$(MAKE) eco-signoff
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
 early: $(FLOW_DIR)/detail_place.def

@@ -61,7 +61,11 @@
       "+test=config",
       "+test=edges",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=floor_zero",
+      "+test=floor_frames",
+      "+test=floor_values",
+      "+test=floor_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -35,11 +35,13 @@ module asansol_epi #(
   logic [9:0]  pending_frame_rows;
   logic [2:0]  pending_recursion_shift;
   logic [3:0]  pending_cost_shift;
+  logic [7:0]  pending_confidence_floor;
   logic        restart_pulse;
   logic        clear_error_pulse;
   logic [9:0]  applied_frame_rows;
   logic [2:0]  applied_recursion_shift;
   logic [3:0]  applied_cost_shift;
+  logic [7:0]  applied_confidence_floor;
   logic        order_error;
   logic [15:0] rows_done;
   logic [15:0] sets_dropped;
@@ -113,11 +115,13 @@ module asansol_epi #(
     .pending_frame_rows      (pending_frame_rows),
     .pending_recursion_shift (pending_recursion_shift),
     .pending_cost_shift      (pending_cost_shift),
+    .pending_confidence_floor (pending_confidence_floor),
     .restart_pulse           (restart_pulse),
     .clear_error_pulse       (clear_error_pulse),
     .applied_frame_rows      (applied_frame_rows),
     .applied_recursion_shift (applied_recursion_shift),
     .applied_cost_shift      (applied_cost_shift),
+    .applied_confidence_floor (applied_confidence_floor),
     .order_error             (order_error),
     .rows_done               (rows_done),
     .sets_dropped            (sets_dropped)
@@ -166,10 +170,12 @@ module asansol_epi #(
     .pending_frame_rows      (pending_frame_rows),
     .pending_recursion_shift (pending_recursion_shift),
     .pending_cost_shift      (pending_cost_shift),
+    .pending_confidence_floor (pending_confidence_floor),
     .restart_pulse           (restart_pulse),
     .applied_frame_rows      (applied_frame_rows),
     .applied_recursion_shift (applied_recursion_shift),
     .applied_cost_shift      (applied_cost_shift),
+    .applied_confidence_floor (applied_confidence_floor),
     .rows_done               (rows_done)
   );
 
@@ -266,7 +272,8 @@ module asansol_epi #(
     .out_data      (out_data),
     .out_last      (out_last),
     .out_ready     (out_ready),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .confidence_floor (applied_confidence_floor)
   );
 
 endmodule

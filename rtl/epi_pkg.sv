@@ -12,6 +12,7 @@ package epi_pkg;
   localparam logic [9:0] FRAME_ROWS_RESET = 10'd384;
   localparam logic [2:0] RECURSION_SHIFT_RESET = 3'd2;
   localparam logic [3:0] COST_SHIFT_RESET = 4'd4;
+  localparam logic [7:0] CONFIDENCE_FLOOR_RESET = 8'd0;
 
   // control that travels with each phase of an issue slot
   typedef struct packed {

@@ -19,11 +19,13 @@ module epi_regs #(
   output logic [9:0]  pending_frame_rows,
   output logic [2:0]  pending_recursion_shift,
   output logic [3:0]  pending_cost_shift,
+  output logic [7:0]  pending_confidence_floor,
   output logic        restart_pulse,
   output logic        clear_error_pulse,
   input  logic [9:0]  applied_frame_rows,
   input  logic [2:0]  applied_recursion_shift,
   input  logic [3:0]  applied_cost_shift,
+  input  logic [7:0]  applied_confidence_floor,
   input  logic        order_error,
   input  logic [15:0] rows_done,
   input  logic [15:0] sets_dropped
@@ -38,7 +40,7 @@ module epi_regs #(
   localparam logic [5:0] WORD_APPLIED_TUNING = 6'h06;
   localparam logic [5:0] WORD_COUNTS = 6'h07;
 
-  localparam logic [31:0] ID_VALUE = {24'h455049, 4'd1, 4'(SHEAR)};
+  localparam logic [31:0] ID_VALUE = {24'h455049, 4'd2, 4'(SHEAR)};
 
   // reg_clk side
   logic        access;
@@ -53,6 +55,7 @@ module epi_regs #(
   logic [9:0]  frame_rows;
   logic [2:0]  recursion_shift;
   logic [3:0]  cost_shift;
+  logic [7:0]  confidence_floor;
   logic        command_restart;
   logic        command_clear_error;
 
@@ -68,6 +71,7 @@ module epi_regs #(
   logic [9:0]  config_bus_frame_rows;
   logic [2:0]  config_bus_recursion_shift;
   logic [3:0]  config_bus_cost_shift;
+  logic [7:0]  config_bus_confidence_floor;
   logic        config_bus_restart;
   logic        config_bus_clear_error;
 
@@ -78,6 +82,7 @@ module epi_regs #(
   logic [9:0]  copy_frame_rows;
   logic [2:0]  copy_recursion_shift;
   logic [3:0]  copy_cost_shift;
+  logic [7:0]  copy_confidence_floor;
   logic [15:0] copy_rows_done;
   logic [15:0] copy_sets_dropped;
 
@@ -94,6 +99,7 @@ module epi_regs #(
   logic [9:0]  status_bus_frame_rows;
   logic [2:0]  status_bus_recursion_shift;
   logic [3:0]  status_bus_cost_shift;
+  logic [7:0]  status_bus_confidence_floor;
   logic [15:0] status_bus_rows_done;
   logic [15:0] status_bus_sets_dropped;
 
@@ -118,6 +124,7 @@ module epi_regs #(
       WORD_TUNING: begin
         read_data[2:0] = recursion_shift;
         read_data[11:8] = cost_shift;
+        read_data[23:16] = confidence_floor;
       end
       WORD_STATUS: begin
         read_data[0] = copy_order_error;
@@ -129,6 +136,7 @@ module epi_regs #(
       WORD_APPLIED_TUNING: begin
         read_data[2:0] = copy_recursion_shift;
         read_data[11:8] = copy_cost_shift;
+        read_data[23:16] = copy_confidence_floor;
       end
       WORD_COUNTS: begin
         read_data[15:0] = copy_rows_done;
@@ -165,12 +173,14 @@ module epi_regs #(
       frame_rows <= epi_pkg::FRAME_ROWS_RESET;
       recursion_shift <= epi_pkg::RECURSION_SHIFT_RESET;
       cost_shift <= epi_pkg::COST_SHIFT_RESET;
+      confidence_floor <= epi_pkg::CONFIDENCE_FLOOR_RESET;
     end else begin
       if (write_frame_rows)
         frame_rows <= reg_wdata[9:0];
       if (write_tuning) begin
         recursion_shift <= reg_wdata[2:0];
         cost_shift <= reg_wdata[11:8];
+        confidence_floor <= reg_wdata[23:16];
       end
     end
   end
@@ -231,6 +241,7 @@ module epi_regs #(
       config_bus_frame_rows <= frame_rows;
       config_bus_recursion_shift <= recursion_shift;
       config_bus_cost_shift <= cost_shift;
+      config_bus_confidence_floor <= confidence_floor;
       config_bus_restart <= command_restart;
       config_bus_clear_error <= command_clear_error;
     end
@@ -269,6 +280,7 @@ module epi_regs #(
       pending_frame_rows <= epi_pkg::FRAME_ROWS_RESET;
       pending_recursion_shift <= epi_pkg::RECURSION_SHIFT_RESET;
       pending_cost_shift <= epi_pkg::COST_SHIFT_RESET;
+      pending_confidence_floor <= epi_pkg::CONFIDENCE_FLOOR_RESET;
       restart_pulse <= 1'b0;
       clear_error_pulse <= 1'b0;
     end else begin
@@ -278,6 +290,7 @@ module epi_regs #(
         pending_frame_rows <= config_bus_frame_rows;
         pending_recursion_shift <= config_bus_recursion_shift;
         pending_cost_shift <= config_bus_cost_shift;
+        pending_confidence_floor <= config_bus_confidence_floor;
       end
       restart_pulse <= config_take && config_bus_restart;
       clear_error_pulse <= config_take && config_bus_clear_error;
@@ -313,6 +326,7 @@ module epi_regs #(
       status_bus_frame_rows <= applied_frame_rows;
       status_bus_recursion_shift <= applied_recursion_shift;
       status_bus_cost_shift <= applied_cost_shift;
+      status_bus_confidence_floor <= applied_confidence_floor;
       status_bus_rows_done <= rows_done;
       status_bus_sets_dropped <= sets_dropped;
     end
@@ -335,6 +349,7 @@ module epi_regs #(
       copy_frame_rows <= epi_pkg::FRAME_ROWS_RESET;
       copy_recursion_shift <= epi_pkg::RECURSION_SHIFT_RESET;
       copy_cost_shift <= epi_pkg::COST_SHIFT_RESET;
+      copy_confidence_floor <= epi_pkg::CONFIDENCE_FLOOR_RESET;
       copy_rows_done <= '0;
       copy_sets_dropped <= '0;
     end else begin
@@ -344,6 +359,7 @@ module epi_regs #(
         copy_frame_rows <= status_bus_frame_rows;
         copy_recursion_shift <= status_bus_recursion_shift;
         copy_cost_shift <= status_bus_cost_shift;
+        copy_confidence_floor <= status_bus_confidence_floor;
         copy_rows_done <= status_bus_rows_done;
         copy_sets_dropped <= status_bus_sets_dropped;
       end

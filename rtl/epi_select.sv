@@ -2,7 +2,7 @@
 // delivers its four slopes in order, one a cycle, and we fold them into a summary of that block,
 // after which two merge stages give the whole range. The sub-step fit and the confidence then share
 // a four-step division, and the word goes through the output FIFO, which holds OUT_FIFO_DEPTH words
-// counting the output register.
+// counting the output register. A word whose confidence is below its row's floor leaves as zero.
 module epi_select (
   input  logic           clk,
   input  logic           rst_n,
@@ -15,7 +15,8 @@ module epi_select (
   output logic [15:0]    out_data,
   output logic           out_last,
   input  logic           out_ready,
-  output logic           credit_return
+  output logic           credit_return,
+  input  logic [7:0]     confidence_floor
 );
 
   localparam logic [10:0] NONE = 11'h7FF;
@@ -346,6 +347,57 @@ module epi_select (
     end
   end
 
+  // confidence floor
+  // A row keeps the floor that applies when it starts. The applied floor changes only when a row
+  // starts, and the first word of a row reaches the output register before the next row can start,
+  // so the first word takes the applied floor and the rest of the row keeps it in row_floor. The
+  // last two words of a row leave after the next row has started.
+  logic [16:0] next_word;
+  logic        next_valid;
+  logic [7:0]  word_floor;
+  logic        low_below;
+  logic        early_below;
+  logic        early_equal;
+  logic        word_below;
+  logic [16:0] kept_word;
+  logic        out_load;
+  logic        row_starts;
+  logic [7:0]  row_floor;
+
+  assign next_word  = (fifo_count != 4'd0) ? fifo_head : result_word;
+  assign next_valid = (fifo_count != 4'd0) || result_valid;
+  assign word_floor = row_starts ? confidence_floor : row_floor;
+
+  // A division result's confidence is the registered quotient bits and the two bits of the last
+  // step, and those are below a floor's low bits exactly when the matching trial subtraction went
+  // negative. So everything but those signs is compared early, and the signs only pass a mux and
+  // one gate.
+  always_comb begin
+    case (word_floor[1:0])
+      2'd0: low_below = 1'b0;
+      2'd1: low_below = confidence_less_1[13];
+      2'd2: low_below = confidence_less_2[13];
+      default: low_below = confidence_less_3[13];
+    endcase
+  end
+
+  assign early_below = (fifo_count != 4'd0) ? (fifo_head[7:0] < word_floor)
+                                            : (confidence_quotient < word_floor[7:2]);
+  assign early_equal = (fifo_count == 4'd0) && (confidence_quotient == word_floor[7:2]);
+  assign word_below  = early_below || (early_equal && low_below);
+  assign kept_word   = word_below ? {next_word[16], 16'd0} : next_word;
+  assign out_load   = out_free && next_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_starts <= 1'b1;
+      row_floor  <= epi_pkg::CONFIDENCE_FLOOR_RESET;
+    end else if (out_load) begin
+      row_starts <= next_word[16];
+      row_floor  <= word_floor;
+    end
+  end
+
   // east port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,16 +407,11 @@ module epi_select (
       credit_return <= 1'b0;
     end else begin
       credit_return <= out_valid && out_ready;
+      // out_ready comes late, so it only decides whether the register loads.
       if (out_free) begin
-        if (from_fifo) begin
-          out_valid <= 1'b1;
-          {out_last, out_data} <= fifo_head;
-        end else if (result_valid) begin
-          out_valid <= 1'b1;
-          {out_last, out_data} <= result_word;
-        end else begin
-          out_valid <= 1'b0;
-        end
+        out_valid <= next_valid;
+        if (next_valid)
+          {out_last, out_data} <= kept_word;
       end
     end
   end

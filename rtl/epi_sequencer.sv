@@ -22,10 +22,12 @@ module epi_sequencer #(
   input  logic [9:0]        pending_frame_rows,
   input  logic [2:0]        pending_recursion_shift,
   input  logic [3:0]        pending_cost_shift,
+  input  logic [7:0]        pending_confidence_floor,
   input  logic              restart_pulse,
   output logic [9:0]        applied_frame_rows,
   output logic [2:0]        applied_recursion_shift,
   output logic [3:0]        applied_cost_shift,
+  output logic [7:0]        applied_confidence_floor,
   output logic [15:0]       rows_done
 );
 
@@ -136,6 +138,7 @@ module epi_sequencer #(
       applied_frame_rows <= epi_pkg::FRAME_ROWS_RESET;
       applied_recursion_shift <= epi_pkg::RECURSION_SHIFT_RESET;
       applied_cost_shift <= epi_pkg::COST_SHIFT_RESET;
+      applied_confidence_floor <= epi_pkg::CONFIDENCE_FLOOR_RESET;
       rows_done <= 16'd0;
     end else begin
       windows_ready <= &window_ready;
@@ -198,6 +201,7 @@ module epi_sequencer #(
           applied_frame_rows <= pending_frame_rows;
           applied_recursion_shift <= pending_recursion_shift;
           applied_cost_shift <= pending_cost_shift;
+          applied_confidence_floor <= pending_confidence_floor;
         end else begin
           next_row_index <= index_after;
         end

@@ -1,6 +1,4 @@
 # Hand-off set for chip integration and the tables of the integration notes, included by the Makefile
-# handoff-views collects the set of the layout in FLOW_DIR (release 1.1 by default). make handoff
-# collects release 1.2's, with the same rules in the ECO's folders.
 
 $(if $(VIEWS_DIR),,$(error scripts/handoff.mk must be included after the Makefile's hand-off views))
 
@@ -8,7 +6,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # Name of the layout run, as the run records give it, for the manifest and the tables
 LAYOUT_RUN ?=
 
-.PHONY: handoff-views pin-map scan-table
+.PHONY: handoff handoff-views pin-map scan-table
 
 # Copies of the routed layout and its views
 define copy_file
@@ -75,6 +73,8 @@ $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_FILES)
 	@{ echo "# $(TOP) hand-off, layout $(or $(LAYOUT_RUN),not named), repository at $$(git describe --always --dirty)"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)); } > $@.part
 	@mv $@.part $@
+
+handoff: handoff-views
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST.sha256
 	@cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST.sha256

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 work=build/tb/shear
 threads=4
-runs="test=workload test=stalls,seed=1 test=order test=resets test=config test=edges test=random,seed=2 test=random,seed=3"
+runs="test=workload test=stalls,seed=1 test=order test=resets test=config test=edges test=random,seed=2 test=random,seed=3
+  test=floor_zero test=floor_frames test=floor_values test=floor_resets"
 rtl="rtl/epi_pkg.sv $(ls rtl/*.sv | grep -v -e '^rtl/epi_pkg.sv$' -e '^rtl/asansol_epi.sv$' | sort)"
 bench="model/epi_model.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sky130_fd_sc_hd__sdlclkp_1.sv tb/asansol_epi_tb.sv"
 failed=0

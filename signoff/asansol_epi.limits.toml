@@ -105,8 +105,8 @@ max = 4000
 figure = "bench_row_latency_cycles"
 max = 36
 
-# outline declared at RTL freeze: die 3252.20 x 2042.72 um (core 3231.96 x 2020.96 um),
-# 46% starting utilization at about 1.6:1 for the frozen netlist
+# release 2.0 outline: a die of at most 5.4 mm2, about 19% below release 1's 3252.20 x 2042.72 um
+# (6,643,334 um2), as a rectangle of 1.6:1 to 1.9:1 with the pins on their release 1 edges
 [[goal]]
 figure = "die_area_um2"
-max = 6643400
+max = 5400000

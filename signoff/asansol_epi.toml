@@ -89,10 +89,10 @@ load_ff = 10
 
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register map addresses 32-bit words, so address bits 1:0 are ignored, and no register holds a write bit above 11"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map addresses 32-bit words, so address bits 1:0 are ignored, and no register holds write bits 12 to 15 or above 23"
 
-# Release 1.1 targets against release 1.0 on the same workload (power figures are estimates)
+# Release 1.1 targets, kept for release 2.0 (power figures are estimates)
 [[goal]]
 figure = "clock_power_mw"
 max = 30.0

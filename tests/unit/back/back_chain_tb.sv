@@ -70,7 +70,8 @@ module back_chain_tb;
     .out_data      (out_data),
     .out_last      (out_last),
     .out_ready     (out_ready),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .confidence_floor (8'd0)
   );
 
   // rows and their configuration
