@@ -11,7 +11,8 @@ SIM_DATA := tests/cases/model_hand.txt tests/cases/model_rows.txt
 
 # One entry a run, with commas between plusargs
 SIM_RUNS ?= test=workload test=stalls,seed=1 test=order test=resets test=config test=edges \
-            test=random,seed=2 test=random,seed=3
+            test=random,seed=2 test=random,seed=3 test=floor_zero test=floor_frames test=floor_values \
+            test=floor_resets
 
 SIM_VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                        --top-module $(SIM_TOP)
