@@ -329,10 +329,21 @@ module epi_window #(
     end
   end
 
+  // The bounds leave reset one-hot and stay one-hot from clock to clock. The second check starts
+  // from the bounds' own last value and not from the synchronized reset alone, because from a
+  // random start state that reset can read high before the pin's reset has reached the window.
+  bounds_one_hot_after_reset: assert property (
+    @(posedge clk) (rst_n === 1'b1) && $past(rst_n === 1'b0)
+    |-> (low_bound != '0) && ((low_bound & (low_bound - 1'b1)) == '0)
+        && (high_bound != '0) && ((high_bound & (high_bound - 1'b1)) == '0)
+  );
+
   bounds_one_hot: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    (low_bound != '0) && ((low_bound & (low_bound - 1'b1)) == '0)
-    && (high_bound != '0) && ((high_bound & (high_bound - 1'b1)) == '0)
+    $past((low_bound != '0) && ((low_bound & (low_bound - 1'b1)) == '0)
+          && (high_bound != '0) && ((high_bound & (high_bound - 1'b1)) == '0))
+    |-> (low_bound != '0) && ((low_bound & (low_bound - 1'b1)) == '0)
+        && (high_bound != '0) && ((high_bound & (high_bound - 1'b1)) == '0)
   );
 
 endmodule
