@@ -308,11 +308,12 @@ module epi_select (
   logic [3:0]  fifo_write;
   logic [3:0]  fifo_count;
   logic [16:0] fifo_head;
+  logic        out_held;
   logic        out_free;
   logic        from_fifo;
   logic        to_fifo;
 
-  assign out_free  = !out_valid || out_ready;
+  assign out_free  = !out_held || out_ready;
   assign from_fifo = out_free && (fifo_count != 4'd0);
   assign to_fifo   = result_valid && !(out_free && fifo_count == 4'd0);
 
@@ -399,17 +400,21 @@ module epi_select (
   end
 
   // east port
+  // out_valid drives only its port, so that its clock-to-output does not follow the internal
+  // loads. The flow control reads out_held, a copy that synthesis keeps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid     <= 1'b0;
+      out_held      <= 1'b0;
       out_data      <= '0;
       out_last      <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      credit_return <= out_valid && out_ready;
+      credit_return <= out_held && out_ready;
       // out_ready comes late, so it only decides whether the register loads.
       if (out_free) begin
         out_valid <= next_valid;
+        out_held  <= next_valid;
         if (next_valid)
           {out_last, out_data} <= kept_word;
       end
