@@ -39,13 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-if {[llength $core_size] == 2} {
-  lassign $core_size core_width core_height
-} else {
-  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-  set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-}
+lassign $core_size core_width core_height
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_left $margin_x
@@ -108,16 +102,35 @@ set south_y [snap_up [expr {$core_bottom + $macro_edge_channel}] $row_height]
 set north_y [snap_down [expr {$core_top - $macro_edge_channel - $macro_height}] $row_height]
 set middle_y [snap_down [expr {($core_bottom + $core_top - $macro_height) / 2.0}] $row_height]
 
-set macro_places [list \
-  [lindex $line_buffers 0] $west_x      $north_y  MX \
-  [lindex $line_buffers 1] $west_pair_x $north_y  MX \
-  [lindex $cost_slices 0]  $east_pair_x $north_y  R0 \
-  [lindex $cost_slices 1]  $east_x      $north_y  R0 \
-  [lindex $line_buffers 2] $west_x      $middle_y R0 \
-  [lindex $line_buffers 3] $west_x      $south_y  R0 \
-  [lindex $line_buffers 4] $west_pair_x $south_y  R0 \
-  [lindex $cost_slices 2]  $east_pair_x $south_y  MX \
-  [lindex $cost_slices 3]  $east_x      $south_y  MX]
+switch $macro_arrangement {
+  band {
+    set macro_places [list \
+      [lindex $line_buffers 0] $west_x      $north_y  MX \
+      [lindex $line_buffers 1] $west_pair_x $north_y  MX \
+      [lindex $cost_slices 0]  $east_pair_x $north_y  R0 \
+      [lindex $cost_slices 1]  $east_x      $north_y  R0 \
+      [lindex $line_buffers 2] $west_x      $middle_y R0 \
+      [lindex $line_buffers 3] $west_x      $south_y  R0 \
+      [lindex $line_buffers 4] $west_pair_x $south_y  R0 \
+      [lindex $cost_slices 2]  $east_pair_x $south_y  MX \
+      [lindex $cost_slices 3]  $east_x      $south_y  MX]
+  }
+  row {
+    set macro_places [list \
+      [lindex $line_buffers 0] $west_x      $north_y  MX \
+      [lindex $line_buffers 1] $west_pair_x $north_y  MX \
+      [lindex $line_buffers 2] $east_pair_x $north_y  MX \
+      [lindex $cost_slices 0]  $east_x      $north_y  R0 \
+      [lindex $cost_slices 1]  $east_x      $middle_y R0 \
+      [lindex $line_buffers 3] $west_x      $south_y  R0 \
+      [lindex $line_buffers 4] $west_pair_x $south_y  R0 \
+      [lindex $cost_slices 2]  $east_pair_x $south_y  MX \
+      [lindex $cost_slices 3]  $east_x      $south_y  MX]
+  }
+  default {
+    error "Unknown macro arrangement $macro_arrangement"
+  }
+}
 
 foreach {name x y orient} $macro_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -129,36 +142,120 @@ foreach {name x y orient} $macro_places {
 }
 
 # Pins
-# Clocks enter at the middle of their edges. The other groups are held to the edge stretch in
-# front of the logic that serves them: the middle band for the streams, the gap between the
-# macro pairs for the register port and the test pins.
-set middle_x [snap_down [expr {$die_width / 2.0}] 0.46]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $middle_x 0] -force_to_die_boundary
-place_pin -pin_name reg_clk -layer $pin_ver_layer -location [list $middle_x $die_height] -force_to_die_boundary
-
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-
+# Each edge takes release 1's pins in release 1's order, on tracks of at least the minimum spacing.
+# The gaps between neighbours keep their release 1 size where the stretch allows and shrink evenly
+# where it does not. The clocks stay at the middle of their edges, so the north and south groups
+# are laid out from their clock pin.
 set band_bottom [expr {$south_y + $macro_height + $macro_halo}]
 set band_top [expr {$north_y - $macro_halo}]
-set gap_left [expr {$west_pair_x + $macro_width + $macro_halo}]
-set gap_right [expr {$east_pair_x - $macro_halo}]
+set column_left [expr {$west_pair_x + $macro_width - $pin_overhang}]
+set column_right [expr {$east_pair_x + $pin_overhang}]
+set middle_x [expr {$die_width / 2.0}]
 
-set west_pins [port_names in_*]
-set east_pins [port_names out_*]
-set north_pins [lsearch -all -inline -not -exact [port_names reg_*] reg_clk]
-set south_pins [concat [port_names scan_*] [port_names rst_n]]
+set release_pins [dict create]
+set listing [open $pin_order_file]
+while {[gets $listing line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line edge name layer position
+  dict lappend release_pins $edge [list $name $layer $position]
+}
+close $listing
 
-set_io_pin_constraint -pin_names $west_pins -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $east_pins -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $north_pins -region top:$gap_left-$gap_right
-set_io_pin_constraint -pin_names $south_pins -region bottom:$gap_left-$gap_right
+set tech [ord::get_db_tech]
+proc track_grid {layer_name axis} {
+  global block tech dbu
+  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list [expr {$origin / double($dbu)}] [expr {$step / double($dbu)}]]
+}
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_distance
+# Gaps of one side, shrunk to fit a stretch
+proc fit_gaps {gaps stretch step} {
+  set spare 0.0
+  foreach gap $gaps {
+    set spare [expr {$spare + max($gap - $step, 0.0)}]
+  }
+  set room [expr {$stretch - [llength $gaps] * $step}]
+  if {$room < 0} {
+    error "[expr {[llength $gaps] + 1}] pins do not fit [format %.2f $stretch] um at [format %.2f $step] um"
+  }
+  set scale [expr {$spare > $room ? $room / $spare : 1.0}]
+  return [lmap gap $gaps {expr {$step + max($gap - $step, 0.0) * $scale}}]
+}
+
+foreach {edge layer_name axis low high anchor} [list \
+    north $pin_ver_layer x $column_left $column_right reg_clk \
+    south $pin_ver_layer x $column_left $column_right clk \
+    west $pin_hor_layer y $band_bottom $band_top {} \
+    east $pin_hor_layer y $band_bottom $band_top {}] {
+  set pins [dict get $release_pins $edge]
+  lassign [track_grid $layer_name $axis] origin pitch
+  set step [expr {ceil($pin_min_distance / $pitch - 1e-9) * $pitch}]
+  set names [lmap pin $pins {lindex $pin 0}]
+  set old [lmap pin $pins {lindex $pin 2}]
+  set gaps [lmap first [lrange $old 0 end-1] second [lrange $old 1 end] {expr {$second - $first}}]
+
+  # Anchor and gaps on each side of it
+  if {$anchor ne ""} {
+    set index [lsearch -exact $names $anchor]
+    set centre [expr {$origin + round(($middle_x - $origin) / $pitch) * $pitch}]
+    set before [fit_gaps [lreverse [lrange $gaps 0 [expr {$index - 1}]]] [expr {$centre - $low}] $step]
+    set after [fit_gaps [lrange $gaps $index end] [expr {$high - $centre}] $step]
+  } else {
+    set index 0
+    set fitted [fit_gaps $gaps [expr {$high - $low}] $step]
+    set span 0.0
+    foreach gap $fitted {
+      set span [expr {$span + $gap}]
+    }
+    set centre [expr {$origin + round((($low + $high - $span) / 2.0 - $origin) / $pitch) * $pitch}]
+    # The first pin stands in for the anchor.
+    set before {}
+    set after $fitted
+  }
+
+  # Positions on tracks, each at least one step from the one before
+  set positions [list $centre]
+  foreach gap $before {
+    set next [expr {[lindex $positions 0] - max(round($gap / $pitch), round($step / $pitch)) * $pitch}]
+    set positions [linsert $positions 0 $next]
+  }
+  foreach gap $after {
+    set next [expr {[lindex $positions end] + max(round($gap / $pitch), round($step / $pitch)) * $pitch}]
+    lappend positions $next
+  }
+  if {[lindex $positions 0] < $low - 1e-6 || [lindex $positions end] > $high + 1e-6} {
+    error [format "%s pins reach %.2f to %.2f um, outside %.2f to %.2f um" $edge \
+      [lindex $positions 0] [lindex $positions end] $low $high]
+  }
+
+  foreach name $names position $positions {
+    switch $edge {
+      north { set location [list $position $die_height]; set size {0.14 0.49} }
+      south { set location [list $position 0]; set size {0.14 0.49} }
+      west { set location [list 0 $position]; set size {0.8 0.3} }
+      east { set location [list $die_width $position]; set size {0.8 0.3} }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+  }
+  puts [format "Pins %s: %d from %.2f to %.2f um" $edge [llength $names] [lindex $positions 0] [lindex $positions end]]
+}
+
+# Every signal port has a pin
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] ports without a pin: [lrange $unplaced 0 9]"
+}
 
 save_stage floorplan 1

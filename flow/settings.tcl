@@ -16,12 +16,12 @@ set clock_leaf_layers met1-met4
 set clock_trunk_layers met4-met5
 
 # Floorplan
-# Utilization counts the standard cells, with every flop already at its scan twin, and the macros.
-set core_utilization 0.46
-set core_aspect 1.6
-# The core that 46% gave for the netlist at RTL freeze (route-2) is held from then on, so that the
-# outline stays as declared when synthesis settings change the cell area a little.
-set core_size {3231.96 2020.96}
+# Utilization counts the standard cells, with every flop already at its scan twin, the spare cells
+# and the macros.
+# Release 2.0's outline is set by the macro rows: four macros of 683.1 um, a 40 um channel at each
+# edge and between neighbours, and a centre column of about 100 um make 2992.30 um (6505 sites);
+# 650 rows (1768.00 um) give a die of 3012.54 x 1789.76 um, 5,391,724 um2, 0.15% under the goal.
+set core_size {2992.30 1768.00}
 set core_margin 10.0
 set site_name unithd
 
@@ -31,17 +31,26 @@ set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
 set line_buffer_pattern *linebuf*
 set cost_slice_pattern *aggregate*
 set macro_edge_channel 40.0
-set macro_pair_gap 60.0
+set macro_pair_gap 40.0
 set macro_halo 5.0
+# band: LB2 at the west end of the band between the rows, as in release 1. row: LB2 takes the north
+# row's third place and CS1 moves to the band's east end. Both reached global route with no gcell
+# edge over capacity, and band kept 0.06 ns more setup slack and a shorter write bus (outline-trials).
+set macro_arrangement band
 # Rows stop further short of the macros than the halo, so that the gcells against a macro face are
 # left to the escapes of its pins. With rows at the halo, global routing kept a gcell edge over
 # capacity at LB2's east face among window 4's registers (clock trials).
 set macro_row_halo 12.0
 
 # Pins
+# Every edge keeps release 1's pins in release 1's order. The north group has 54 pins west of
+# reg_clk, 124 um at the 2.3 um step, where the centre column leaves 50 um, so the north and south
+# groups reach 80 um over the macros beside the column and their wires run in the edge channel.
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_min_distance 2
+set pin_order_file [file join [file dirname [info script]] release1_pins.txt]
+set pin_overhang 80.0
 
 # Taps
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
