@@ -148,6 +148,10 @@ foreach {name x y orient} $macro_places {
 # are laid out from their clock pin.
 set band_bottom [expr {$south_y + $macro_height + $macro_halo}]
 set band_top [expr {$north_y - $macro_halo}]
+# The west pins face the strip above LB2. Facing LB2, they drew the input registers into the edge
+# channel beside it, where their leaf buffer could only be placed 440 um away (0.156 ns of clock
+# slew at tt on the first layout of this outline).
+set west_bottom [expr {$macro_arrangement eq "band" ? $middle_y + $macro_height + $macro_halo : $band_bottom}]
 set column_left [expr {$west_pair_x + $macro_width - $pin_overhang}]
 set column_right [expr {$east_pair_x + $pin_overhang}]
 set middle_x [expr {$die_width / 2.0}]
@@ -192,7 +196,7 @@ proc fit_gaps {gaps stretch step} {
 foreach {edge layer_name axis low high anchor} [list \
     north $pin_ver_layer x $column_left $column_right reg_clk \
     south $pin_ver_layer x $column_left $column_right clk \
-    west $pin_hor_layer y $band_bottom $band_top {} \
+    west $pin_hor_layer y $west_bottom $band_top {} \
     east $pin_hor_layer y $band_bottom $band_top {}] {
   set pins [dict get $release_pins $edge]
   lassign [track_grid $layer_name $axis] origin pitch
@@ -205,30 +209,31 @@ foreach {edge layer_name axis low high anchor} [list \
   if {$anchor ne ""} {
     set index [lsearch -exact $names $anchor]
     set centre [expr {$origin + round(($middle_x - $origin) / $pitch) * $pitch}]
-    set before [fit_gaps [lreverse [lrange $gaps 0 [expr {$index - 1}]]] [expr {$centre - $low}] $step]
-    set after [fit_gaps [lrange $gaps $index end] [expr {$high - $centre}] $step]
+    set before [fit_gaps [lreverse [lrange $gaps 0 [expr {$index - 1}]]] [expr {$centre - $low - $pitch}] $step]
+    set after [fit_gaps [lrange $gaps $index end] [expr {$high - $centre - $pitch}] $step]
   } else {
     set index 0
-    set fitted [fit_gaps $gaps [expr {$high - $low}] $step]
+    set fitted [fit_gaps $gaps [expr {$high - $low - $pitch}] $step]
     set span 0.0
     foreach gap $fitted {
       set span [expr {$span + $gap}]
     }
-    set centre [expr {$origin + round((($low + $high - $span) / 2.0 - $origin) / $pitch) * $pitch}]
+    set centre [expr {$origin + ceil((($low + $high - $span) / 2.0 - $origin) / $pitch - 1e-9) * $pitch}]
     # The first pin stands in for the anchor.
     set before {}
     set after $fitted
   }
 
   # Positions on tracks, each at least one step from the one before
+  # Gaps are rounded down to whole tracks, so a group never grows past its fitted span.
   set positions [list $centre]
   foreach gap $before {
-    set next [expr {[lindex $positions 0] - max(round($gap / $pitch), round($step / $pitch)) * $pitch}]
-    set positions [linsert $positions 0 $next]
+    set tracks [expr {round($step / $pitch) + floor(($gap - $step) / $pitch + 1e-9)}]
+    set positions [linsert $positions 0 [expr {[lindex $positions 0] - $tracks * $pitch}]]
   }
   foreach gap $after {
-    set next [expr {[lindex $positions end] + max(round($gap / $pitch), round($step / $pitch)) * $pitch}]
-    lappend positions $next
+    set tracks [expr {round($step / $pitch) + floor(($gap - $step) / $pitch + 1e-9)}]
+    lappend positions [expr {[lindex $positions end] + $tracks * $pitch}]
   }
   if {[lindex $positions 0] < $low - 1e-6 || [lindex $positions end] > $high + 1e-6} {
     error [format "%s pins reach %.2f to %.2f um, outside %.2f to %.2f um" $edge \
