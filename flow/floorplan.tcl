@@ -154,6 +154,9 @@ set band_top [expr {$north_y - $macro_halo}]
 set west_bottom [expr {$macro_arrangement eq "band" ? $middle_y + $macro_height + $macro_halo : $band_bottom}]
 set column_left [expr {$west_pair_x + $macro_width - $pin_overhang}]
 set column_right [expr {$east_pair_x + $pin_overhang}]
+# The south group of 20 fits the centre column, so it keeps off the write faces of LB4 and CS2.
+set south_left [expr {$west_pair_x + $macro_width + $macro_halo}]
+set south_right [expr {$east_pair_x - $macro_halo}]
 set middle_x [expr {$die_width / 2.0}]
 
 set release_pins [dict create]
@@ -195,7 +198,7 @@ proc fit_gaps {gaps stretch step} {
 
 foreach {edge layer_name axis low high anchor} [list \
     north $pin_ver_layer x $column_left $column_right reg_clk \
-    south $pin_ver_layer x $column_left $column_right clk \
+    south $pin_ver_layer x $south_left $south_right clk \
     west $pin_hor_layer y $west_bottom $band_top {} \
     east $pin_hor_layer y $band_bottom $band_top {}] {
   set pins [dict get $release_pins $edge]
