@@ -46,7 +46,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 
-.PHONY: all grade synth floorplan tapcell pdn scan-swap global-place scan-stitch place \
+.PHONY: all grade synth floorplan tapcell pdn spare-cells scan-swap global-place scan-stitch place \
   cts global-route route eco final gds lef liberty netlist spef sdc views \
   trunk-report check-met5 check-clock-slew measure-outline measure-floorplan own-checks signoff \
   check-floorplan early function picture picture-routed ci clean-synth clean-flow FORCE
@@ -109,7 +109,8 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) 
 floorplan_input := $(NETLIST) $(SYNCHRONIZERS)
 tapcell_input := $(FLOW_DIR)/floorplan.odb
 pdn_input := $(FLOW_DIR)/tapcell.odb
-scan_swap_input := $(FLOW_DIR)/pdn.odb $(SYNCHRONIZERS)
+spare_cells_input := $(FLOW_DIR)/pdn.odb
+scan_swap_input := $(FLOW_DIR)/spare_cells.odb $(SYNCHRONIZERS)
 global_place_input := $(FLOW_DIR)/scan_swap.odb
 scan_stitch_input := $(FLOW_DIR)/global_place.odb
 detail_place_input := $(FLOW_DIR)/scan_stitch.odb
@@ -122,6 +123,7 @@ finish_input := $(FLOW_DIR)/eco.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 tapcell: $(FLOW_DIR)/tapcell.odb
 pdn: $(FLOW_DIR)/pdn.odb
+spare-cells: $(FLOW_DIR)/spare_cells.odb
 scan-swap: $(FLOW_DIR)/scan_swap.odb
 global-place: $(FLOW_DIR)/global_place.odb
 scan-stitch: $(FLOW_DIR)/scan_stitch.odb

@@ -44,7 +44,8 @@ proc clock_root {iterm} {
 set domains [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  # Spare flops keep their scan pins and clock tied low, and stay off the chains.
+  if {[$inst findITerm SCD] eq "NULL" || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   lassign [clock_root [$inst findITerm CLK]] clock inverted

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 # The constraints are left out, since exceptions on the old flops would not pass to the new ones.
-open_stage pdn 0
+open_stage spare_cells 0
 
 set block [ord::get_db_block]
 set synchronizers [synchronizer_flops]

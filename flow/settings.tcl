@@ -44,8 +44,8 @@ set macro_row_halo 12.0
 
 # Pins
 # Every edge keeps release 1's pins in release 1's order. The north group has 54 pins west of
-# reg_clk, 124 um at the 2.3 um step, where the centre column leaves 50 um, so the north and south
-# groups reach 80 um over the macros beside the column and their wires run in the edge channel.
+# reg_clk, 124 um at the 2.3 um step, where the centre column leaves 50 um, so it reaches 80 um over
+# LB1 and CS0 and its wires run in the north edge channel.
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_min_distance 2
@@ -55,6 +55,32 @@ set pin_overhang 80.0
 # Taps
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
+
+# Spare cells
+# Groups stand on a square grid over the standard-cell rows, and extra groups go where the grid
+# leaves rows along the macros out of reach. The tie cell's low output holds every input.
+set spare_prefix spare_
+set spare_cells {
+  nand0 sky130_fd_sc_hd__nand2_1
+  nand1 sky130_fd_sc_hd__nand2_1
+  nor0 sky130_fd_sc_hd__nor2_1
+  nor1 sky130_fd_sc_hd__nor2_1
+  inv0 sky130_fd_sc_hd__inv_2
+  inv1 sky130_fd_sc_hd__inv_2
+  buf sky130_fd_sc_hd__buf_2
+  andor sky130_fd_sc_hd__a22o_1
+  mux sky130_fd_sc_hd__mux2_1
+  flop sky130_fd_sc_hd__sdfxtp_1
+}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_tie_padding 1
+# The pitch stays 10 um under the 200 um limit, because grid points move up to spare_snap to reach
+# a row. Fill groups then bring every sampled row point within spare_reach, 5 um inside the 150 um
+# target.
+set spare_pitch 190.0
+set spare_snap 60.0
+set spare_reach 145.0
+set spare_sample 10.0
 
 # Power grid
 set power_net vccd1

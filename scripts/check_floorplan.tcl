@@ -28,23 +28,31 @@ proc finish {} {
 }
 
 # Targets
-set target_utilization 0.46
-set utilization_tolerance 0.01
-set target_aspect 1.6
-set aspect_tolerance 0.05
+set die_area_limit 5400000.0
+set aspect_range {1.6 1.9}
+set target_utilization 0.57
+set utilization_tolerance 0.02
 set edge_channel 40.0
 set clock_pin_tolerance 5.0
 set chain_count 8
-set expected_orientations {
-  LB0 MX LB1 MX CS0 R0 CS1 R0
-  LB3 R0 LB4 R0 CS2 MX CS3 MX
-  LB2 R0
+set arrangement_orientations {
+  band {LB0 MX LB1 MX CS0 R0 CS1 R0 LB3 R0 LB4 R0 CS2 MX CS3 MX LB2 R0}
+  row {LB0 MX LB1 MX LB2 MX CS0 R0 LB3 R0 LB4 R0 CS2 MX CS3 MX CS1 R0}
 }
 set orientation_names {R0 N MX FS MY FN R180 S}
+set spare_group_range {80 160}
+set spare_reach_limit 150.0
+set spare_spacing_limit 200.0
+set spare_sample_step 10.0
 
 if {[catch {
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# A trial can hold its layout to a copy of the settings.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STD_LEF)
@@ -63,11 +71,12 @@ proc um {value} {
 }
 
 # Settings
-result [expr {$core_utilization == $target_utilization}] settings.utilization \
-  "core_utilization $core_utilization"
-result [expr {$core_aspect == $target_aspect}] settings.aspect "core_aspect $core_aspect"
+result [expr {[llength $core_size] == 2}] settings.core_size "core_size $core_size"
+result [dict exists $arrangement_orientations $macro_arrangement] settings.arrangement \
+  "macro_arrangement $macro_arrangement"
 result [expr {$macro_edge_channel >= $edge_channel}] settings.edge_channel \
   "macro_edge_channel $macro_edge_channel um"
+result [expr {$macro_pair_gap >= $edge_channel}] settings.pair_gap "macro_pair_gap $macro_pair_gap um"
 result [expr {$scan_chain_count == $chain_count}] settings.chains "scan_chain_count $scan_chain_count"
 
 # Routing layers
@@ -130,14 +139,48 @@ if {$routed_nets == 0} {
 }
 
 # Outline
-# Utilization is taken at the scan swap, before placement adds buffers, with macros and without taps.
+# The die is the core and a margin of whole sites and rows on every side.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_area <= $die_area_limit}] outline.die_area \
+  [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height $die_area]
+set aspect [expr {$die_width / $die_height}]
+lassign $aspect_range aspect_low aspect_high
+result [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] outline.aspect \
+  [format "die aspect %.3f" $aspect]
+
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
-set aspect [expr {$core_width / $core_height}]
-result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] outline.aspect \
-  [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+if {[llength $core_size] == 2} {
+  lassign $core_size planned_width planned_height
+  result [expr {abs($core_width - $planned_width) < 1e-3 && abs($core_height - $planned_height) < 1e-3}] \
+    outline.core_size [format "core %.2f x %.2f um, planned %.2f x %.2f um" \
+    $core_width $core_height $planned_width $planned_height]
+} else {
+  result 0 outline.core_size [format "core %.2f x %.2f um, no planned size" $core_width $core_height]
+}
 
+set row [lindex [$block getRows] 0]
+set site_width [um [[$row getSite] getWidth]]
+set row_height [um [[$row getSite] getHeight]]
+set margin_x [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
+  [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set margins_ok 1
+foreach margin $margins planned [list $margin_x $margin_x $margin_y $margin_y] {
+  if {abs($margin - $planned) >= 1e-3} {
+    set margins_ok 0
+  }
+}
+result $margins_ok outline.margins [format "west, east, south, north %s um, planned %.2f um (%d sites) and %.2f um (%d rows)" \
+  [join [lmap margin $margins {format %.2f $margin}] {, }] $margin_x [expr {round($margin_x / $site_width)}] \
+  $margin_y [expr {round($margin_y / $row_height)}]]
+
+# Utilization is taken at the scan swap, before placement adds buffers, with macros and spares and
+# without taps.
 set master_area [dict create]
 set tap_masters [dict create]
 foreach library [$db getLibs] {
@@ -150,6 +193,7 @@ foreach library [$db getLibs] {
 }
 set floorplan_area 0.0
 set floorplan_cells 0
+set floorplan_spares 0
 set components 0
 set listing [open $::env(FLOORPLAN_DEF)]
 while {[gets $listing line] >= 0} {
@@ -164,14 +208,17 @@ while {[gets $listing line] >= 0} {
     if {![dict exists $tap_masters $master]} {
       set floorplan_area [expr {$floorplan_area + [dict get $master_area $master]}]
       incr floorplan_cells
+      if {[string match ${spare_prefix}* $name]} {
+        incr floorplan_spares
+      }
     }
   }
 }
 close $listing
 set utilization [expr {$floorplan_area / $core_area}]
 result [expr {$floorplan_cells > 0 && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  outline.utilization [format "%.1f%% of the core at the floorplan (%d cells and macros)" \
-  [expr {100 * $utilization}] $floorplan_cells]
+  outline.utilization [format "%.1f%% of the core at the scan swap (%d cells and macros, %d of them spares)" \
+  [expr {100 * $utilization}] $floorplan_cells $floorplan_spares]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -269,14 +316,28 @@ if {[dict size $roles] == 9} {
     set box [[$block findInst [dict get $roles $role]] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  # LB2 sits at the west end of the band, or takes the north row's third place and sends CS1 to
+  # the band's east end.
+  if {$macro_arrangement eq "row"} {
+    set north_roles {LB0 LB1 LB2 CS0}
+    set band_role CS1
+  } else {
+    set north_roles {LB0 LB1 CS0 CS1}
+    set band_role LB2
+  }
+  set south_roles {LB3 LB4 CS2 CS3}
+  set expected_orientations {}
+  if {[dict exists $arrangement_orientations $macro_arrangement]} {
+    set expected_orientations [dict get $arrangement_orientations $macro_arrangement]
+  }
   foreach {role orient} $expected_orientations {
     set actual [[$block findInst [dict get $roles $role]] getOrient]
     result [expr {$actual eq $orient}] macros.orientation.$role \
       "[dict get $roles $role] is [dict get $orientation_names $actual], planned [dict get $orientation_names $orient]"
   }
   set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-  set north_row [lmap role {LB0 LB1 CS0 CS1} {centre $role}]
-  set south_row [lmap role {LB3 LB4 CS2 CS3} {centre $role}]
+  set north_row [lmap role $north_roles {centre $role}]
+  set south_row [lmap role $south_roles {centre $role}]
   set north_ok [expr {[lsort -integer -index 0 $north_row] eq $north_row}]
   set south_ok [expr {[lsort -integer -index 0 $south_row] eq $south_row}]
   foreach place $north_row {
@@ -285,11 +346,18 @@ if {[dict size $roles] == 9} {
   foreach place $south_row {
     set south_ok [expr {$south_ok && [lindex $place 1] < $middle_y}]
   }
-  result $north_ok macros.north_row "LB0 LB1 CS0 CS1 from west to east in the north half"
-  result $south_ok macros.south_row "LB3 LB4 CS2 CS3 from west to east in the south half"
-  lassign [centre LB2] x y
-  set west_ok [expr {$x < [lindex [centre LB1] 0] && $y < [lindex [centre LB0] 1] && $y > [lindex [centre LB3] 1]}]
-  result $west_ok macros.west_middle "LB2 between the rows at the west edge"
+  result $north_ok macros.north_row "$north_roles from west to east in the north half"
+  result $south_ok macros.south_row "$south_roles from west to east in the south half"
+  lassign [centre $band_role] x y
+  set between [expr {$y < [lindex [centre LB0] 1] && $y > [lindex [centre LB3] 1]}]
+  if {$band_role eq "LB2"} {
+    result [expr {$between && $x < [lindex [centre LB1] 0]}] macros.west_middle \
+      "LB2 between the rows at the west edge"
+  } else {
+    set others [lmap role {LB0 LB1 LB2 LB3 LB4 CS2} {lindex [centre $role] 0}]
+    result [expr {$between && $x > [tcl::mathfunc::max {*}$others]}] macros.east_middle \
+      "CS1 between the rows at the east edge"
+  }
 }
 
 # Pins
@@ -312,6 +380,7 @@ set side_rules {
 set wrong_side {}
 set high_pins {}
 set unplaced {}
+set edge_pins [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -332,6 +401,9 @@ foreach bterm [$block getBTerms] {
   if {$side ne $expected} {
     lappend wrong_side "$name ($side, planned $expected)"
   }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set along [expr {$side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+  dict lappend edge_pins $side [list $name $along]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $met4_level} {
@@ -344,6 +416,41 @@ result [expr {[llength $unplaced] == 0}] pins.placed "[llength $unplaced] withou
 result [expr {[llength $wrong_side] == 0}] pins.sides \
   "[llength $wrong_side] on the wrong edge [lrange $wrong_side 0 4]"
 result [expr {[llength $high_pins] == 0}] pins.layers "[llength $high_pins] above met4"
+
+# Pin order along each edge, west and east from south to north, north and south from west to east,
+# against release 1's listing (edge, name, layer, position)
+set planned_pins [dict create]
+set listing [open $pin_order_file]
+foreach line [split [read $listing] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 4 || [lindex $line 0] ni {north east south west} || ![string is double -strict [lindex $line 3]]} {
+    error "Unexpected line in $pin_order_file: $line"
+  }
+  dict lappend planned_pins [lindex $line 0] [list [lindex $line 1] [lindex $line 3]]
+}
+close $listing
+foreach edge {west east north south} {
+  set planned {}
+  if {[dict exists $planned_pins $edge]} {
+    set planned [lmap pin [lsort -real -index 1 [dict get $planned_pins $edge]] {lindex $pin 0}]
+  }
+  set placed {}
+  if {[dict exists $edge_pins $edge]} {
+    set placed [lmap pin [lsort -integer -index 1 [dict get $edge_pins $edge]] {lindex $pin 0}]
+  }
+  set first ""
+  foreach want $planned have $placed {
+    if {$want ne $have} {
+      set first ", first difference: [expr {$have eq "" ? "no pin" : $have}] where release 1 has [expr {$want eq "" ? "no pin" : $want}]"
+      break
+    }
+  }
+  result [expr {[llength $planned] > 0 && $placed eq $planned}] pins.order.$edge \
+    "[llength $placed] pins, [llength $planned] in release 1's order$first"
+}
 
 foreach {name edge} {clk south reg_clk north} {
   set bterm [$block findBTerm $name]
@@ -467,12 +574,17 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops are followed too, so that a chain that reaches one is seen, but their enables are tied.
 set scan_flops [dict create]
+set spare_flops {}
 set plain_flops {}
 set bad_enables {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && [string match ${spare_prefix}* [$inst getName]]} {
+    dict set scan_flops $inst 0
+    lappend spare_flops $inst
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     dict set scan_flops $inst 0
     lassign [source_port [$inst findITerm SCE]] port inverted
     if {$port ne $scan_enable_port || $inverted} {
@@ -556,8 +668,274 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   result [expr {[llength $problems] == 0 && $length > 0}] scan.chain$chain \
     "$length flops on [join $domain_list {, }] [join $problems {; }]"
 }
-result [expr {$chained == [dict size $scan_flops]}] scan.coverage \
-  "$chained of [dict size $scan_flops] scan flops in the chains"
+set chained_spares 0
+foreach inst $spare_flops {
+  if {[dict get $scan_flops $inst] != 0} {
+    incr chained_spares
+  }
+}
+set functional_flops [expr {[dict size $scan_flops] - [llength $spare_flops]}]
+result [expr {$chained - $chained_spares == $functional_flops}] scan.coverage \
+  "[expr {$chained - $chained_spares}] of $functional_flops scan flops outside the spares in the chains"
+
+# Spare cells
+# A group is a tie cell and the spares on its low output, and its place is the middle of its cells.
+proc has_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {[$other getId] != [$iterm getId]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tie_drivers [dict create]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $spare_tie_cell} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set tie_drivers [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+
+# Ties and loads
+set planned_masters [lsort [concat [dict values $spare_cells] [list $spare_tie_cell]]]
+set groups [dict create]
+set bad_ties {}
+set bad_outputs {}
+set spare_area 0.0
+foreach inst $spares {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  set spare_area [expr {$spare_area + [dict get $master_area $master_name]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$master_name eq $spare_tie_cell && [[$iterm getMTerm] getName] eq "LO"} {
+      if {$net eq "NULL" || ![string match ${spare_prefix}* [$net getName]] || [llength [$net getBTerms]] > 0} {
+        lappend bad_ties $pin
+        continue
+      }
+      dict lappend groups [$net getName] $inst
+      foreach load [$net getITerms] {
+        if {[$load getId] != [$iterm getId] && ![string match ${spare_prefix}* [[$load getInst] getName]]} {
+          lappend bad_ties "[[$load getInst] getName]/[[$load getMTerm] getName] on [$net getName]"
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {[has_load $iterm]} {
+        lappend bad_outputs $pin
+      }
+    } elseif {$net eq "NULL" || ![dict exists $tie_drivers [$net getName]]} {
+      lappend bad_ties $pin
+    } else {
+      set driver [dict get $tie_drivers [$net getName]]
+      if {[[$driver getMTerm] getName] ne "LO" || ![string match ${spare_prefix}* [[$driver getInst] getName]] \
+          || ![string match ${spare_prefix}* [$net getName]]} {
+        lappend bad_ties $pin
+      } else {
+        dict lappend groups [$net getName] $inst
+      }
+    }
+  }
+}
+result [expr {[llength $spares] > 0 && [llength $bad_ties] == 0}] spares.ties \
+  "[llength $bad_ties] spare inputs off a spare tie net driven by a $spare_tie_cell low output [lrange $bad_ties 0 3]"
+result [expr {[llength $spares] > 0 && [llength $bad_outputs] == 0}] spares.outputs \
+  "[llength $bad_outputs] spare outputs with a load [lrange $bad_outputs 0 3]"
+
+# Groups and their places
+set centres {}
+set incomplete {}
+dict for {net members} $groups {
+  set members [lsort -unique $members]
+  set masters [lsort [lmap inst $members {[$inst getMaster] getName}]]
+  if {$masters ne $planned_masters} {
+    lappend incomplete $net
+  }
+  set boxes [lmap inst $members {$inst getBBox}]
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [list [um [expr {($x_low + $x_high) / 2}]] [um [expr {($y_low + $y_high) / 2}]]]
+}
+lassign $spare_group_range low_count high_count
+result [expr {[llength $incomplete] == 0 && [llength $centres] >= $low_count && [llength $centres] <= $high_count}] \
+  spares.groups [format "%d groups with %d spares, %.0f um2, %d of them not the planned %d cells %s" \
+  [llength $centres] [llength $spares] $spare_area [llength $incomplete] [llength $planned_masters] \
+  [lrange $incomplete 0 3]]
+
+# Reach from the rows, sampled on a square grid
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set step [expr {round($spare_sample_step * $dbu)}]
+set farthest 0.0
+set farthest_point {}
+set sampled 0
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+  set spans {}
+  dict for {bottom row_list} $row_spans {
+    if {$y >= $bottom && $y < $bottom + round($row_height * $dbu)} {
+      set spans $row_list
+      break
+    }
+  }
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    set inside 0
+    foreach span $spans {
+      if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    incr sampled
+    set point_x [um $x]
+    set point_y [um $y]
+    set nearest inf
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $point_x, [lindex $centre 1] - $point_y))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_point [format "%.1f %.1f um" $point_x $point_y]
+    }
+  }
+}
+result [expr {$sampled > 0 && $farthest <= $spare_reach_limit}] spares.reach \
+  [format "%d row points every %.0f um, farthest %.1f um from a group (at %s)" $sampled $spare_sample_step \
+  $farthest $farthest_point]
+
+set widest 0.0
+set widest_group {}
+foreach centre $centres {
+  set closest inf
+  foreach other $centres {
+    if {$other ne $centre} {
+      set closest [expr {min($closest, hypot([lindex $other 0] - [lindex $centre 0], [lindex $other 1] - [lindex $centre 1]))}]
+    }
+  }
+  if {$closest > $widest} {
+    set widest $closest
+    set widest_group [format "%.1f %.1f um" {*}$centre]
+  }
+}
+result [expr {[llength $centres] > 1 && $widest <= $spare_spacing_limit}] spares.pitch \
+  [format "nearest neighbour of every group within %.1f um (widest at %s)" $widest $widest_group]
+
+# Names
+# A cell whose every input hangs on a tie cell and whose outputs drive nothing is a spare, whatever
+# its name, and so is a tie cell that feeds only such cells.
+set lookalikes {}
+set spare_like [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $spare_tie_cell} {
+    continue
+  }
+  set inputs 0
+  set tied 1
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {[$iterm getNet] eq "NULL" || ![dict exists $tie_drivers [[$iterm getNet] getName]]} {
+        set tied 0
+      }
+    } elseif {[$iterm isOutputSignal] && [has_load $iterm]} {
+      set loaded 1
+    }
+  }
+  if {$inputs > 0 && $tied && !$loaded} {
+    dict set spare_like [$inst getName] 1
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+      lappend lookalikes [$inst getName]
+    }
+  }
+}
+dict for {net_name driver} $tie_drivers {
+  set tie [$driver getInst]
+  if {[string match ${spare_prefix}* [$tie getName]]} {
+    continue
+  }
+  set feeds_spares 1
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm getId] != [$driver getId] && ![dict exists $spare_like [[$iterm getInst] getName]]} {
+      set feeds_spares 0
+    }
+  }
+  if {$feeds_spares && [llength [[$driver getNet] getBTerms]] == 0} {
+    lappend lookalikes [$tie getName]
+  }
+}
+result [expr {[llength $lookalikes] == 0}] spares.names \
+  "[llength $lookalikes] tied cells without loads whose name lacks $spare_prefix [lrange $lookalikes 0 3]"
+
+# Placement, scan and clock of the spares
+set loose {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  set on_row 0
+  if {[dict exists $row_spans [$box yMin]]} {
+    foreach span [dict get $row_spans [$box yMin]] {
+      if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1] \
+          && ([$box xMin] - [lindex $span 0]) % round($site_width * $dbu) == 0} {
+        set on_row 1
+      }
+    }
+  }
+  if {![$inst isFixed] || !$on_row} {
+    lappend loose "[$inst getName] ([$inst getPlacementStatus])"
+  }
+}
+result [expr {[llength $spares] > 0 && [llength $loose] == 0}] spares.fixed \
+  "[llength $loose] spares not fixed on a row site [lrange $loose 0 3]"
+
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::tie_drivers [$net getName]]} {
+    return 0
+  }
+  return [expr {[[[dict get $::tie_drivers [$net getName]] getMTerm] getName] eq "LO"}]
+}
+set chained_spare_flops {}
+set clocked_spare_flops {}
+foreach inst $spare_flops {
+  if {[dict get $scan_flops $inst] != 0 || ![tied_low [$inst findITerm SCD]] || [has_load [$inst findITerm Q]]} {
+    lappend chained_spare_flops [$inst getName]
+  }
+  if {![tied_low [$inst findITerm CLK]]} {
+    lappend clocked_spare_flops [$inst getName]
+  }
+}
+result [expr {[llength $spare_flops] > 0 && [llength $chained_spare_flops] == 0}] spares.scan \
+  "[llength $chained_spare_flops] of [llength $spare_flops] spare flops on a chain, scan input not tied or output read [lrange $chained_spare_flops 0 3]"
+result [expr {[llength $spare_flops] > 0 && [llength $clocked_spare_flops] == 0}] spares.clock \
+  "[llength $clocked_spare_flops] of [llength $spare_flops] spare flops with a clock pin not tied low [lrange $clocked_spare_flops 0 3]"
 
 } message]} {
   result 0 check.run "the check stopped: $message"
