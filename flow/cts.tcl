@@ -129,6 +129,23 @@ proc build_spread_tree {parent sinks prefix} {
     }
     incr level
   }
+
+  # A tree on a port's net gets a top buffer beside the pin as well, so that the wire from the pin
+  # to the tree hangs on a strong driver. Left to the repairs, scan_mode's 800 um from the pin got a
+  # buf_4, which reached 0.77 ns of slew at sign-off (spare-1).
+  set bterms [$parent getBTerms]
+  if {[llength $bterms] == 1} {
+    set pin [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lassign [add_repeater $spread_top_buffer "${prefix}_port" $x $y $parent] inst net
+    lappend ::spread_cells [$inst getName]
+    lappend ::spread_nets [$net getName]
+    set top_input [lindex $items 0 0]
+    $top_input disconnect
+    $top_input connect $net
+  }
 }
 
 proc rebuild_as_tree {root prefix} {
