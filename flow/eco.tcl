@@ -15,6 +15,31 @@ set hold_slack [sta::worst_slack -min]
 puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the extracted route" \
   $setup_slack $hold_slack]
 
+# Tap trim
+# The trees are balanced on the placement estimate, and the repairs and the route spread the taps
+# again (spare-3: tap means 0.35 ns apart on that estimate at the end of the flow and 0.46 ns at
+# sign-off, where the balance had left 0.20 ns). So the taps are balanced once more on the
+# extracted route, with each tap's delay stages counted at the trim's stage delay.
+source [file join [file dirname [info script]] clock_plan.tcl]
+set trunk_cells {}
+set trunk_nets {}
+set branch_taps {}
+set tap_nets {}
+set macro_taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {_trunk[0-9]*_tap[0-9]+$} [$inst getName]]} {
+    lappend tap_nets [[output_pin $inst] getNet]
+  } elseif {[regexp {_trunk[0-9]*_macro[0-9]+$} [$inst getName]]} {
+    lappend macro_taps $inst
+  }
+}
+balance_taps $tap_delay_cells $tap_trim_delay
+if {[llength $trunk_cells] > 0} {
+  set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+  set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+}
+puts "Clock trunks after the trim: [keep_clock_trunks]"
+
 # Repair round
 # Fill comes out so that new and resized cells find room, and goes back before the route. Nets
 # whose pins moved lose their wires and are routed again.
