@@ -24,3 +24,19 @@ fourstate-netlist: $(CHECKS_NETLIST)
 scan-shift: $(SCAN_STAGE)
 	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) SIMULATOR=$(SCAN_SIMULATOR) \
 	  scripts/scan_shift.sh $(SCAN_DESIGN) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
+
+# Static IR drop estimate on the placed layout
+# The power is the 189 mW goal, with each SRAM at its sign-off figure of 12.6 mW (4.6 mW of Liberty
+# power and the 8 mW added to it).
+IR_DEF ?= $(CHECKS_FLOW_DIR)/detail_place.def
+IR_DIR ?= $(CHECKS_DIR)/ir
+IR_LIMIT_PCT ?= 2.0
+IR_POWER_MW ?= 189
+IR_SRAM_MW ?= 12.6
+
+.PHONY: ir-estimate
+
+ir-estimate: $(IR_DEF)
+	$(OWN_CHECK_ENV) TYP_LIB=$(TYP_LIB) SRAM_LIB=$(SRAM_LIB) IR_DEF=$(IR_DEF) IR_DIR=$(IR_DIR) \
+	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_POWER_MW=$(IR_POWER_MW) IR_SRAM_MW=$(IR_SRAM_MW) \
+	  $(OPENROAD) scripts/ir_estimate.tcl
