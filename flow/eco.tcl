@@ -48,6 +48,9 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
+  foreach inst $trunk_cells {
+    dict unset places [$inst getName]
+  }
   foreach inst [$block getInsts] {
     if {[string match "${filler_prefix}*" [$inst getName]]} {
       odb::dbInst_destroy $inst
@@ -60,7 +63,22 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
   repair_design -slew_margin $repair_slew_margin
+
+  # Only new and resized cells move in legalization. When the trim's delay cells shoved the leaf
+  # buffers aside, tap nets in the crowded north edge channel were routed again onto met3.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [lindex [dict get $places $name] 0] eq [$inst getMaster]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -116,8 +134,38 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[llength $faulty] == 0} {
     break
   }
+  # From the second round on, the signal nets whose wires pass within 5 um of a fault are routed
+  # again too, since a trunk that keeps a taper away from its pins is hemmed in by them (a taper at
+  # the north-east corner of LB1 came back in every round).
+  set reroute $faulty
+  if {$round > 1} {
+    set window [expr {round(5.0 * $dbu)}]
+    set boxes {}
+    foreach net $faulty {
+      foreach box [trunk_fault_boxes $net $trunk_layers $trunk_width_factor $reach $taper_span] {
+        lassign $box x_min y_min x_max y_max
+        lappend boxes [list [expr {$x_min - $window}] [expr {$y_min - $window}] \
+          [expr {$x_max + $window}] [expr {$y_max + $window}]]
+      }
+    }
+    set trunk_names [dict create]
+    foreach net $trunks {
+      dict set trunk_names [$net getName] 1
+    }
+    set neighbours 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {[wire_meets_boxes [$net getWire] $boxes]} {
+        lappend reroute $net
+        incr neighbours
+      }
+    }
+    puts "Trunk repair, round $round: $neighbours signal nets near the faults routed again too"
+  }
   global_route -start_incremental
-  foreach net $faulty {
+  foreach net $reroute {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental

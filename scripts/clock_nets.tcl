@@ -128,6 +128,46 @@ proc trunk_segments {net trunk_layers width_factor reach taper_span} {
   return $segments
 }
 
+# Boxes of a trunk's faulty segments, in database units
+proc trunk_fault_boxes {net trunk_layers width_factor reach taper_span} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      lappend pins [$pin getBBox]
+    }
+  }
+  set boxes {}
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape via layer x_min y_min x_max y_max taper
+    if {$via || [near_pin $pins $x_min $y_min $x_max $y_max $reach]
+        || ($taper && [near_pin $pins $x_min $y_min $x_max $y_max $taper_span])} {
+      continue
+    }
+    set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
+    if {[$layer getName] ni $trunk_layers || $width < $width_factor * [$layer getWidth]} {
+      lappend boxes [list $x_min $y_min $x_max $y_max]
+    }
+  }
+  return $boxes
+}
+
+# Whether any shape of a wire overlaps one of the boxes
+proc wire_meets_boxes {wire boxes} {
+  foreach shape [wire_shapes $wire] {
+    lassign $shape via layer x_min y_min x_max y_max
+    foreach box $boxes {
+      lassign $box box_x_min box_y_min box_x_max box_y_max
+      if {$x_min <= $box_x_max && $x_max >= $box_x_min && $y_min <= $box_y_max && $y_max >= $box_y_min} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc near_pin {pins x_min y_min x_max y_max reach} {
   foreach box $pins {
     if {$x_min >= [$box xMin] - $reach && $x_max <= [$box xMax] + $reach &&
