@@ -134,6 +134,12 @@ route: $(FLOW_DIR)/detail_route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/finish.odb
 
+# The stamps are named here, so that make builds a missing one through the rule below even in the
+# middle of a chain of stages whose databases are already there.
+FLOW_STAGES := floorplan tapcell pdn spare_cells scan_swap global_place scan_stitch detail_place cts \
+  global_route detail_route eco finish
+$(foreach stage,$(FLOW_STAGES),$(FLOW_STAMPS)/$(stage).inputs):
+
 $(FLOW_STAMPS)/%.inputs: $$($$*_input) FORCE
 	@scripts/stamp.sh $@ flow/$*.tcl $($*_input) $(FLOW_COMMON) "=$(LAYOUT_TOOL_VERSION)"
 
@@ -234,7 +240,9 @@ signoff:
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
 	$(MAKE) own-checks clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
-	$(MAKE) check-floorplan scan-shift fourstate fourstate-netlist
+	$(MAKE) check-floorplan fourstate
+	$(MAKE) scan-shift SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_DESIGN=$(FLOW_DIR)/final.def
+	$(MAKE) fourstate-netlist CHECKS_NETLIST=$(FLOW_DIR)/final.v
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
 early: $(FLOW_DIR)/detail_place.def
