@@ -43,13 +43,17 @@ puts "Clock trunks after the trim: [keep_clock_trunks]"
 # Repair round
 # Fill comes out so that new and resized cells find room, and goes back before the route. Nets
 # whose pins moved lose their wires and are routed again.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::max_slew_violation_count] > 0} {
+# Cells named in new_cells were added before the round and are legalized with the rest of it.
+proc repair_round {new_cells} {
+  global filler_prefix cell_padding repair_area_per_period eco_setup_margin eco_hold_margin
+  global repair_slew_margin decap_cells fill_cells route_iterations
+  set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
-  foreach inst $trunk_cells {
-    dict unset places [$inst getName]
+  foreach name $new_cells {
+    dict unset places $name
   }
   foreach inst [$block getInsts] {
     if {[string match "${filler_prefix}*" [$inst getName]]} {
@@ -104,73 +108,91 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [sta::
   lassign [clock_nets] trunks leaves
   detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \
     -droute_end_iter $route_iterations -verbose 1 {*}[first_route_options $trunks]
-} else {
-  puts "ECO: nothing to repair"
 }
+
+source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
 
 # Trunk repair
 # The router leaves a few trunk segments a little past a pin on met1 to met3, or at the minimum
 # width, where the trunk report takes them for faults (1 to 7 on the trials of the run record clock-power). Those nets
 # lose their wires and are routed again, for up to four rounds.
-source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach [expr {round($trunk_pin_reach * $dbu)}]
-set taper_span [expr {round($trunk_taper_reach * $dbu)}]
-for {set round 1} {$round <= 4} {incr round} {
-  lassign [clock_nets] trunks leaves
-  set faulty {}
-  foreach net $trunks {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach segment [trunk_segments $net $trunk_layers $trunk_width_factor $reach $taper_span] {
-      if {[string match FAIL* [lindex $segment 3]]} {
-        lappend faulty $net
-        break
-      }
-    }
-  }
-  puts "Trunk repair, round $round: [llength $faulty] trunk nets with faults"
-  if {[llength $faulty] == 0} {
-    break
-  }
-  # From the second round on, the signal nets whose wires pass within 5 um of a fault are routed
-  # again too, since a trunk that keeps a taper away from its pins is hemmed in by them (a taper at
-  # the north-east corner of LB1 came back in every round).
-  set reroute $faulty
-  if {$round > 1} {
-    set window [expr {round(5.0 * $dbu)}]
-    set boxes {}
-    foreach net $faulty {
-      foreach box [trunk_fault_boxes $net $trunk_layers $trunk_width_factor $reach $taper_span] {
-        lassign $box x_min y_min x_max y_max
-        lappend boxes [list [expr {$x_min - $window}] [expr {$y_min - $window}] \
-          [expr {$x_max + $window}] [expr {$y_max + $window}]]
-      }
-    }
-    set trunk_names [dict create]
+proc repair_trunks {} {
+  global trunk_pin_reach trunk_taper_reach trunk_layers trunk_width_factor route_iterations
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($trunk_pin_reach * $dbu)}]
+  set taper_span [expr {round($trunk_taper_reach * $dbu)}]
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [clock_nets] trunks leaves
+    set faulty {}
     foreach net $trunks {
-      dict set trunk_names [$net getName] 1
-    }
-    set neighbours 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]] || [$net getWire] eq "NULL"} {
+      if {[$net getWire] eq "NULL"} {
         continue
       }
-      if {[wire_meets_boxes [$net getWire] $boxes]} {
-        lappend reroute $net
-        incr neighbours
+      foreach segment [trunk_segments $net $trunk_layers $trunk_width_factor $reach $taper_span] {
+        if {[string match FAIL* [lindex $segment 3]]} {
+          lappend faulty $net
+          break
+        }
       }
     }
-    puts "Trunk repair, round $round: $neighbours signal nets near the faults routed again too"
+    puts "Trunk repair, round $round: [llength $faulty] trunk nets with faults"
+    if {[llength $faulty] == 0} {
+      break
+    }
+    # From the second round on, the signal nets whose wires pass within 5 um of a fault are routed
+    # again too, since a trunk that keeps a taper away from its pins is hemmed in by them (a taper at
+    # the north-east corner of LB1 came back in every round).
+    set reroute $faulty
+    if {$round > 1} {
+      set window [expr {round(5.0 * $dbu)}]
+      set boxes {}
+      foreach net $faulty {
+        foreach box [trunk_fault_boxes $net $trunk_layers $trunk_width_factor $reach $taper_span] {
+          lassign $box x_min y_min x_max y_max
+          lappend boxes [list [expr {$x_min - $window}] [expr {$y_min - $window}] \
+            [expr {$x_max + $window}] [expr {$y_max + $window}]]
+        }
+      }
+      set trunk_names [dict create]
+      foreach net $trunks {
+        dict set trunk_names [$net getName] 1
+      }
+      set neighbours 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        if {[wire_meets_boxes [$net getWire] $boxes]} {
+          lappend reroute $net
+          incr neighbours
+        }
+      }
+      puts "Trunk repair, round $round: $neighbours signal nets near the faults routed again too"
+    }
+    global_route -start_incremental
+    foreach net $reroute {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \
+      -droute_end_iter $route_iterations -verbose 1 {*}[first_route_options $trunks]
   }
-  global_route -start_incremental
-  foreach net $reroute {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc [file join $::env(FLOW_DIR) reports eco.drc.rpt] \
-    -droute_end_iter $route_iterations -verbose 1 {*}[first_route_options $trunks]
+}
+
+# Rounds
+# The route of the first round moves hold by a few hundredths of a ns (spare cells with the tap
+# trim: -0.014 ns at ff at sign-off), so a second round repairs what the new extraction shows.
+repair_round [lmap inst $trunk_cells {$inst getName}]
+repair_trunks
+extract_corners eco
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns after the first round" \
+  $setup_slack $hold_slack]
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+  repair_round {}
+  repair_trunks
 }
 
 check_placement -verbose
