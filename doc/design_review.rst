@@ -370,3 +370,145 @@ reviewed from the requirements and the plan alone, before the ECO was built.
      - "Wires on every layer" contradicts the met5 rule.
      - Reworded: signals on met1 to met4.
      - ``make eco-own-checks`` (met5 check)
+
+Release 2.0 review
+------------------
+
+The release 2.0 targets were first reviewed against the budgets, which gave
+A-1 to A-8, and the fixes went into the specification before the work
+started. The plan's release 2.0 section was then reviewed from the
+requirements and the plan alone, before the outline was fixed, which gave
+A-9 to A-19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - A-1
+     - high
+     - Folding release 1.2's patches against release 1.1's bench, model and
+       design list fails the lock check, and keeping them fails every run on
+       the ID version and TUNING[23:16].
+     - The limits now hold release 1.2's bench and model and all twelve
+       runs. rtl/ is byte-equal to the patched copy that release 1.2
+       synthesized.
+     - CI's lock, design and bench checks; signoff-6 (lock, design, bench)
+   * - A-2
+     - high
+     - Release 1's 46% starting utilization at 1.6:1 needs a 6.5 mm2 core
+       for 3.0 mm2 of cells and macros, which no die of 5.3 mm2 holds.
+     - Release 2.0's outline is its own target (at most 5.4 mm2, 1.6:1 to
+       1.9:1, about 57%), and the floorplan check holds it.
+     - ``make check-floorplan`` (outline items); sign-off's die goal in
+       signoff-6
+   * - A-3
+     - high
+     - The band was counted with the edge channels in it. It is the core
+       height less 913 um, and the strips beside LB2 fall to about 195 um.
+     - Band recomputed. Both arrangements judged at global route before the
+       outline was fixed.
+     - outline-trials; detailed route with no overflow (signoff-6 routing)
+   * - A-4
+     - low
+     - 77 north pins need about 150 um at 2 um spacing, more than the
+       centre column gives.
+     - The north stretch reaches 80 um over LB1 and CS0.
+     - ``make check-floorplan`` (pin sides and order); floorplan stage
+   * - A-5
+     - low
+     - Fewer met4 straps cross the macro rows, so the drop can rise to 1.5
+       to 1.8% although the die shrinks.
+     - Grid estimated at placement, one more strap of each net in every gap
+       and edge channel.
+     - ``make ir-estimate``; sign-off ir in signoff-6
+   * - A-6
+     - low
+     - About 100 spare flops on clock leaves cost about 0.7 mW against
+       0.2 mW of headroom on the power goal.
+     - Spare flop clock pins tied low.
+     - ``make check-floorplan`` (spares.clock); sign-off power and goals in
+       signoff-6
+   * - A-7
+     - low
+     - A die 0.09% under a 5.3 mm2 goal fails with one more row.
+     - The outline is given in whole rows and sites with its margin.
+     - Floorplan stage; sign-off's die goal in signoff-6
+   * - A-8
+     - low
+     - The limits' comment and the aspect range were wrong.
+     - Comment corrected, aspect 1.6:1 to 1.9:1.
+     - ``signoff validate`` on the limits (run by every sign-off run)
+   * - A-9
+     - high
+     - With 8 straps of each net across each macro row, a strap model gives
+       about 38 mV of static drop in the rows alone, over 2% of 1.8 V.
+     - One more strap of each net in every gap and edge channel, cut back in
+       the band. The placed estimate fell from 1.81% to 1.37%.
+     - ``make ir-estimate``; sign-off ir in signoff-6
+   * - A-10
+     - medium
+     - The targets table left out utilization while saying that every limit
+       of release 1.x holds.
+     - The plan states the outline as release 2.0's own target, replacing
+       the 46%.
+     - ``make check-floorplan`` (outline.utilization)
+   * - A-11
+     - medium
+     - The same tree with the same settings will miss the 0.40 ns local skew
+       target again.
+     - One balance round on the estimate and a tap trim on the extracted
+       route in the ECO stage.
+     - skew-trials; ``make clock-report`` on signoff-6's parasitics
+   * - A-12
+     - medium
+     - A spare flop clocked by a metal-only change can overload its leaf, and
+       the rule named neither the clock nor an ungated leaf.
+     - The plan names an ungated leaf of the flop's clock and asks the change
+       to check the leaf's slew and skew.
+     - None in this release: no change uses a spare flop yet.
+   * - A-13
+     - medium
+     - Synthesis can merge out_held into out_valid, and out_held's reset was
+       not stated.
+     - out_held resets with out_valid, and synthesis keeps every register.
+     - Sign-off rtl check in signoff-6 (pairs each register with a flop);
+       out_valid's clock-to-output in the Liberty views (release-2.0)
+   * - A-14
+     - low
+     - A square grid of groups lands in the narrow channels only by chance,
+       so cells there can be 455 um from a group.
+     - Fill groups wherever a row point is more than 145 um from one.
+     - ``make check-floorplan`` (spares.reach, spares.pitch)
+   * - A-15
+     - low
+     - Tied-clock spare flops are unclocked endpoints, off every chain and
+       without an RTL twin.
+     - The scan stitch skips them. Sign-off's constrained and equivalence
+       checks and the equivalence run of CI pass with them in.
+     - signoff-6 (constrained, equiv, rtl); ``make equiv``; scan shift
+   * - A-16
+     - low
+     - The strap table's release 1 total read 17 where its rows add to 16.
+     - Corrected.
+     - none
+   * - A-17
+     - low
+     - The pins section named the wrong macros for the south edge, and the
+       south group was spread over LB4's and CS2's write faces.
+     - The south group stays inside the centre column.
+     - ``make check-floorplan`` (pin order); floorplan stage
+   * - A-18
+     - low
+     - In the row candidate the east pins face CS1.
+     - None needed: the band candidate was kept.
+     - outline-trials
+   * - A-19
+     - low
+     - One flop a group does not cover a change of release 1.2's size.
+     - The plan states the size of change that the spares cover.
+     - none

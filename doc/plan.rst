@@ -439,6 +439,9 @@ Measured
 Floorplan
 ---------
 
+This section gives release 1's outline, and release 2.0's follows in its own
+section, Release 2.0: area derivative.
+
 The line buffers and cost slices sit in a north row and a south row, with the
 ninth macro (LB2) at the west middle::
 
@@ -681,3 +684,392 @@ The ECO has its own sign-off configuration with the limits of release 1.1, a
 frozen check against the routed layout of release 1.1 (placement, pins, pin
 order and outline kept), and the goals of release 1.1 (clock power at most
 30 mW, power at most 189 mW, setup slack at least 0.25 ns).
+
+Release 2.0: area derivative
+----------------------------
+
+Release 2.0 is the same engine in a smaller outline, for a chip that gives
+the block a slot of at most 5.4 mm2. Its RTL carries release 1.2's function,
+so the confidence floor of TUNING[23:16] is now part of the RTL rather than
+an ECO patch, and the ID still reads version 2. The block also gains spare
+cells, so that a later fix can be made by a change of metal alone. Releases
+1.0 to 1.2 keep release 1's outline and build from their tags (``v1.0``,
+``v1.1``, ``v1.2``).
+
+One RTL change comes with the fold. In release 1.2 the ``out_valid``
+register also drove a gate of the floor logic and the output FIFO's
+control, and its clock-to-output at ss rose from 5.015 to 5.378 ns (run
+record release-1.2). ``out_valid`` now drives only its port, and the flow
+control reads a copy register in the select, ``out_held``, that loads with
+it.
+
+Outline
+~~~~~~~
+
+We derive the outline from the macro rows rather than from a utilization.
+The width is four macros side by side, with a 40 um channel at each edge and
+between the two macros of each pair, and a centre column between the pairs.
+The height is the two macro rows, their channels at the north and south
+edges, and the band between them. Every edge snaps to the unithd site
+(0.46 um) or row (2.72 um). The floorplan stage prints the figures below for
+the netlist of the folded RTL, and release 1's are read from release 1.2's
+layout.
+
+Widths, from the west edge of the die:
+
+=====================  =========  =========  ==========  ==========
+element                from (um)  to (um)    width (um)  release 1
+=====================  =========  =========  ==========  ==========
+core margin            0          10.12      10.12       10.12
+west edge channel      10.12      50.14      40.02       40.02
+first macro column     50.14      733.24     683.10      683.10
+pair gap               733.24     773.26     40.02       60.26
+second macro column    773.26     1456.36    683.10      683.10
+centre column          1456.36    1556.18    99.82       299.00
+third macro column     1556.18    2239.28    683.10      683.10
+pair gap               2239.28    2279.30    40.02       60.26
+fourth macro column    2279.30    2962.40    683.10      683.10
+east edge channel      2962.40    3002.42    40.02       40.02
+core margin            3002.42    3012.54    10.12       10.12
+core                   10.12      3002.42    2992.30     3231.96
+die                    0          3012.54    3012.54     3252.20
+=====================  =========  =========  ==========  ==========
+
+The core is 6505 sites wide. The 10 um margin rounds up to 22 sites, and
+each 40 um channel comes out at 40.02 um because the macro columns start on
+a site. All of the 239.66 um saved in width comes out of the pair gaps and
+the centre column.
+
+Heights, from the south edge of the die:
+
+=====================  =========  =========  ===========  ==========
+element                from (um)  to (um)    height (um)  release 1
+=====================  =========  =========  ===========  ==========
+core margin            0          10.88      10.88        10.88
+south channel          10.88      51.68      40.80        40.80
+south macro row        51.68      468.22     416.54       416.54
+band                   468.22     1321.92    853.70       1106.66
+north macro row        1321.92    1738.46    416.54       416.54
+north channel          1738.46    1778.88    40.42        40.42
+core margin            1778.88    1789.76    10.88        10.88
+core                   10.88      1778.88    1768.00      2020.96
+die                    0          1789.76    1789.76      2042.72
+=====================  =========  =========  ===========  ==========
+
+The core is 650 rows high and the margin is 4 rows. The south row starts on
+the first row boundary at least 40 um above the core edge, and the north row
+starts on the last one that leaves 40 um above it. The macro height is not a
+whole number of rows, so the two channels come out at 40.80 and 40.42 um.
+The band is therefore the core height less 913.08 um of macro rows and
+channels and 1.22 um of snapping. At 853.70 um it is 23% lower than release
+1's band and takes all of the 252.96 um saved in height.
+
+==========================  ========================  ========================
+figure                      release 2.0               release 1
+==========================  ========================  ========================
+die                         3012.54 x 1789.76 um      3252.20 x 2042.72 um
+die area                    5,391,724 um2             6,643,334 um2
+core area                   5,290,386 um2             6,531,662 um2
+aspect (width to height)    1.683                     1.592
+utilization at floorplan    56.8%                     46.0%
+==========================  ========================  ========================
+
+The die is 8,276 um2 (0.15%) under the specification's goal of
+5,400,000 um2 and 19% smaller than release 1's. One row more would give
+5,399,918 um2, 82 um2 under the goal, and two rows more would exceed it. The
+aspect lies inside the target of 1.6 to 1.9. The utilization counts
+446,507 um2 of cells, every flop at its scan twin, and 2,560,846 um2 of
+macros. The spare cells add about 9,000 um2 and bring it to about 57.0%.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The arrangement follows the data flow. Input words enter at the west pins,
+and the input register sends them along the north and south edge channels to
+the write ports of the five line buffers. Each line buffer holds two views
+(LB4 holds view 8 alone) and feeds their windows from its read port. The
+nine windows send three taps to each of the four lanes over the crossbar,
+each lane passes its costs to its own aggregate and cost slice (CS0 to CS3),
+and the select takes the four box sums and sends the depth word out at the
+east pins. So the line buffers hold the west half of the rows, the cost
+slices the east half, and the windows, the crossbar and the lanes fill the
+band between them. As in release 1, each macro is turned so that the face
+its logic reads from looks into the band, which mirrors the north line
+buffers and the south cost slices (MX, written FS in DEF).
+
+Eight macros fill the two rows, and the ninth goes into the band or takes a
+place in a row. The floorplan script places either of two candidates, chosen
+by ``macro_arrangement``::
+
+    band                               row
+    LB0  LB1  |  CS0  CS1              LB0  LB1  |  LB2  CS0
+    LB2                                                  CS1
+    LB3  LB4  |  CS2  CS3              LB3  LB4  |  CS2  CS3
+
+===========  ===============================  ===============================
+macro        band                             row
+===========  ===============================  ===============================
+LB0, LB1     north row, first and second      same
+             columns, MX
+LB2          band, first column, R0           north row, third column, MX
+CS0          north row, third column, R0      north row, fourth column, R0
+CS1          north row, fourth column, R0     band, fourth column, R0
+LB3, LB4     south row, first and second      same
+             columns, R0
+CS2, CS3     south row, third and fourth      same
+             columns, MX
+===========  ===============================  ===============================
+
+A macro in the band sits at 685.44 um, on the row boundary just below the
+middle of the core.
+
+The band candidate keeps release 1's arrangement, with LB2 at the west end
+of the band between LB0 and LB3. Its read face looks north, so windows 4 and
+5 sit above it next to windows 0 and 1 under LB0. The strips above and below
+LB2 are 219.94 and 217.22 um between the macro faces, and 195.94 and 193.22
+um of rows once the 12 um row halo is taken off at each face, against 324
+and 318 um in release 1. Windows 0, 1, 4 and 5 send about 470 nets east
+through the north strip, and the crossbar has to spread east toward the
+aggregates.
+
+The row candidate moves LB2 into the north row's third place, east of the
+centre column, where it reads downward like LB0 and LB1. CS0 moves one place
+east, and CS1 goes to the east end of the band, where the logic is sparse
+(in release 1 it held the select and the output register). The band is then
+free of macros from the west channel to the centre column, at its full
+853.70 um, for the windows and the crossbar. In return the line-buffer write
+bus has to reach past the centre column to LB2, and windows 4 and 5 sit
+about 1,500 um further east than in the band candidate.
+
+Both candidates go through placement and global route on this outline. A
+candidate must leave no gcell edge over capacity. Between candidates that
+pass, the overflow, the congestion picture and the worst setup slack at ss
+after the global-route repair decide, and only then is the outline fixed.
+
+Choice
+^^^^^^
+
+Both candidates reached global route with no gcell edge over capacity. The
+band candidate kept +0.36 ns of setup slack against +0.30 ns, a write bus of
+63.6 mm half perimeter against 75.6 mm and 120 hold buffers against 139.
+With the row candidate the band's west part stayed nearly empty instead of
+taking the windows, so moving LB2 bought no room that the placer used. We
+kept the band candidate (run record outline-trials).
+
+Channels
+~~~~~~~~
+
+Every macro face keeps 40 um of channel, to the core edge on the outer
+faces and to its neighbour across each pair gap, where the address pins of
+the two faces (met3) look at each other. The rows stop 12 um short of every
+macro (``macro_row_halo``), so that the gcells against a face are left to
+its pins' escapes. The power grid and the west and east pin stretches keep the
+5 um macro halo. That leaves these widths of rows:
+
+======================  ============  ==============
+channel                 width (um)    rows (um)
+======================  ============  ==============
+west and east edge      40.02         28.02
+south edge              40.80         28.80
+north edge              40.42         28.42
+pair gap                40.02         16.02
+centre column           99.82         75.82
+======================  ============  ==============
+
+In release 1 the pair gaps were 60.26 um wide with 36.26 um of rows.
+
+Pins
+~~~~
+
+Every edge keeps release 1's pins and their order along it. The order and
+release 1's positions are read from ``flow/release1_pins.txt``, which is
+generated from the pin map of release 1.2's routed layout.
+
+=====  =================================  =====  ========  ====================  ====================
+edge   pins                               layer  step      release 1 (um)        release 2.0 (um)
+=====  =================================  =====  ========  ====================  ====================
+north  77 (76 register-port pins and      met2   2.30 um   1482.81 to 1770.31    1377.47 to 1635.53
+       ``reg_clk``)
+south  20 (scan, ``rst_n`` and ``clk``)   met2   2.30 um   1482.81 to 1770.31    1462.11 to 1549.97
+west   39 (``in_*``)                      met3   2.04 um   799.34 to 1505.18     1107.38 to 1308.66
+east   19 (``out_*``)                     met3   2.04 um   1195.10 to 1254.26    865.98 to 925.14
+=====  =================================  =====  ========  ====================  ====================
+
+Pins sit on routing tracks, at least five met2 tracks (2.30 um) or three
+met3 tracks (2.04 um) apart. Each gap between neighbours keeps its release 1
+size where the stretch allows and all gaps on that side shrink evenly where
+it does not, and every gap is rounded down to whole tracks so that a group
+never outgrows its stretch. The east group is centred on the band, inside
+473.22 to 1316.92 um (5 um from the row faces), and keeps release 1's gaps.
+The west group faces the strip above LB2 (1106.98 to 1316.92 um), with its
+gaps shrunk to fit. On the first layout it faced LB2, which drew the input
+registers into the 28 um of rows beside LB2, and their leaf buffer could
+only be placed 440 um away (167 ps of clock slew at tt, run record
+outline-trials). ``reg_clk`` and ``clk`` stay at the middle of their edges,
+1506.27 um, and the north and south groups are laid out from them.
+
+The north group has 54 pins west of ``reg_clk``, which need 124 um at the
+2.30 um step, and the centre column leaves only 50 um on each side of the
+middle. The north stretch therefore reaches 80 um over LB1 and CS0
+(1376.36 to 1636.18 um), and its wires run in the north edge channel to the
+centre column (*Asansol-EPI design review*, row A-4). Release 1's gaps of
+143.52 um west of ``reg_clk`` and 143.98 um east of it shrink to fit. The
+south group needs only 43.7 um and stays inside the centre column, between
+the halos of LB4 and CS2 (1461.36 to 1551.18 um), off their write faces.
+Release 1 had ``clk`` 0.92 um from ``scan_out[1]`` and 1.38 um from
+``scan_out[3]``, and these now get a full step.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1's structure: met1 rails, met4 straps of 3.2 um at
+a 27.6 um pitch for each net running north to south, a supply pin where each
+met4 strap meets the north and south edges, met5 straps of 1.6 um at
+27.2 um running east to west over the macros to their met4 rings, and the
+macros' own grids. The supply enters at the north and south edges only, so
+the current of the band reaches the pins on the met4 straps that pass
+between the macros of each row.
+
+There is less room for them. The gaps in a macro row add up to 259.90 um,
+against 499.56 um in release 1:
+
+======================  ==========  ================  ==========  ================
+gap                     width (um)  straps per net    release 1   straps per net,
+                                                      (um)        release 1
+======================  ==========  ================  ==========  ================
+west edge channel       40.02       1                 40.02       1
+first pair gap          40.02       1                 60.26       2
+centre column           99.82       3                 299.00      10
+second pair gap         40.02       1                 60.26       2
+east edge channel       40.02       1                 40.02       1
+total                   259.90      7                 499.56      16
+======================  ==========  ================  ==========  ================
+
+The counts are the straps of the regular pitch that the grid generator
+keeps in the gaps, clear of the macros' halos. It adds one more strap in a
+pair gap for each net, so 8 straps of each net cross each macro row against
+17 in release 1, and each carries roughly twice the current of a release 1
+strap.
+
+``make ir-estimate`` computes the static drop of the placed design at the
+189 mW power goal, with each SRAM at 12.6 mW and each net fed at its supply
+pins as sign-off feeds it. On release 1.1's placement it read 1.18% against
+sign-off's 1.17%. On the placed band candidate it read 1.75% on vccd1 and
+1.81% on vssd1, too close to the 2% per rail for an estimate. So every gap
+and edge channel gets one more met4 strap of each net, midway between the
+regular straps (10 in all), and these are cut back 30 um past the rows so
+that the band keeps its met4 tracks. The estimate then reads 1.34% and
+1.37%. Full-height straps gave 1.31% but left 6 gcell edges over capacity
+after overflow relief, so they were not kept. Sign-off's ir check judges
+the routed layout.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The trees are built by the method of release 1.1 (Clock structure above),
+with the same settings, and planned again from the placed pins of the new
+outline. The shorter die shortens the trunk but should not change its
+shape.
+
+The ``clk`` pin at the south middle lies about 895 um from the die centre,
+against 1,021 um in release 1. In release 1 the top branch point, at the
+centroid of the clock pins, lay north of the centre, and the feed measured
+1157 um. A feed between 600 and 1,200 um needs two segments, and the rule
+of an even number of inverters makes it three, as in release 1, as long as
+every level above the regions keeps one segment.
+
+For pins spread evenly over the core, the four levels of halves give these
+blocks and distances from a branch point to its children:
+
+=====  ==========  ============  ============  ============  ============
+level  cut across  block (um)    child offset  release 1     release 1
+                                 (um)          block (um)    offset (um)
+=====  ==========  ============  ============  ============  ============
+1      width       1496 x 1768   748           1616 x 2021   808
+2      height      1496 x 884    442           1616 x 1010   505
+3      width       748 x 884     374           808 x 1010    404
+4      height      748 x 442     221           808 x 505     253
+=====  ==========  ============  ============  ============  ============
+
+The eighths then give regions of about 187 x 221 um (202 x 253 um in
+release 1). A branch's driver sits a quarter of the way toward its child,
+so the first level's segment is about 560 um (606 um by the same estimate
+for release 1), inside the 600 um budget, and the lower levels are shorter
+still. The tree should therefore keep its levels and its count of
+inverters, with every segment shorter. Trunks stay on met4 and met5 at twice
+the minimum width and spacing, on the met5 tracks between the 130 straps.
+
+The local skew target of 0.40 ns at ss, which releases 1.1 and 1.2 missed at
+0.463 ns, read 0.466 ns on the first layout of this outline. Its worst pairs
+join registers a few microns apart whose taps sit on the two halves of the
+trunk. The balance works on the placement estimate, and the repairs and the
+route that follow spread the taps again. So the trees now get one balance
+round on the estimate, and the ECO stage balances the taps once more on the
+flow's extraction. The flow's tap arrivals follow sign-off's with a slope of
+0.64, so the trim counts a stage of about 0.20 ns at sign-off as 0.31 ns.
+This reached 0.335 ns with 772 delay cells (run record skew-trials).
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed over the standard-cell area on a square
+grid of 190 um, 10 um under the 200 um pitch because a grid point may move
+up to 60 um to reach a row. The edge channels and pair gaps are narrower
+than the grid, so fill groups are added wherever a row point, sampled every
+10 um, lies more than 145 um from a group. That gives 140 groups (106 on
+the grid and 34 filling), every row point within 141.2 um of a group and no
+group more than 192.2 um from its nearest neighbour. Each group holds two
+two-input NAND gates, two NOR gates, two inverters, a buffer, an a22o
+(AND-OR), a mux2 and one scan flop (sdfxtp_1), with a conb_1 whose low
+output ties every input. The outputs are left open. The 1,540 cells take
+10,860 um2, which the utilization counts (57.1% at the scan swap).
+
+The cells are named ``spare_*``. They sit on no scan chain and are kept
+from the repairs and from buffer removal. The spare flop's clock pin is
+tied as well. About 100 flops on clock leaves would cost about 0.7 mW
+(about 6.5 uW each), against about 0.2 mW of headroom on the 189 mW power
+goal (*Asansol-EPI design review*, row A-6). A metal-only change that needs
+a flop joins a spare flop's clock pin to the nearest ungated leaf buffer of
+``clk`` (or of ``reg_clk`` for the register port). A leaf buffer is sized
+for its own load, so the change must check that leaf's slew and the skew it
+adds with the spur, and a group far from a leaf may need a closer one. A
+spare flop put to use stays off the scan chains. One flop a group covers a
+change of a few registers near any logic; a change of the size of release
+1.2's floor (57 registers) would draw groups from far away and is not
+planned for.
+
+A metal-only change uses the group nearest the logic it changes. For each
+spare cell it needs, the input is lifted off the tie net and wired to its
+new driver, the output is wired to the pins it must drive, and the nets it
+replaces are cut at those pins. No cell is added or moved, so only met1 to
+met4 and their vias change and the base layers stay as they are. For
+example, a signal of the wrong polarity at one register is fixed by joining
+it to a spare inverter's input and the inverter's output to that register's
+pin.
+
+Targets
+~~~~~~~
+
+The outline is release 2.0's own target and replaces release 1's 46%
+starting utilization for this derivative: the slot leaves no core of 46%
+for 3.0 mm2 of cells and macros, so the floorplan check holds 57% +- 2%
+(*Asansol-EPI design review*, row A-2). Every other limit of release 1.x
+holds: the clock and its uncertainty, the aging
+derates, the slews, the port budgets, the trunks on met4 and met5 at twice
+the width, met5 for power and trunks only, the static IR drop of 2% per
+rail, DRC and LVS. The port budgets, the macro read, the trunk segment
+budget and the row latency do not depend on the outline. Release 2.0 adds
+the die goal and keeps release 1.1's goals:
+
+=================================  ======================================  =====================
+target                             release 2.0                             release 1.2
+=================================  ======================================  =====================
+die                                at most 5,400,000 um2, 1.6:1 to 1.9:1,  6,643,334 um2
+                                   whole rows and sites
+setup slack at ss                  at least +0.25 ns                       +0.438 ns (signoff-5)
+power (estimate)                   at most 189 mW                          188.8 mW (signoff-5)
+clock power (estimate)             at most 30 mW                           29.1 mW (signoff-5)
+local skew at ss, measured again   at most 0.40 ns                         0.463 ns (release-1.2)
+row latency                        at most 36 cycles                       33 cycles (signoff-5)
+throughput                         at most 4000 cycles a kpixel            4000 (signoff-5)
+=================================  ======================================  =====================
