@@ -266,12 +266,12 @@ report_trunk_nets [file join $::env(FLOW_DIR) reports cts.trunk_plan.rpt]
 create_ndr -name $clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
 
 # Tap balance
-# One round on the placement estimate. The finer balance waits for the extracted route (the trim of
-# the ECO stage), which sees what the repairs and the route do to the taps.
-estimate_parasitics -placement
-balance_taps $tap_delay_cells $tap_stage_delay
-global_connect
-detailed_placement
+foreach round {1 2} {
+  estimate_parasitics -placement
+  balance_taps $tap_delay_cells $tap_stage_delay
+  global_connect
+  detailed_placement
+}
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 estimate_parasitics -placement

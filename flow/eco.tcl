@@ -15,45 +15,16 @@ set hold_slack [sta::worst_slack -min]
 puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns on the extracted route" \
   $setup_slack $hold_slack]
 
-# Tap trim
-# The trees are balanced on the placement estimate, and the repairs and the route spread the taps
-# again (spare-3: tap means 0.35 ns apart on that estimate at the end of the flow and 0.46 ns at
-# sign-off, where the balance had left 0.20 ns). So the taps are balanced once more on the
-# extracted route, with each tap's delay stages counted at the trim's stage delay.
-source [file join [file dirname [info script]] clock_plan.tcl]
-set trunk_cells {}
-set trunk_nets {}
-set branch_taps {}
-set tap_nets {}
-set macro_taps {}
-foreach inst [$block getInsts] {
-  if {[regexp {_trunk[0-9]*_tap[0-9]+$} [$inst getName]]} {
-    lappend tap_nets [[output_pin $inst] getNet]
-  } elseif {[regexp {_trunk[0-9]*_macro[0-9]+$} [$inst getName]]} {
-    lappend macro_taps $inst
-  }
-}
-balance_taps $tap_delay_cells $tap_trim_delay
-if {[llength $trunk_cells] > 0} {
-  set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
-  set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
-}
-puts "Clock trunks after the trim: [keep_clock_trunks]"
-
 # Repair round
 # Fill comes out so that new and resized cells find room, and goes back before the route. Nets
 # whose pins moved lose their wires and are routed again.
-# Cells named in new_cells were added before the round and are legalized with the rest of it.
-proc repair_round {new_cells} {
+proc repair_round {} {
   global filler_prefix cell_padding repair_area_per_period eco_setup_margin eco_hold_margin
   global repair_slew_margin decap_cells fill_cells route_iterations
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-  }
-  foreach name $new_cells {
-    dict unset places $name
   }
   foreach inst [$block getInsts] {
     if {[string match "${filler_prefix}*" [$inst getName]]} {
@@ -68,8 +39,8 @@ proc repair_round {new_cells} {
   repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
   repair_design -slew_margin $repair_slew_margin
 
-  # Only new and resized cells move in legalization. When the trim's delay cells shoved the leaf
-  # buffers aside, tap nets in the crowded north edge channel were routed again onto met3.
+  # Only new and resized cells move in legalization, so that the repair does not shove clock
+  # cells aside and send their routes in the crowded north edge channel onto met3.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -181,9 +152,9 @@ proc repair_trunks {} {
 }
 
 # Rounds
-# The route of the first round moves hold by a few hundredths of a ns (spare cells with the tap
-# trim: -0.014 ns at ff at sign-off), so a second round repairs what the new extraction shows.
-repair_round [lmap inst $trunk_cells {$inst getName}]
+# The route of the first round can move hold by a few hundredths of a ns (-0.014 ns at ff at
+# sign-off on gap-1), so a second round repairs what the new extraction shows.
+repair_round
 repair_trunks
 extract_corners eco
 set setup_slack [sta::worst_slack -max]
@@ -191,7 +162,7 @@ set hold_slack [sta::worst_slack -min]
 puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns after the first round" \
   $setup_slack $hold_slack]
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
-  repair_round {}
+  repair_round
   repair_trunks
 }
 

@@ -191,10 +191,6 @@ set drive_limits {
 # (0.58 um2) and a clkinv_1. The later stages face only the stage before and are clkbuf_2.
 set tap_delay_cells {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkbuf_2}
 set tap_stage_delay 0.27
-# The trim reads the flow's extraction, whose tap arrivals follow sign-off's with a slope of 0.64
-# (correlation 0.89 over the taps of spare-3), so a stage of about 0.20 ns at sign-off counts as
-# 0.31 ns there.
-set tap_trim_delay 0.31
 
 # Timing repair
 # The hold margin covers the spread between the flow's extraction and the sign-off extraction at
