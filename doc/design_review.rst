@@ -397,7 +397,7 @@ A-9 to A-19.
      - The limits now hold release 1.2's bench and model and all twelve
        runs. rtl/ is byte-equal to the patched copy that release 1.2
        synthesized.
-     - CI's lock, design and bench checks; signoff-6 (lock, design, bench)
+     - CI's lock, design and bench checks; signoff-7 (lock, design, bench)
    * - A-2
      - high
      - Release 1's 46% starting utilization at 1.6:1 needs a 6.5 mm2 core
@@ -405,14 +405,14 @@ A-9 to A-19.
      - Release 2.0's outline is its own target (at most 5.4 mm2, 1.6:1 to
        1.9:1, about 57%), and the floorplan check holds it.
      - ``make check-floorplan`` (outline items); sign-off's die goal in
-       signoff-6
+       signoff-7
    * - A-3
      - high
      - The band was counted with the edge channels in it. It is the core
        height less 913 um, and the strips beside LB2 fall to about 195 um.
      - Band recomputed. Both arrangements judged at global route before the
        outline was fixed.
-     - outline-trials; detailed route with no overflow (signoff-6 routing)
+     - outline-trials; detailed route with no overflow (signoff-7 routing)
    * - A-4
      - low
      - 77 north pins need about 150 um at 2 um spacing, more than the
@@ -425,19 +425,19 @@ A-9 to A-19.
        to 1.8% although the die shrinks.
      - Grid estimated at placement, one more strap of each net in every gap
        and edge channel.
-     - ``make ir-estimate``; sign-off ir in signoff-6
+     - ``make ir-estimate``; sign-off ir in signoff-7
    * - A-6
      - low
      - About 100 spare flops on clock leaves cost about 0.7 mW against
        0.2 mW of headroom on the power goal.
      - Spare flop clock pins tied low.
      - ``make check-floorplan`` (spares.clock); sign-off power and goals in
-       signoff-6
+       signoff-7
    * - A-7
      - low
      - A die 0.09% under a 5.3 mm2 goal fails with one more row.
      - The outline is given in whole rows and sites with its margin.
-     - Floorplan stage; sign-off's die goal in signoff-6
+     - Floorplan stage; sign-off's die goal in signoff-7
    * - A-8
      - low
      - The limits' comment and the aspect range were wrong.
@@ -449,7 +449,7 @@ A-9 to A-19.
        about 38 mV of static drop in the rows alone, over 2% of 1.8 V.
      - One more strap of each net in every gap and edge channel, cut back in
        the band. The placed estimate fell from 1.81% to 1.37%.
-     - ``make ir-estimate``; sign-off ir in signoff-6
+     - ``make ir-estimate``; sign-off ir in signoff-7
    * - A-10
      - medium
      - The targets table left out utilization while saying that every limit
@@ -461,9 +461,10 @@ A-9 to A-19.
      - medium
      - The same tree with the same settings will miss the 0.40 ns local skew
        target again.
-     - One balance round on the estimate and a tap trim on the extracted
-       route in the ECO stage.
-     - skew-trials; ``make clock-report`` on signoff-6's parasitics
+     - Taps trimmed on the extracted route in several ways (run record
+       skew-trials). None held on the final grid, so the trees keep the two
+       balance rounds and the target stays listed as missed (0.403 ns).
+     - skew-trials; ``make clock-report`` on signoff-7's parasitics
    * - A-12
      - medium
      - A spare flop clocked by a metal-only change can overload its leaf, and
@@ -476,7 +477,7 @@ A-9 to A-19.
      - Synthesis can merge out_held into out_valid, and out_held's reset was
        not stated.
      - out_held resets with out_valid, and synthesis keeps every register.
-     - Sign-off rtl check in signoff-6 (pairs each register with a flop);
+     - Sign-off rtl check in signoff-7 (pairs each register with a flop);
        out_valid's clock-to-output in the Liberty views (release-2.0)
    * - A-14
      - low
@@ -490,7 +491,7 @@ A-9 to A-19.
        without an RTL twin.
      - The scan stitch skips them. Sign-off's constrained and equivalence
        checks and the equivalence run of CI pass with them in.
-     - signoff-6 (constrained, equiv, rtl); ``make equiv``; scan shift
+     - signoff-7 (constrained, equiv, rtl); ``make equiv``; scan shift
    * - A-16
      - low
      - The strap table's release 1 total read 17 where its rows add to 16.

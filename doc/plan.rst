@@ -1003,11 +1003,13 @@ The local skew target of 0.40 ns at ss, which releases 1.1 and 1.2 missed at
 0.463 ns, read 0.466 ns on the first layout of this outline. Its worst pairs
 join registers a few microns apart whose taps sit on the two halves of the
 trunk. The balance works on the placement estimate, and the repairs and the
-route that follow spread the taps again. So the trees now get one balance
-round on the estimate, and the ECO stage balances the taps once more on the
-flow's extraction. The flow's tap arrivals follow sign-off's with a slope of
-0.64, so the trim counts a stage of about 0.20 ns at sign-off as 0.31 ns.
-This reached 0.335 ns with 772 delay cells (run record skew-trials).
+route that follow spread the taps again. We tried to balance the taps once
+more in the ECO stage on the flow's extraction, whose tap arrivals follow
+sign-off's with a slope of 0.64. That reached 0.305 to 0.335 ns on an early
+layout but went wrong on the final grid, where a few taps came out late, and
+a trim on the taps' mean arrivals gained only 0.002 ns. The trees therefore
+keep release 1.1's two balance rounds, and the final layout reads 0.403 ns,
+so the target stays missed by 0.003 ns (run record skew-trials).
 
 Spare cells
 ~~~~~~~~~~~

@@ -57,14 +57,45 @@ by about half and left the skew where it was. With the trim's stage counted
 at 0.31 ns (0.20 ns divided by the slope), skew3 reached 0.305 ns, but its
 1,128 delay cells took the clock power over the 30 mW goal and the power
 over 189 mW. Balancing less on the estimate and leaving the rest to the trim
-needs fewer cells: skew5 meets the target with 0.065 ns to spare and keeps
-0.56 mW under the power goal, and skew6 saves another 0.27 mW with only
-0.012 ns of skew margin. We kept skew5: one round on the estimate and the
-trim in the ECO stage.
+needed fewer cells: skew5 met the target with 0.065 ns to spare and kept
+0.56 mW under the power goal, and we first kept it (commit 78f1f2d).
 
-Lines from the clock report of skew5::
+On the final grid
+-----------------
 
-    Clock report ss clk: 9427 sinks (7232 behind gates, 18 macro pins), late insertion 3.539 to 4.052 ns, mean 3.823, spread 0.512 ns, local skew 0.335 ns over 26749 register pairs
+The gap straps of the power grid and the ECO stage's second repair round
+came after skew5 (commits 4a0d260 to 34cd6e0). On that layout the same trim
+went wrong. signoff-6, the whole sign-off of it, passed, but our clock
+report on its parasitics read 0.661 ns::
 
-Not checked in the trials: hold, DRC and the other sign-off checks. The
-release runs on the kept layout cover them.
+    capture after launch    0.6614 ns  u_sequencer.clamp_high[5]$_DFF_PN0_/CLK to g_window[2].u_window.high_bound[5]$_DFF_PN0_/CLK
+
+The trim had put two stages in front of taps whose latest pin looked early
+on the flow's extraction but whose mean was not, and three such taps came
+out 0.2 to 0.4 ns after the rest. We tried the trim on the taps' mean
+arrivals, aiming at a percentile and with a cap on the stages, against the
+two balance rounds of release 1.1 without a trim, all on the final grid:
+
+=======  ================================================  ==========  ============  =========  ===========
+trial    change                                            delay       local skew    power      clock power
+                                                           stages      (ns)          (mW)       (mW)
+=======  ================================================  ==========  ============  =========  ===========
+skew7    one round, trim on means at the 90th percentile,  634         0.401         187.56     28.23
+         at most one stage a tap
+skew8    two rounds at 0.27 ns, no trim                    656         0.403         187.19     28.28
+skew9    skew7 aiming at the latest mean                   735         0.507         not run    not run
+skew10   skew7 with at most two stages a tap               636         0.430         not run    not run
+=======  ================================================  ==========  ============  =========  ===========
+
+Without a trim the skew on the final grid is 0.403 ns, and no trim that we
+tried improved on it by more than 0.002 ns without going wrong elsewhere.
+We kept the two balance rounds without a trim (skew8, commit 27342a0), which
+also gives the lowest power. The target of at most 0.40 ns stays missed at
+0.403 ns and is listed in ``signoff/pending`` with the attempts above.
+
+Lines from the clock report of skew8::
+
+    Clock report ss clk: 9427 sinks (7232 behind gates, 18 macro pins), late insertion 3.476 to 3.956 ns, mean 3.756, spread 0.480 ns, local skew 0.403 ns over 26688 register pairs
+
+Not checked in the trials: DRC and the other sign-off checks. The release
+runs on the kept layout cover them.
