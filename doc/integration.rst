@@ -8,74 +8,65 @@ supply enters on the north and south edges. Ports, registers and the
 behaviour at the ports are given in the *Asansol-EPI interface*, and the
 function, clocking and budgets in the *Asansol-EPI design plan*.
 
-The layout handed off is release 1.2, eco-1 of the run records, which is
-cp-15 of the run record clock-power (release 1.1) with the confidence floor
-added by a functional ECO. signoff-5 is the whole sign-off of eco-1 and
-signoff-4 that of cp-15, and both ended in SIGNOFF PASS. The section Release
-1.2 below gives what changed, and the other figures below are those of
-release 1.1 unless they name eco-1 or signoff-5. Their records are in
-``runs/``, and each figure names the run that made it. The pin map
-and the scan chain table are generated from the layout by ``make pin-map``
-and ``make scan-table``, which print the run in the table header. Figures
-that rest on the SRAM's typical-only timing view or on its slew tables are
-marked as estimates, and so are all power figures.
+The layout handed off is release 2.0, built by ``make`` from commit 27342a0.
+signoff-7 is its whole sign-off, which ended in SIGNOFF PASS, and every
+figure below comes from signoff-7 or from our own checks on its layout
+unless it names another run. Their records are in ``runs/`` (release-2.0,
+outline-trials, skew-trials). The pin map and the scan chain table are
+generated from the layout by ``make pin-map`` and ``make scan-table``, which
+print the run in the table header. Figures that rest on the SRAM's
+typical-only timing view or on its slew tables are marked as estimates, and
+so are all power figures.
 
-
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds one register field and changes the ID:
+Release 2.0 is the block of release 1.2 in a smaller outline. Its function,
+register map and port behaviour are those of release 1.2: the ID reads
+0x4550492A, and TUNING[23:16] holds the confidence floor (*Asansol-EPI
+interface*, Release 1.2). What changes for the chip is the outline, the pin
+positions along each edge and the spare cells. Every pin keeps its edge and
+its place in the order along that edge, so a chip routed to release 1.2's
+pins needs only shorter or shifted wires.
 
-=====================  ======  ============================================
-register               offset  change from release 1.1
-=====================  ======  ============================================
-ID                     0x00    reads 0x4550492A (version 2 in bits 7:4)
-TUNING                 0x08    [23:16] CONFIDENCE_FLOOR, reset 0
-APPLIED_TUNING         0x18    [23:16] the floor that the core applies
-=====================  ======  ============================================
+=============================  ==================  ==================
+figure                         release 1.2         release 2.0
+                               (signoff-5)         (signoff-7)
+=============================  ==================  ==================
+die                            3252.20 x 2042.72   3012.54 x 1789.76
+die area                       6,643,334 um2       5,391,724 um2
+setup slack at ss              +0.438 ns           +0.414 ns
+hold slack, worst corner       +0.049 ns           +0.062 ns
+power (estimate)               188.8 mW            187.2 mW
+clock power (estimate)         29.1 mW             28.3 mW
+mean clk arrival at ss         3.501 ns            3.439 ns
+port skew at ss                0.209 ns            0.198 ns
+static IR drop (estimate)      1.17%               1.34%
+spare cell groups              none                140
+=============================  ==================  ==================
 
-A depth word whose confidence is below the floor of its row leaves as 0.
-With the floor at 0, its reset value, the block sends word for word what
-release 1.1 sends, with the same throughput, latency and back-pressure. The
-*Asansol-EPI interface*, Release 1.2, specifies the field. ``reg_wdata[23:16]``
-are now read, and the pins, outline and pin order are those of release 1.1.
+``out_valid`` now drives only its port, and a copy register inside takes the
+block's own loads. In release 1.2 a gate of the floor logic hung on its net.
+The clock-to-output of the Liberty views at the smallest slew and load:
 
-The ECO (run record eco-1) added 943 cells, among them 57 scan flops, and
-removed 247 gates of the replaced logic. It moved no cell of release 1.1 and
-resized 7 clock leaf buffers in place. 2,026 nets were routed again, on met1
-to met4. The scan chains hold 9,553 flops, and the chain table below is that
-of eco-1. Release 1.1 had no spare cells, and release 1.2 adds none, so a
-later functional change is again an ECO with new cells and wires on every
-routing layer below met5.
+==========  ===========  ===========  ===========
+corner      release 1.1  release 1.2  release 2.0
+==========  ===========  ===========  ===========
+slow        5.015 ns     5.378 ns     4.934 ns
+typical     2.702 ns     2.890 ns     2.659 ns
+fast        1.789 ns     1.904 ns     1.751 ns
+==========  ===========  ===========  ===========
 
-=============================  ===========  ===========
-figure                         signoff-4    signoff-5
-=============================  ===========  ===========
-setup slack at ss              +0.630 ns    +0.438 ns
-hold slack, worst corner       +0.049 ns    +0.049 ns
-power (estimate)               188.4 mW     188.8 mW
-clock power (estimate)         29.0 mW      29.1 mW
-mean clk arrival at ss         3.499 ns     3.501 ns
-port skew at ss                0.249 ns     0.209 ns
-static IR drop (estimate)      1.17%        1.17%
-=============================  ===========  ===========
-
-The Liberty views, SPEF and netlist of the hand-off set are written from
-eco-1 by ``make handoff``. The port budgets below stay as they are. One gate
-of the floor logic hangs on the net of the ``out_valid`` register, so the
-slow view's clock-to-output of ``out_valid`` is 5.378 ns against 5.015 ns
-in release 1.1 (at the smallest slew and load, run record release-1.2),
-inside the 6.26 ns that the east budget leaves to the block. The worst
-output setup slack is still that of ``in_ready``, +2.087 ns at ss
-(signoff-5).
+The latest east output in the slow view is ``out_data[14]`` at 5.356 ns,
+inside the 6.26 ns that the east budget leaves to the block, and the worst
+output setup slack is that of ``in_ready``, +2.107 ns at ss.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the set of release 1.2 into ``build/eco1/handoff/``
-from the view targets (``eco-views``, ``trunk-report``), so it reruns nothing
-of the layout when the build is current. ``make handoff-views`` collects
-release 1.1's into ``build/handoff/``:
+``make handoff`` collects the set into ``build/handoff/`` from the view
+targets (``views``, ``trunk-report``), so it reruns nothing of the layout
+when the build is current:
 
 ==================================  ================================================
 file                                content
@@ -106,8 +97,8 @@ digest.
 Each Liberty view is written by a separate timer run with one corner loaded,
 from constraints without ``set_driving_cell``, so that the arcs belong to the
 block alone. The views are timed on the flow's parasitics, which read the slow
-corner a little tighter than sign-off does (setup +0.52 ns in cp-15
-against +0.630 ns in signoff-4). Their arcs are referred to the ``clk`` and
+corner a little tighter than sign-off does (setup +0.41 ns in the flow's
+final report against +0.414 ns in signoff-7). Their arcs are referred to the ``clk`` and
 ``reg_clk`` pins and include the block's clock trees. Every port is
 registered in flops, so no port arc passes through an SRAM, but the minimum
 period in the views covers paths through the macros and is an estimate.
@@ -124,7 +115,7 @@ on the SRAM name the macro's Liberty library, so a timing run on the netlist
 with these files must also load the graded SRAM views. These are made by
 ``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
 
-The trunk report passes on cp-15. Every trunk segment lies on met4 or
+The trunk report passes on release 2.0's layout. Every trunk segment lies on met4 or
 met5 at twice the minimum width, apart from pin access as the report
 defines it (wire within 10 um of a pin of its net, and the router's tapers
 within 25 um). Were it to fail, ``make handoff`` would still complete the
@@ -134,23 +125,30 @@ set and then exit 1, with the report's status as the last line of
 Outline and pins
 ----------------
 
-The outline comes from 46% starting utilization at an aspect of 1.6:1, and
-the core is held at the size declared at RTL freeze. Measured by
-``make measure-outline`` on cp-15:
+The outline is release 2.0's own: a die of at most 5.4 mm2 at 1.6:1 to
+1.9:1, in whole rows and sites, derived from the macro rows in the
+*Asansol-EPI design plan*, Release 2.0. Measured by ``make measure-outline``
+on the final layout:
 
 =======  ==========  ===========  ============
 outline  width (um)  height (um)  area (um2)
 =======  ==========  ===========  ============
-die      3252.20     2042.72      6,643,334
-core     3231.96     2020.96      6,531,662
+die      3012.54     1789.76      5,391,724
+core     2992.30     1768.00      5,290,386
 =======  ==========  ===========  ============
 
-Pins sit on the edges that face their neighbours. The view stream
+The die is 8,276 um2 under the 5,400,000 um2 of the slot, and its aspect is
+1.683. Pins sit on the edges that face their neighbours. The view stream
 (``in_*``) is on the west edge, the depth stream (``out_*``) on the east
 edge, the register port (``reg_*``) on the north edge, and ``rst_n`` and the
 test pins (``scan_*``) on the south edge. ``clk`` enters at the middle of the
 south edge and ``reg_clk`` at the middle of the north edge. Signal pins are
 on met3 on the west and east edges and on met2 on the north and south edges.
+Along each edge the pins come in the same order as in release 1.2. The west
+group faces the band above the west-middle SRAM (1107 to 1309 um), the east
+group the middle of the band, the north group a stretch that reaches 80 um
+over the two SRAMs beside the centre column, and the south group lies inside
+the centre column.
 
 .. include:: pin_map.inc
 
@@ -172,23 +170,22 @@ at the block's registers, not from the pin. The chip's clock tree must
 therefore treat each clock pin as a sink with the block's insertion delay,
 so that the neighbours' registers are balanced against the block's
 registers. The Liberty views carry this delay as clock-tree path arcs. The
-mean arrivals in signoff-4 were:
+mean arrivals in signoff-7 were:
 
 ===========  ==========  =========  ==========
 clock        ss 100 C    tt 25 C    ff -40 C
 ===========  ==========  =========  ==========
-``clk``      3.499 ns    1.941 ns   1.314 ns
-``reg_clk``  1.185 ns    0.655 ns   0.440 ns
+``clk``      3.439 ns    1.909 ns   1.293 ns
+``reg_clk``  1.226 ns    0.678 ns   0.455 ns
 ===========  ==========  =========  ==========
 
-The registers at the ports stay close to that mean. At ss the 339 port
-registers on ``clk`` were at most 0.249 ns from it, and the 57 on
-``reg_clk`` at most 0.054 ns (signoff-4). Every ``clk`` sink, the nine SRAMs'
-clock pins included, sees the clock 3.44 to 4.13 ns after the pin at ss with
-the grade's late derates, and 1.31 to 1.54 ns at ff, on sign-off's
-parasitics (``make clock-report``, signoff-4). The register clock pins see
-at most 132 ps of slew at tt, and every clock net at most 0.315 ns at ss. The trees themselves are described
-in *Asansol-EPI design plan*, Clock structure.
+The registers at the ports stay close to that mean, at most 0.198 ns from
+it at ss (signoff-7). Every ``clk`` sink, the nine SRAMs' clock pins
+included, sees the clock 3.48 to 3.96 ns after the pin at ss with the
+grade's late derates, and 1.30 to 1.48 ns at ff, on sign-off's parasitics
+(``make clock-report`` on signoff-7). The register clock pins see at most
+133 ps of slew at tt, and every clock net at most 0.334 ns at ss. The trees
+themselves are described in *Asansol-EPI design plan*, Clock structure.
 
 Resets
 ~~~~~~
@@ -204,7 +201,7 @@ shorter than one period. Hold ``rst_n`` low for at least two ``clk`` cycles
 (24.24 ns) and ``reg_rst_n`` for at least two ``reg_clk`` cycles (80 ns), so
 that at least one edge samples it cleanly whatever its phase. The top-level
 testbench applies core resets of 1 to 20 ``clk`` cycles and register resets
-of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-4
+of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-7
 asserted each reset at several points of the cycle.
 
 Either reset can be applied alone, and the other domain keeps running:
@@ -309,21 +306,21 @@ The source on the west edge drives data straight from its SRAM read and
 samples ``in_ready`` into its read enable, which is why the west edge leaves
 the block only a third of the period.
 
-What the block meets against these budgets, from signoff-4 with sign-off's
+What the block meets against these budgets, from signoff-7 with sign-off's
 parasitics and the grade's derates:
 
 ==================================  =========  ============================================
 check                               slack      where
 ==================================  =========  ============================================
-setup, functional, ss               +0.630 ns  worst of the block, west input ``in_view[2]``
-setup, functional, tt               +2.230 ns  west input ``in_view[2]``
-setup, functional, ff               +2.811 ns  west input ``in_view[2]``
-output setup, functional, ss        +2.100 ns  ``in_ready``, worst output
-hold, functional, ff                +0.049 ns  worst of the block, between two core registers
-output hold, functional, ff         +0.227 ns  ``reg_rdata[7]``, worst output
-setup, shift, ss                    +9.896 ns  worst of the block
-output setup, shift, ss             +20.35 ns  ``scan_out[7]``
-recovery, shift, ss                 +6.773 ns  ``rst_n`` to a clear pin
+setup, functional, ss               +0.414 ns  worst of the block, between two lane registers
+setup, functional, tt               +2.305 ns  west input ``in_valid``
+setup, functional, ff               +2.863 ns  west input ``in_view[2]``
+output setup, functional, ss        +2.107 ns  ``in_ready``, worst output
+hold, functional, ff                +0.062 ns  worst of the block, between two select registers
+output hold, functional, ff         +0.232 ns  ``reg_rdata[29]``, worst output
+setup, shift, ss                    +9.730 ns  worst of the block
+output setup, shift, ss             +20.20 ns  ``scan_out[3]``
+recovery, shift, ss                 +6.391 ns  ``rst_n`` to a clear pin
 ==================================  =========  ============================================
 
 Slack of a path into or out of an SRAM is an estimate in every row, since
@@ -336,8 +333,8 @@ Power
 -----
 
 The supply nets are ``vccd1`` (1.8 V) and ``vssd1``. Sign-off estimated
-188.4 mW for the sustained workload of the testbench, with ``clk`` at
-12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-4). Every
+187.2 mW for the sustained workload of the testbench, with ``clk`` at
+12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-7). Every
 figure below is an estimate, because the SRAMs have no characterized power
 and the activity comes from a simulation without cell delays, which leaves
 out glitches.
@@ -346,10 +343,10 @@ out glitches.
 group                 power
 ====================  ========
 SRAMs                 113.2 mW
-sequential cells      29.9 mW
-clock tree            29.0 mW
-combinational cells   16.2 mW
-total                 188.4 mW
+sequential cells      30.1 mW
+clock tree            28.3 mW
+combinational cells   15.6 mW
+total                 187.2 mW
 ====================  ========
 
 The SRAMs' share is made as follows. The kit's typical Liberty view gives
@@ -363,8 +360,11 @@ Power grid
 
 The grid has met1 rails, met4 straps running north to south (3.2 um wide,
 27.6 um apart for each net, the two nets alternating), and met5 straps
-running east to west (1.6 um wide, 27.2 um apart for each net). The met5
-straps cross the macros and join their met4 rings. Each met4 strap ends in
+running east to west (1.6 um wide, 27.2 um apart for each net). Each gap
+between the SRAMs of a row and each edge channel holds one more met4 strap
+of each net, cut back inside the band, so the pitch of the supply pins is
+uneven there. The met5 straps cross the macros and join their met4 rings.
+Each met4 strap ends in
 a block pin at the north and the south edge, so the supply pins are the rows
 of met4 shapes in the table of supply pins above. The chip's grid must
 reach these pins from outside the block on both edges, with met4 stubs or a
@@ -378,16 +378,62 @@ li1 to met5 over the whole outline.
 IR drop
 ~~~~~~~
 
-The static drop in signoff-4 was 1.15% (20.6 mV) on ``vccd1`` and 1.17%
-(21.1 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
+The static drop in signoff-7 was 1.32% (23.8 mV) on ``vccd1`` and 1.34%
+(24.2 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
 at the typical corner. Both are estimates, as they rest on the power above.
 The worst point is the line-buffer macro at the west middle
 (``g_linebuf[2]``), which lies farthest from the north and south edges.
-Sign-off held every met4 pin shape (234 on each net) at the ideal supply, so
+Sign-off held every met4 pin shape (226 on each net) at the ideal supply, so
 a chip that feeds only some of the pins, or one edge, will see more drop
 inside the block than this, which we have not measured. The chip's own drop
 up to the pins adds to the block's, and the chip's budget must leave room
 for both.
+
+Spare cells
+-----------
+
+The block holds 140 groups of spare cells for changes in metal alone. They
+stand on a 190 um grid over the standard-cell rows, with 34 of the groups
+filling the edge channels and the gaps between the SRAMs, so that every row
+point lies within 141.2 um of a group and no group is more than 192.2 um
+from its nearest neighbour. Each group holds eleven cells:
+
+=====================  =====  ==================================
+cell                   count  instance name
+=====================  =====  ==================================
+``nand2_1``            2      ``spare_C_R_nand0``, ``_nand1``
+``nor2_1``             2      ``spare_C_R_nor0``, ``_nor1``
+``inv_2``              2      ``spare_C_R_inv0``, ``_inv1``
+``buf_2``              1      ``spare_C_R_buf``
+``a22o_1`` (AND-OR)    1      ``spare_C_R_andor``
+``mux2_1``             1      ``spare_C_R_mux``
+``sdfxtp_1`` (flop)    1      ``spare_C_R_flop``
+``conb_1`` (tie)       1      ``spare_C_R_tie``
+=====================  =====  ==================================
+
+C and R count the group's column and row in half grid steps from the south
+west. In all that is 1,540 cells and 10,860 um2, about 1.9% of the cell
+area. Every input, the flop's clock, data, scan data and scan enable
+included, is tied to the low output of the group's ``conb_1`` through the
+net ``spare_C_R_tie_lo``, and every output is open. The cells are fixed, on
+no scan chain and kept from every repair. A spare flop with its clock tied
+costs leakage only, so the spares add nothing to the dynamic power of the
+figures above.
+
+A change in metal alone uses the group nearest the logic it fixes. For each
+spare cell it needs, the input pin is taken off the tie net and wired to its
+new driver, the output is wired to the pins it must drive, and the old net
+is cut at those pins. No cell is added or moved, so only met1 to met4 and
+their vias change. A spare flop that is put to use gets its clock from the
+nearest ungated leaf buffer of its clock, and the change must then check
+that leaf's slew and the skew that the spur adds. A spare flop stays off the
+scan chains. One flop a group serves a change of a few registers; a change
+of release 1.2's size (57 registers) would need groups from far away.
+
+The map shows the groups as crosses on the outline, from the placed layout
+(``spare_*`` instances in the DEF):
+
+.. include:: spare_map.inc
 
 Test
 ----
@@ -421,4 +467,4 @@ outputs then show the last flop of each chain, which is a functional flop,
 so they toggle with the data and must be ignored. Each chain ends on the
 flop with an asynchronous reset or set that lies nearest its output pin, so
 every ``scan_out`` bit is known from reset on. The four-state simulation of
-the routed netlist of cp-15 showed no unknown output after reset.
+the routed netlist of release 2.0 showed no unknown output after reset.
