@@ -541,7 +541,8 @@ Release 1.2: confidence floor
 Release 1.2 zeroes output words whose confidence is below a floor set in
 TUNING[23:16], as the *Asansol-EPI interface*, Release 1.2, specifies. It is
 made as a functional ECO on the routed database of release 1.1, whose RTL,
-scripts and layout stay as they are.
+scripts and layout stay as they are. The ECO's patches and scripts are in the
+tree of tag ``v1.2``, and release 2.0 carries the floor in its RTL.
 
 New registers
 ~~~~~~~~~~~~~
@@ -632,7 +633,7 @@ even where their function is unchanged (6,894 of 9,519 register cones differ
 in structure), so the ECO does not take the new netlist whole. It copies into
 the routed database only the fan-in cones of the registers whose function
 changes, which are the 57 new flops, ``out_data[15:0]``, and ``reg_rdata``
-bits 4, 5 and 16 to 23 (``eco/changed_registers.txt``). Their inputs connect
+bits 4, 5 and 16 to 23 (the ECO's register list). Their inputs connect
 to the existing registers, ports and macros of the same names. Gates of the
 old cones that then drive nothing are removed and listed in the frozen
 check's exceptions, and make holds that list to the ECO's own list of
