@@ -334,3 +334,102 @@ name.
      - 0
      - 31,720 (sign-off count), 44,290 placed
      - 566,263 logic, 48.8% of the core
+   * - outline-trials (band)
+     - global route, LB2 in the band, no spare cells
+     - +0.36 (flow, slow and fast)
+     - 0
+     - +0.08 (flow)
+     - 0 edges after relief
+     - not routed
+     - 31,712 at synthesis
+     - 2,947,531 with macros at synthesis
+   * - outline-trials (row)
+     - global route, LB2 in the north row, CS1 in the band
+     - +0.30 (flow, slow and fast)
+     - 0
+     - +0.09 (flow)
+     - 0 edges after relief
+     - not routed
+     - 31,712 at synthesis
+     - 2,947,531 with macros at synthesis
+   * - outline-trials: pre-spare
+     - routed, sign-off timing, electrical, clocks, power, IR (clocks fail: 167 ps at tt)
+     - +0.441
+     - 0
+     - +0.061
+     - 0
+     - 0 (router)
+     - 31,712 at synthesis
+     - 559,236 logic
+   * - outline-trials: spare-1
+     - routed with 140 spare groups, sign-off subset (electrical fails: 0.7745 ns)
+     - +0.578
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 1,540 spare cells added
+     - 568,097 logic
+   * - outline-trials: spare-3
+     - port-rooted trees buffered at the pin, sign-off electrical, slack, clocks
+     - +0.543
+     - 0
+     - +0.065
+     - 0
+     - 0 (router)
+     - as spare-1
+     - not read
+   * - skew-trials: skew5
+     - tap trim, sign-off parasitics and power only (local skew 0.335 ns)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - 772 delay cells
+     - not read
+   * - release-2.0: gap-1
+     - gap straps and trim, sign-off subset (hold fails: -0.014 ns)
+     - +0.442
+     - 0
+     - -0.014
+     - 0
+     - 0 (router)
+     - as spare-1
+     - not read
+   * - skew-trials: signoff-6
+     - whole sign-off with --record, SIGNOFF PASS, 29 checks; own clock report 0.661 ns, layout not kept
+     - +0.442
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 31,703 (sign-off count)
+     - 568,890 logic
+   * - skew-trials: skew8
+     - two balance rounds, no trim, on the final grid (local skew 0.403 ns)
+     - +0.414
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 656 delay cells
+     - not read
+   * - release-2.0: signoff-7
+     - whole sign-off with --record of release 2.0 (27342a0), SIGNOFF PASS, 29 checks
+     - +0.414
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 31,703 (sign-off count), 44,076 placed
+     - 564,032 logic, 59.8% of the core with macros and taps
+   * - release-2.0
+     - --release on signoff-7's layout (SIGNOFF PASS, 30 checks), then make signoff from an empty build on 7fbbea4 (SIGNOFF PASS, 29 checks, same DEF and GDS)
+     - +0.414
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 31,703 (sign-off count), 44,076 placed
+     - 564,032 logic, 59.8% of the core with macros and taps
