@@ -11,6 +11,7 @@ SYNTH_TOOL_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 LAYOUT = laypnr -exit
 LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+ECO_HOOKS := tools/eco_hooks.tcl
 
 # OpenROAD reads the DEF files for the checks and pictures, since it cannot read the layout
 # tool's database
