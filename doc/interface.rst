@@ -384,3 +384,149 @@ core reset with a floor set                     applied floor 0 until the next f
 register reset with a floor set                 TUNING returns to 0x00000402; the core
                                                 applies floor 0 at its next frame start
 ==============================================  ==========================================
+
+Release 2.1
+-----------
+
+Release 2.1 tells the host whether the confidence floor has zeroed any word
+since it last looked, without counting words. It adds STATUS bit 2,
+FLOOR_HIT, which a STATUS read clears, and raises the ID's version to 3.
+Everything else is as in release 2.0, whose ports and register behaviour are
+release 1.2's: the output words, the row latency, the throughput and the
+other STATUS bits do not change.
+
+Registers
+~~~~~~~~~
+
+======  ======  ====  ===========  =================================================
+offset  name    type  reset        fields from release 2.1
+======  ======  ====  ===========  =================================================
+0x00    ID      RO    0x4550493A   [7:4] version 3; the other fields as before
+0x10    STATUS  RO    0            bit 0 ORDER_ERROR, bit 1 CONFIG_BUSY, bit 2
+                                   FLOOR_HIT (read to clear); bits 31:3 read 0
+======  ======  ====  ===========  =================================================
+
+A hit is a clk edge at which the output register takes a word that the floor
+has zeroed, which is the edge after which that word first shows on
+``out_data`` (as 0, with ``out_valid`` high). Whether and when the word
+leaves the port does not matter. STATUS.FLOOR_HIT reads 1 when at least one
+hit has happened that no earlier STATUS read has reported, and the STATUS
+read that returns 1 clears it. So every hit is reported by exactly one STATUS
+read, and one read may report many hits. Reads of other registers, writes to
+STATUS and CLEAR_ERROR leave FLOOR_HIT alone, and FLOOR_HIT leaves
+ORDER_ERROR and CONFIG_BUSY alone.
+
+Because the read clears the bit, a driver that polls STATUS for CONFIG_BUSY
+(as the configuration steps of the integration notes do) also clears
+FLOOR_HIT. Such a driver should OR bit 2 of every STATUS value that it reads
+into a flag of its own, and test and clear that flag where it wants to know
+about hits.
+
+How a hit crosses
+~~~~~~~~~~~~~~~~~
+
+A hit sets a bit in the core. The core loads that bit into the status bus
+with the rest of its status at each status load (see Status, clk to reg_clk)
+and clears it there. A hit on the edge of a load stays in the core's bit and
+goes with the next load. The register side ORs the bus bit into its own
+FLOOR_HIT bit when it takes the bus, and clears its bit on the edge that
+acknowledges a STATUS read, which returns the value from before that edge. A
+bus taken on the same edge as such a read goes into the bit after the read,
+so the next STATUS read reports it.
+
+A STATUS read reports a hit exactly when the register side has taken the
+first status bus loaded after the hit's edge before the read's acknowledge
+edge (the reg_clk edge that raises ``reg_ack``). In clock cycles, counted as
+the handshake runs:
+
+* The first load after the hit comes at the earliest one clk cycle after it,
+  and at the latest one whole handshake after it, which is 6 reg_clk cycles
+  and 6 clk cycles (a hit just after a load).
+* The register side takes that bus in the third reg_clk edge after the load
+  at the latest, and after the second at the earliest.
+* The first read that can report it is acknowledged on the next reg_clk edge
+  after the take.
+
+So a STATUS read whose acknowledge edge comes 1 clk cycle plus 3 reg_clk
+cycles after the hit or earlier (132.1 ns at 82.5 MHz and 25 MHz) never
+reports it, and every STATUS read whose acknowledge edge comes more than 9
+reg_clk cycles plus 6 clk cycles after the hit (432.7 ns) reports it, unless
+an earlier read has. These figures count each of the five synchronizer
+samplings on the way (request, acknowledge, request low, acknowledge low,
+next request) as at most one cycle of the sampling clock. A level that
+changes inside a first stage's setup and hold window can be taken one edge
+later, and the bound then grows by that flop's window, well under 1 ns for
+the five together. The handshake takes 208.5 to 312.7 ns, so the copy that
+carries a hit is renewed at that rate.
+
+Resets
+~~~~~~
+
+A core reset (``rst_n``) clears the core's hit bit on the first clk edge
+inside the reset (the edge after the one on which the core enters reset), and
+it stays clear to the end of the reset, so hits that have
+not been loaded into the status bus are dropped, as the words still in the
+engine are. The status bus keeps its value through a core reset, so the
+register side never takes a copy that mixes two loads. A bus whose request
+the register side had seen before the core dropped the request is taken and
+reported as usual. Otherwise that bus is not taken and its hits are dropped
+with it. After the reset the core waits for the register side's acknowledge
+to be low, loads its status (with FLOOR_HIT 0 unless a word has been zeroed
+since) and the transfers go on.
+
+A register reset (``reg_rst_n``) clears the register side's FLOOR_HIT bit on
+the first reg_clk edge inside the reset, and it stays clear to the end of the
+reset, so hits that it holds and that no read has reported are dropped, as is
+a bus taken on the edge on which the register side enters reset. These two
+bits clear on a clock edge, so both clocks must run during a reset, as for
+the rest of the block.
+Hits still in the core's bit, or in a bus that the register side has not
+taken yet, are reported after the reset. The core does not see a register
+reset. Its request is then either still waiting to be taken, and the
+register side takes it after the reset, or it has been taken and
+acknowledged, and the core drops it within 3 clk cycles of the acknowledge,
+which is less than one reg_clk cycle, so a bus is never taken twice.
+
+Where a hit meets other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===========================================
+case                                            outcome
+==============================================  ===========================================
+hit on the edge of a status load                the load carries the core's bit as it was
+                                                before that edge; the new hit goes with the
+                                                next load
+several hits between two loads                  one bus bit; reported by one STATUS read
+bus with FLOOR_HIT taken on the acknowledge     the read returns FLOOR_HIT as it was before
+edge of a STATUS read                           that edge; the taken hits are reported by
+                                                the next STATUS read
+STATUS read with FLOOR_HIT 1, no bus with       returns 1; FLOOR_HIT reads 0 afterwards
+FLOOR_HIT taken on its edge                     until a bus with a hit is taken
+STATUS read in the cycle in which the copy is   ORDER_ERROR and the other copied fields as
+renewed                                         before; FLOOR_HIT as in the row above
+write to STATUS, or a read of another register  FLOOR_HIT unchanged
+CLEAR_ERROR write                               FLOOR_HIT unchanged; ORDER_ERROR cleared as
+                                                before
+floor set to 0 after hits                       no new hits; FLOOR_HIT reports the hits
+                                                before until one STATUS read returns 1,
+                                                then reads 0
+hit up to the edge on which the core enters     dropped if it was not loaded into the bus;
+reset                                           a loaded bus is reported if the register
+                                                side takes it, else dropped
+core reset while a bus is waiting to be taken   the bus keeps its value; taken whole, or not
+                                                at all
+hit held by the register side when it enters    dropped
+reset
+hit in the core or in a bus not yet taken when  reported after the reset
+the register side enters reset
+first STATUS read after a core reset ends       FLOOR_HIT reports the hits that the register
+                                                side took and no read reported, including a
+                                                bus taken during the reset
+first STATUS read after a register reset ends   0 unless a bus with a hit has been taken
+                                                since the reset ended; such a bus is taken
+                                                no earlier than the third reg_clk edge after
+                                                the reset ends
+register access in the first cycle after        taken and acknowledged in the next cycle as
+either reset ends                               before; a STATUS read returns FLOOR_HIT as
+                                                the rows above say
+==============================================  ===========================================
