@@ -59,6 +59,7 @@ all: place
 -include scripts/checks.mk
 include scripts/clock_checks.mk
 -include tests/formal/formal.mk
+include eco/eco.mk
 
 # Stages and their stamps
 # Each stage depends on a stamp of its inputs' hashes (scripts/stamp.sh), so it is remade when their

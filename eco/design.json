@@ -1,0 +1,91 @@
+{
+  "top": "asansol_epi",
+  "files": [
+    "build/eco2/src/rtl/epi_pkg.sv",
+    "build/eco2/src/rtl/epi_sync.sv",
+    "build/eco2/src/rtl/epi_reset_sync.sv",
+    "build/eco2/src/rtl/epi_clock_gate.sv",
+    "build/eco2/src/rtl/epi_sram_512x32.sv",
+    "build/eco2/src/rtl/epi_regs.sv",
+    "build/eco2/src/rtl/epi_input.sv",
+    "build/eco2/src/rtl/epi_linebuf.sv",
+    "build/eco2/src/rtl/epi_window.sv",
+    "build/eco2/src/rtl/epi_sequencer.sv",
+    "build/eco2/src/rtl/epi_lane.sv",
+    "build/eco2/src/rtl/epi_aggregate.sv",
+    "build/eco2/src/rtl/epi_select.sv",
+    "build/eco2/src/rtl/asansol_epi.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.12,
+      "target_ns": 12.12
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "asansol_epi_tb",
+    "files": [
+      "build/eco2/src/model/epi_model.sv",
+      "build/eco2/src/tb/asansol_epi_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model_hand.txt",
+      "tests/cases/model_rows.txt"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=order",
+      "+test=resets",
+      "+test=config",
+      "+test=edges",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=floor_zero",
+      "+test=floor_frames",
+      "+test=floor_values",
+      "+test=floor_resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco2/src/model/epi_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_kpixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

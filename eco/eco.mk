@@ -1,0 +1,184 @@
+# Release 2.1, a metal-only change on the routed database of release 2.0
+# The patches in eco/ apply to a copy of the RTL, model, bench and four-state bench under
+# build/eco2/src, which the ECO's design file names.
+
+ECO_NAME := $(TOP)_eco2
+ECO_DIR := $(BUILD)/eco2
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/fourstate/*.sv))
+
+.PHONY: eco-source eco-function eco-sim
+
+eco-source: $(ECO_SRC)/patched
+
+$(ECO_DIR)/stamps/source.inputs: FORCE
+	@scripts/stamp.sh $@ $(ECO_BASE_FILES) $(ECO_PATCHES)
+
+$(ECO_SRC)/patched: $(ECO_DIR)/stamps/source.inputs
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl model tb $(ECO_SRC)/
+	@cp -r tests/fourstate $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Sign-off's checks of the function on the patched copy, in CI beside release 2.0's
+ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_TARGETS += eco-function
+
+eco-function: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco2-function
+
+# The bench's runs on the patched copy
+ECO_SIM = $(MAKE) --no-print-directory SIM_DIR=$(ECO_DIR)/tb \
+  SIM_RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" \
+  SIM_BENCH="$(addprefix $(ECO_SRC)/,model/epi_model.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sky130_fd_sc_hd__sdlclkp_1.sv tb/asansol_epi_tb.sv)" \
+  SIM_RUNS="$(ECO_SIM_RUNS)"
+ECO_SIM_RUNS ?= $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
+
+eco-sim: $(ECO_SRC)/patched
+	$(ECO_SIM) sim
+
+# Synthesis of the patched RTL, as release 2.0 is synthesized
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_DIR)/stamps/synth.inputs: $(ECO_SRC)/patched $(GRADE_FILES) FORCE
+	@scripts/stamp.sh $@ $(SYNTH_SCRIPT) $(ECO_RTL_FILES) $(SDC_FILES) $(GRADE_FILES) $(STD_LIB) \
+	  $(TECH_LEF) $(STD_LEF) "=$(SYNTH_TOOL_VERSION)" "=$(SYNTH_THREADS)"
+
+$(ECO_NETLIST): $(ECO_DIR)/stamps/synth.inputs
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synthesis: $(TOP), release 2.1"
+	@if $(SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL_FILES)" \
+	    $(SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1; then \
+	  grep -m1 ' cells$$' $(ECO_SYNTH_DIR)/cells.rpt; \
+	else \
+	  tail -n 30 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; \
+	fi
+
+# Nets of release 2.0 that carry the signals the patch taps, found by simulating both netlists
+ECO_NETS := $(ECO_DIR)/nets.txt
+ECO_BASE_DIR := $(BUILD)/flow
+
+.PHONY: eco-nets eco-connect eco-route eco-final
+
+eco-nets: $(ECO_NETS)
+
+$(ECO_DIR)/stamps/nets.inputs: $(ECO_NETLIST) $(ECO_BASE_DIR)/finish.odb FORCE
+	@scripts/stamp.sh $@ eco/find_nets.py eco/targets.json $(ECO_NETLIST) $(ECO_BASE_DIR)/final.v $(TYP_LIB)
+
+$(ECO_NETS): $(ECO_DIR)/stamps/nets.inputs
+	python3 eco/find_nets.py --netlist $(ECO_BASE_DIR)/final.v --reference $(ECO_NETLIST) --liberty $(TYP_LIB) \
+	  --targets eco/targets.json --out $@ > $(ECO_DIR)/nets.log || { cat $(ECO_DIR)/nets.log; rm -f $@; exit 1; }
+	@grep -E '^[a-z_]+: ' $(ECO_DIR)/nets.log
+
+# Layout
+# The ECO reads release 2.0's final database and writes its own stages. The first joins the spare
+# cells, the second routes the changed nets with every other wire held, and the last reads the
+# joined result and writes the final database and views as release 2.0's last stage does.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_FLOW_ENV = $(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) BASE_FLOW_DIR=$(ECO_BASE_DIR) ECO_NETS=$(ECO_NETS) \
+  ECO_HOOKS=$(ECO_HOOKS)
+
+eco-connect: $(ECO_FLOW_DIR)/eco_connect.odb
+
+$(ECO_DIR)/stamps/eco_connect.inputs: $(ECO_BASE_DIR)/finish.odb $(ECO_NETS) FORCE
+	@scripts/stamp.sh $@ eco/floor_hit_connect.tcl $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.slow.spef \
+	  $(ECO_BASE_DIR)/final.fast.spef $(ECO_NETS) eco/settings.tcl $(ECO_HOOKS) $(FLOW_COMMON) flow/clock_plan.tcl "=$(LAYOUT_TOOL_VERSION)"
+
+$(ECO_FLOW_DIR)/eco_connect.odb: $(ECO_DIR)/stamps/eco_connect.inputs
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	@echo "layout: release 2.1 spare cells"
+	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/floor_hit_connect.tcl > $(ECO_FLOW_DIR)/logs/eco_connect.log 2>&1; then \
+	  cat $(ECO_FLOW_DIR)/reports/eco_connect.rpt; \
+	else tail -n 30 $(ECO_FLOW_DIR)/logs/eco_connect.log; rm -f $@; exit 1; fi
+
+eco-route: $(ECO_FLOW_DIR)/eco_route.def
+
+$(ECO_DIR)/stamps/eco_route.inputs: $(ECO_FLOW_DIR)/eco_connect.odb FORCE
+	@scripts/stamp.sh $@ eco/floor_hit_route.tcl eco/settings.tcl $(ECO_HOOKS) $(ECO_FLOW_DIR)/eco_connect.def \
+	  $(ECO_FLOW_DIR)/changed_nets.txt flow/settings.tcl $(TECH_LEF) $(STD_LEF) $(SRAM_LEF) "=$(LAYOUT_TOOL_VERSION)"
+
+$(ECO_FLOW_DIR)/eco_route.def: $(ECO_DIR)/stamps/eco_route.inputs
+	@echo "layout: release 2.1 routes"
+	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/floor_hit_route.tcl > $(ECO_FLOW_DIR)/logs/eco_route.log 2>&1; then \
+	  grep -E '^Held nets|^\[INFO DRT-0199\]|violations' $(ECO_FLOW_DIR)/logs/eco_route.log | tail -n 3; \
+	else tail -n 30 $(ECO_FLOW_DIR)/logs/eco_route.log; rm -f $@; exit 1; fi
+
+$(ECO_FLOW_DIR)/eco_spliced.def: $(ECO_FLOW_DIR)/eco_route.def eco/splice_def.py
+	python3 eco/splice_def.py --joined $(ECO_FLOW_DIR)/eco_connect.def --routed $< \
+	  --nets $(ECO_FLOW_DIR)/changed_nets.txt --out $@
+
+eco-final: $(ECO_FLOW_DIR)/final.odb
+
+$(ECO_DIR)/stamps/eco_final.inputs: $(ECO_FLOW_DIR)/eco_spliced.def FORCE
+	@scripts/stamp.sh $@ eco/floor_hit_final.tcl eco/settings.tcl $(ECO_HOOKS) $(ECO_FLOW_DIR)/eco_spliced.def \
+	  $(ECO_FLOW_DIR)/leaves.txt $(FLOW_COMMON) "=$(LAYOUT_TOOL_VERSION)"
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_DIR)/stamps/eco_final.inputs
+	@echo "layout: release 2.1 final database and views"
+	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/floor_hit_final.tcl > $(ECO_FLOW_DIR)/logs/eco_final.log 2>&1; then \
+	  cat $(ECO_FLOW_DIR)/reports/leaves.rpt; \
+	else tail -n 30 $(ECO_FLOW_DIR)/logs/eco_final.log; rm -f $@; exit 1; fi
+
+# Views, checks and hand-off of release 2.1
+# Release 2.0's rules make them in the ECO's folders. There every stage database of release 2.0's
+# flow is taken as made (-o), so make never runs one of its stages on the ECO's layout, and
+# finish.odb, the mark of the last stage, is the ECO's final database.
+ECO_STAGES := floorplan tapcell pdn spare_cells scan_swap global_place scan_stitch detail_place cts \
+  global_route detail_route eco finish final
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+  CHECKS_DIR=$(ECO_DIR)/checks $(foreach stage,$(ECO_STAGES),-o $(ECO_FLOW_DIR)/$(stage).odb)
+
+.PHONY: eco-views eco-own-checks eco-clock-checks eco-check-floorplan eco-check-spares eco-scan-shift \
+  eco-fourstate eco-handoff eco-signoff eco-picture
+
+eco-views: $(ECO_FLOW_DIR)/finish.odb
+	$(ECO_MAKE) views
+
+eco-own-checks: $(ECO_FLOW_DIR)/finish.odb
+	$(ECO_MAKE) own-checks CLOCK_DIR=$(ECO_DIR)/clock/flow
+
+# Clock checks on the parasitics of the ECO's sign-off run
+eco-clock-checks:
+	$(ECO_MAKE) check-clock-slew clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(ECO_NAME) \
+	  CLOCK_DIR=$(ECO_DIR)/clock/signoff
+
+# The spare cells that the ECO stage used must be the committed list, which the floorplan check
+# then holds the layout to, with release 2.0's floorplan and the ECO's routed layout as the placement.
+eco-check-spares: $(ECO_FLOW_DIR)/eco_connect.odb
+	@diff -u eco/used_spares.txt $(ECO_FLOW_DIR)/used_spares.txt \
+	  && echo "used spares: $$(wc -l < eco/used_spares.txt) cells, as eco/used_spares.txt lists"
+
+eco-check-floorplan: eco-check-spares $(ECO_FLOW_DIR)/final.def $(ECO_BASE_DIR)/scan_swap.def
+	$(CHECK_ENV) PLACED_DEF=$(ECO_FLOW_DIR)/final.def USED_SPARES=eco/used_spares.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-scan-shift: $(ECO_FLOW_DIR)/finish.odb
+	$(ECO_MAKE) scan-shift SCAN_STAGE=$(ECO_FLOW_DIR)/final.odb SCAN_DESIGN=$(ECO_FLOW_DIR)/final.def \
+	  SCAN_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt
+
+eco-fourstate: $(ECO_SRC)/patched $(ECO_FLOW_DIR)/finish.odb
+	tools/fourstate.sh -r $(ECO_SRC)/rtl -b $(ECO_SRC)/tests/fourstate/fourstate_tb.sv -w $(ECO_DIR)/checks/fourstate/rtl
+	tools/fourstate.sh -n $(ECO_FLOW_DIR)/final.v -b $(ECO_SRC)/tests/fourstate/fourstate_tb.sv -w $(ECO_DIR)/checks/fourstate/netlist
+
+eco-handoff: $(ECO_FLOW_DIR)/finish.odb
+	$(ECO_MAKE) handoff-views
+
+# The README's picture is the routed layout of the release
+eco-picture: $(ECO_FLOW_DIR)/finish.odb
+	$(ECO_MAKE) picture-routed
+
+# Sign-off of release 2.1, then our checks of its layout
+eco-signoff: eco-views
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml
+	$(MAKE) eco-own-checks eco-clock-checks eco-check-floorplan eco-scan-shift eco-fourstate
