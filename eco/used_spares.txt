@@ -1,0 +1,34 @@
+spare_14_16_buf
+spare_14_16_flop
+spare_14_16_mux
+spare_14_18_andor
+spare_14_18_buf
+spare_14_18_flop
+spare_14_18_inv0
+spare_14_18_inv1
+spare_14_18_mux
+spare_14_18_nand0
+spare_14_18_nor0
+spare_16_14_buf
+spare_16_16_andor
+spare_16_16_buf
+spare_16_16_inv0
+spare_16_16_inv1
+spare_16_16_mux
+spare_16_18_buf
+spare_16_18_inv0
+spare_16_18_inv1
+spare_17_13_buf
+spare_19_13_buf
+spare_20_10_buf
+spare_20_12_buf
+spare_22_10_buf
+spare_22_10_inv0
+spare_22_10_inv1
+spare_22_12_buf
+spare_24_10_buf
+spare_24_10_inv0
+spare_24_8_andor
+spare_24_8_buf
+spare_24_8_flop
+spare_24_8_mux
