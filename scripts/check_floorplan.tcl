@@ -711,16 +711,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spares that a change in metal has put to use, listed in USED_SPARES, are held to their list:
+# each is wired into the logic, and every other spare keeps its tie and open output.
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set listing [open $::env(USED_SPARES)]
+  foreach line [split [read $listing] \n] {
+    if {[string trim $line] ne ""} {
+      dict set used_spares [string trim $line] 0
+    }
+  }
+  close $listing
+  if {[dict size $used_spares] == 0} {
+    error "$::env(USED_SPARES) lists no spare"
+  }
+}
+
 # Ties and loads
 set planned_masters [lsort [concat [dict values $spare_cells] [list $spare_tie_cell]]]
 set groups [dict create]
 set bad_ties {}
 set bad_outputs {}
+set idle_used {}
 set spare_area 0.0
 foreach inst $spares {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
   set spare_area [expr {$spare_area + [dict get $master_area $master_name]}]
+  if {[dict exists $used_spares $name]} {
+    dict set used_spares $name 1
+    dict lappend groups "[regsub {_[a-z0-9]+$} $name {}]_tie_lo" $inst
+    set wired 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal] ? [has_load $iterm] : ![dict exists $tie_drivers [$net getName]]} {
+        set wired 1
+      }
+    }
+    if {!$wired} {
+      lappend idle_used $name
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -754,6 +789,12 @@ foreach inst $spares {
       }
     }
   }
+}
+if {[dict size $used_spares] > 0} {
+  set missing [dict keys [dict filter $used_spares value 0]]
+  result [expr {[llength $missing] == 0 && [llength $idle_used] == 0}] spares.used \
+    "[dict size $used_spares] listed spares in use, [llength $missing] not in the layout [lrange $missing 0 3],\
+ [llength $idle_used] still tied with an open output [lrange $idle_used 0 3]"
 }
 result [expr {[llength $spares] > 0 && [llength $bad_ties] == 0}] spares.ties \
   "[llength $bad_ties] spare inputs off a spare tie net driven by a $spare_tie_cell low output [lrange $bad_ties 0 3]"
@@ -924,18 +965,37 @@ proc tied_low {iterm} {
 }
 set chained_spare_flops {}
 set clocked_spare_flops {}
+# A used spare flop stays off the chains too: its scan pins are tied and no scan input reads it.
+# Its clock comes from a leaf of the tree.
+proc feeds_scan_input {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst $spare_flops {
-  if {[dict get $scan_flops $inst] != 0 || ![tied_low [$inst findITerm SCD]] || [has_load [$inst findITerm Q]]} {
+  set used [dict exists $used_spares [$inst getName]]
+  if {[dict get $scan_flops $inst] != 0 || ![tied_low [$inst findITerm SCD]] || ![tied_low [$inst findITerm SCE]]
+      || ($used ? [feeds_scan_input [$inst findITerm Q]] : [has_load [$inst findITerm Q]])} {
     lappend chained_spare_flops [$inst getName]
   }
-  if {![tied_low [$inst findITerm CLK]]} {
+  set clock [[$inst findITerm CLK] getNet]
+  if {$used ? ($clock eq "NULL" || [$clock getSigType] ne "CLOCK") : ![tied_low [$inst findITerm CLK]]} {
     lappend clocked_spare_flops [$inst getName]
   }
 }
 result [expr {[llength $spare_flops] > 0 && [llength $chained_spare_flops] == 0}] spares.scan \
-  "[llength $chained_spare_flops] of [llength $spare_flops] spare flops on a chain, scan input not tied or output read [lrange $chained_spare_flops 0 3]"
+  "[llength $chained_spare_flops] of [llength $spare_flops] spare flops on a chain, scan pins not tied or output read\
+ ([dict size $used_spares] spares listed as used) [lrange $chained_spare_flops 0 3]"
 result [expr {[llength $spare_flops] > 0 && [llength $clocked_spare_flops] == 0}] spares.clock \
-  "[llength $clocked_spare_flops] of [llength $spare_flops] spare flops with a clock pin not tied low [lrange $clocked_spare_flops 0 3]"
+  "[llength $clocked_spare_flops] of [llength $spare_flops] spare flops with a clock pin not tied low, or used\
+ and off the clock [lrange $clocked_spare_flops 0 3]"
 
 } message]} {
   result 0 check.run "the check stopped: $message"
