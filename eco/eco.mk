@@ -181,4 +181,13 @@ eco-picture: $(ECO_FLOW_DIR)/finish.odb
 # Sign-off of release 2.1, then our checks of its layout
 eco-signoff: eco-views
 	$(SIGNOFF) run signoff/$(ECO_NAME).toml
-	$(MAKE) eco-own-checks eco-clock-checks eco-check-floorplan eco-scan-shift eco-fourstate
+	$(MAKE) eco-own-checks eco-clock-checks eco-check-floorplan eco-scan-shift eco-fourstate eco-mask-diff
+
+# Masks of release 2.1 against release 2.0: the same cells in the same places, the base layers and
+# the layers from via3 up unchanged, and the layers that change listed
+ECO_HELD_MASKS := nwell diff tap poly licon1 via3 met4 via4 met5
+.PHONY: eco-mask-diff
+eco-mask-diff: $(ECO_FLOW_DIR)/final.gds $(GDS_FILE)
+	@mkdir -p $(ECO_DIR)/checks
+	set -o pipefail; BASE_GDS=$(GDS_FILE) CHANGED_GDS=$(ECO_FLOW_DIR)/final.gds HELD="$(ECO_HELD_MASKS)" \
+	  python3 scripts/mask_diff.py | tee $(ECO_DIR)/checks/mask_diff.txt
