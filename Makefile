@@ -235,7 +235,8 @@ measure-floorplan: $(FLOW_DIR)/floorplan.def
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
 # Sign-off: every layout stage again, the whole sign-off, then our checks of the layout and the clock
-# checks on the parasitics of that sign-off run
+# checks on the parasitics of that sign-off run; then release 2.1's change on that layout, its
+# sign-off and the same checks
 signoff:
 	rm -rf $(FLOW_STAMPS)
 	$(MAKE) views
@@ -244,6 +245,8 @@ signoff:
 	$(MAKE) check-floorplan fourstate
 	$(MAKE) scan-shift SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_DESIGN=$(FLOW_DIR)/final.def
 	$(MAKE) fourstate-netlist CHECKS_NETLIST=$(FLOW_DIR)/final.v
+	rm -rf $(ECO_DIR)/stamps
+	$(MAKE) eco-signoff
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
 early: $(FLOW_DIR)/detail_place.def

@@ -134,6 +134,9 @@ $(ECO_FLOW_DIR)/final.odb: $(ECO_DIR)/stamps/eco_final.inputs
 # Release 2.0's rules make them in the ECO's folders. There every stage database of release 2.0's
 # flow is taken as made (-o), so make never runs one of its stages on the ECO's layout, and
 # finish.odb, the mark of the last stage, is the ECO's final database.
+$(ECO_FLOW_DIR)/finish.odb: $(ECO_FLOW_DIR)/final.odb
+	ln -f $< $@
+
 ECO_STAGES := floorplan tapcell pdn spare_cells scan_swap global_place scan_stitch detail_place cts \
   global_route detail_route eco finish final
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
@@ -191,3 +194,6 @@ eco-mask-diff: $(ECO_FLOW_DIR)/final.gds $(GDS_FILE)
 	@mkdir -p $(ECO_DIR)/checks
 	set -o pipefail; BASE_GDS=$(GDS_FILE) CHANGED_GDS=$(ECO_FLOW_DIR)/final.gds HELD="$(ECO_HELD_MASKS)" \
 	  python3 scripts/mask_diff.py | tee $(ECO_DIR)/checks/mask_diff.txt
+
+# The hand-off set is release 2.1's, in its own folder
+handoff: eco-handoff
