@@ -1076,3 +1076,179 @@ local skew at ss, measured again   at most 0.40 ns                         0.463
 row latency                        at most 36 cycles                       33 cycles (signoff-5)
 throughput                         at most 4000 cycles a kpixel            4000 (signoff-5)
 =================================  ======================================  =====================
+
+Release 2.1: FLOOR_HIT in metal alone
+-------------------------------------
+
+Release 2.1 adds STATUS bit 2, FLOOR_HIT, read to clear, and raises the ID
+to version 3 (0x4550493A), as the *Asansol-EPI interface*, Release 2.1,
+specifies. It is made as a change of metal alone on release 2.0's routed
+database, so that a chip built on release 2.0's base layers takes it with
+new masks from mcon to met3. The main branch keeps release 2.0's RTL, model,
+bench, four-state bench and flow as they are, and make still rebuilds
+release 2.0's database with the DEF and GDS of signoff-7. The RTL, model,
+bench and four-state changes are patches in ``eco/`` that make applies to a
+copy under ``build/eco2/src``, and the change has its own sign-off
+configuration, ``signoff/asansol_epi_eco2.toml``.
+
+The patch
+~~~~~~~~~
+
+Three registers carry a hit from the output register to the host:
+
+==========================  =======  ========================================================
+register                    clock    next state
+==========================  =======  ========================================================
+``floor_hit``               clk      0 in core reset, else 1 when a zeroed word enters the
+                                     output register (``word_zeroed``), else 0 at a status
+                                     load, else held
+``status_bus_floor_hit``    clk      ``floor_hit`` at a status load, else held; no reset
+``copy_floor_hit``          reg_clk  0 in register reset, else 1 when the register side takes
+                                     a bus whose bit is 1, else 0 when a STATUS read is
+                                     acknowledged, else held
+==========================  =======  ========================================================
+
+``word_zeroed`` is ``out_load && word_below`` of the select, the cycle in
+which the output register takes a word that the floor zeroes. A hit in the
+cycle of a status load sets ``floor_hit`` again after the load has taken the
+old value, and a bus taken in the cycle of a STATUS read sets
+``copy_floor_hit`` after the read has returned the old value, so no hit is
+lost between a hand-over and a clear. The bus bit has no reset, like the
+rest of the held status bus, so that a core reset between a status load and
+the register side's take cannot leave a copy that mixes two loads. The
+spare flop (sdfxtp_1) has no reset pin, so the other two bits clear
+synchronously from their domain's synchronized reset. The reset
+synchronizers hold that reset low for two edges after the pin rises, and
+both clocks run during reset, so the clear always lands.
+
+STATUS bit 2 reads ``copy_floor_hit``, and bit 4 of the ID word becomes 1.
+Both are read data terms ORed into ``reg_rdata``, whose other terms are
+unchanged.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group holds two nand2_1, two nor2_1, two inv_2, a buf_2, an a22o_1, a
+mux2_1 and an sdfxtp_1 on a conb_1 tie. The three bits map as follows, with
+every spare input that the function does not use left on its tie:
+
+* ``floor_hit``: a22o (out_load & word_below | hit & !status_load), mux2
+  with its A0 on the tie as the synchronous clear (reset ? next : 0), and the
+  flop.
+* ``status_bus_floor_hit``: mux2 (status_load ? hit : bus) and the flop.
+* ``copy_floor_hit``: nor2 (read_access & word == STATUS, from the inverted
+  terms), an inverter for its complement, a22o (take & bus | copy &
+  !status_read), the mux2 clear and the flop.
+* STATUS bit 2: a nand2 (status_read & copy, inverted) and an a22o used as
+  an AND gate on one input of the NAND gate that drives ``reg_rdata[2]``,
+  since NAND(a, b, c & !t) = NAND(a, b, c) | t.
+* ID bit 4: a mux2 used as an AND gate with the inverted ID read on one
+  input of the NAND gate that drives ``reg_rdata[4]``.
+
+The NAND gates' output nets run on met4, so the new terms enter at one of
+their inputs, chosen as the one whose driver lies nearest a free cell of
+the kind needed. No logic tool computes such a patch, and the synthesized
+names of release 2.0 are not the patched synthesis's. So the ECO stage
+finds the tapped signals by function: ``eco/find_nets.py`` simulates release
+2.0's routed netlist and the patched synthesis on the same 32,768 random
+register and port states and lists every net whose values equal the wanted
+signal (status load, status take, read access, word == STATUS, ID read,
+out_load, and word_below wherever out_load is 1), with its polarity. The
+stage then takes, for each signal, the nearest net of the wanted polarity
+that has no wire on met4, or one of the other polarity through a spare
+inverter. The equivalence checks of sign-off prove the result.
+
+Clock leaves and groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A new flop's clock pin joins an ungated leaf of its clock. Leaf buffers
+cannot be resized in metal, so the stage takes the leaves in order of their
+distance from the logic that the flop serves (the output register for
+``floor_hit``, the status bus for its bus bit, ``reg_rdata[2]`` for the copy)
+and keeps the first whose routed load at ss, plus the flop's clock pin
+(1.66 fF) and the spur at 0.215 fF/um to the nearest free flop, stays within
+the clock plan's drive limit for the leaf's size (clkbuf_4 28 fF, clkbuf_8
+50 fF, clkbuf_16 83 fF). The group is then the one nearest that leaf, and
+the data nets cover any further distance. Leaves with wire on met4 are
+passed over. The stage prints each leaf's load before and after:
+
+======================  ==========  ===============  ==================  ============  =======
+flop                    group       leaf             before (routed)     after         limit
+======================  ==========  ===============  ==================  ============  =======
+``floor_hit``           spare_24_8  clk, clkbuf_8    37.6 fF             44.7 fF       50 fF
+``status_bus_...``      spare_14_16 clk, clkbuf_16   54.7 fF             64.2 fF       83 fF
+``copy_floor_hit``      spare_14_18 reg_clk, clkbuf_8 41.7 fF            47.7 fF       50 fF
+======================  ==========  ===============  ==================  ============  =======
+
+Three nearer clk leaves were passed over for ``floor_hit`` (their loads with
+the spur would be 44 to 66 fF on clkbuf_4 and clkbuf_8), and two reg_clk
+leaves for the copy. The figures are those of the flow's extraction of the
+ECO's layout; the sign-off clock checks judge the result.
+
+Long nets and repeaters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``floor_hit`` sits by the output register at the east edge, and the status
+bus in the register file at the north edge, about 1.6 mm apart. Two nets
+cross that distance: the status load to the hit bit's clear term, and the
+hit bit to the bus bit. Both start early in the cycle (at a flop), so the
+hit bit is placed by the late signals, word_below and out_load. A spare
+cell (of the smallest drive) or a tapped driver farther than 100 um or 60 um
+from its loads goes through a buffer first, and a long net then goes
+through the buffer, or else a pair of inverters, of the groups nearest the
+points that split it into steps of at most 300 um, so that a buf_2 drives
+about 65 fF of met2 and met3 with its slew inside 0.75 ns at ss. The status
+load takes the inverted node inside the inverter pair that buffers its tap
+for the bus bit. In all the change uses 34 spare cells in 13 groups, which
+``eco/used_spares.txt`` lists: 3 flops, 3 a22o, 4 mux2, 1 nor2, 1 nand2, 9
+inverters and 13 buffers.
+
+Routes and masks
+~~~~~~~~~~~~~~~~
+
+The stage cuts every replaced connection at its pin and destroys the wires
+of every net whose pins changed (new nets, tapped nets, tie nets of the used
+groups, the three leaves), and no net with wire on met4 is among them. A
+routing session then reads the joined layout from its DEF, makes every
+other net a special net whose shapes are its wires, vias and patches, so
+that the router can neither move nor reroute it, and routes the changed
+nets on met1 to met3, with antennas cured by metal alone. The routes go back
+into the joined DEF, and the final stage reads that, checks routing and
+antennas, extracts and writes the views.
+
+So the masks from via3 up and the base layers keep release 2.0's drawing,
+and mcon, met1, via, met2, via2 and met3 change. ``make eco-mask-diff``
+compares the two GDS files layer by layer and fails if a held layer or a
+cell differs. If the routes held to met3 had failed three times, the change
+would have used met4, with the record saying why; they did not.
+
+Checks
+~~~~~~
+
+* Sign-off of ``asansol_epi_eco2``: every limit of release 2.0, release
+  1.1's goals (setup at least +0.25 ns, power at most 189 mW, clock power at
+  most 30 mW), and the ECO's own goals of no cell added, removed, moved or
+  resized. Its [frozen] table holds base layers, pins, pin order and outline
+  against release 2.0's final DEF, with met4, via3, met5 and via4 as
+  unchanged layers. Equivalence compares the ECO's netlist with the patched
+  synthesis and with the patched RTL.
+* The new flops' output nets take the patched RTL's register names, so the
+  bus bit falls under the status bus's qualified crossing, and the crossings
+  check runs with the constraints read again after the clock pins are joined.
+* The floorplan check, given the list of used spares, holds the layout to
+  it and still fails on a used spare that is not listed. The used flops stay
+  off the scan chains, and the scan shift through all eight chains and the
+  four-state runs of the patched RTL and the ECO's routed netlist run on the
+  changed layout.
+* The patched bench adds FLOOR_HIT runs written from the interface by an
+  engineer other than the patch's author, and the mutants run on the
+  patched RTL.
+* The local skew, open at 0.403 ns, is measured again with the new spurs.
+
+Builds
+~~~~~~
+
+``make`` builds release 2.0, and ``make eco-final`` then the ECO from its
+final database. ``make signoff`` runs both sign-offs and the own checks of
+both layouts, and ``make handoff`` collects release 2.1's views. Releases
+are named by commit in the README.
