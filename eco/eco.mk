@@ -151,10 +151,17 @@ eco-views: $(ECO_FLOW_DIR)/finish.odb
 eco-own-checks: $(ECO_FLOW_DIR)/finish.odb
 	$(ECO_MAKE) own-checks CLOCK_DIR=$(ECO_DIR)/clock/flow
 
-# Clock checks on the parasitics of the ECO's sign-off run
+# Clock checks on the parasitics of the ECO's sign-off run. The local skew at ss, which stays open
+# at release 2.0's 0.403 ns against the 0.40 ns target, must not grow with the new spurs.
+ECO_SKEW_CEILING := 0.403
 eco-clock-checks:
 	$(ECO_MAKE) check-clock-slew clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(ECO_NAME) \
 	  CLOCK_DIR=$(ECO_DIR)/clock/signoff
+	@skew=$$(sed -n 's/^Clock report ss clk:.* local skew \([0-9.]*\) ns.*/\1/p' $(ECO_DIR)/clock/signoff/clock_report.txt); \
+	if [ -z "$$skew" ]; then echo "eco-clock-checks: no local skew of clk at ss in the clock report"; exit 1; fi; \
+	if awk "BEGIN { exit !($$skew > $(ECO_SKEW_CEILING)) }"; then \
+	  echo "FAIL local skew of clk at ss: $$skew ns, over release 2.0's $(ECO_SKEW_CEILING) ns"; exit 1; \
+	else echo "PASS local skew of clk at ss: $$skew ns, release 2.0's $(ECO_SKEW_CEILING) ns or less"; fi
 
 # The spare cells that the ECO stage used must be the committed list, which the floorplan check
 # then holds the layout to, with release 2.0's floorplan and the ECO's routed layout as the placement.

@@ -285,12 +285,25 @@ proc buffer {group net name} {
   note "    [$net getName] buffered by [$first getName] and [$second getName]"
   return [output_net $second Y $name]
 }
+# Distance of a point from the straight line between two others, which the steps keep near
+proc off_line {point from to} {
+  lassign $point x y
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  if {$length == 0} {
+    return [expr {hypot($x - $x0, $y - $y0)}]
+  }
+  return [expr {abs(($x1 - $x0) * ($y0 - $y) - ($x0 - $x) * ($y1 - $y0)) / $length}]
+}
+proc repeater_free {group} {
+  return [expr {![dict exists $::used "${group}_buf"]
+    || (![dict exists $::used "${group}_inv0"] && ![dict exists $::used "${group}_inv1"])}]
+}
 proc nearest_repeater {point {prefer ""}} {
   set best ""
   dict for {group where} $::group_points {
-    set buffer_free [expr {![dict exists $::used "${group}_buf"]}]
-    set pair_free [expr {![dict exists $::used "${group}_inv0"] && ![dict exists $::used "${group}_inv1"]}]
-    if {!$buffer_free && !$pair_free} {
+    if {![repeater_free $group]} {
       continue
     }
     set gap [expr {[distance $where $point] - ($group eq $prefer ? 1 : 0)}]
@@ -449,8 +462,9 @@ proc output_net {inst pin name} {
 
 # Repeaters
 # A long net starts at the buffer nearest its source's group, since spare logic cells and flops
-# drive weakly, and then goes through the buffers of the groups nearest the points that split the rest
-# into equal steps, so that no step exceeds repeater_step_um.
+# drive weakly. From there each step goes to a free repeater within repeater_step_um (Manhattan)
+# that brings the net nearer its end, the one nearest the end and the straight line to it, until
+# the end is within that reach.
 proc repeat_net {net name source_group to} {
   set from [group_point $source_group]
   if {[distance $from $to] <= $::weak_reach_um * $::dbu} {
@@ -464,18 +478,31 @@ proc repeat_net {net name source_group to} {
     set last_group [nearest_repeater $from $source_group]
     set source [buffer $last_group $source "${name}_[incr step]"]
   }
-  set count [expr {int(ceil([distance $from $to] / double($::dbu) / $::repeater_step_um))}]
-  for {set index 1} {$index < $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
-    set point [list [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
-      [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
-    set group [nearest_repeater $point]
-    if {$group eq $last_group} {
-      continue
+  set here [group_point $last_group]
+  set step_reach [expr {$::repeater_step_um * $::dbu}]
+  while {[distance $here $to] > $step_reach} {
+    # Where the groups leave a gap wider than a step, the step is as short as the gap allows
+    set best ""
+    set reach $step_reach
+    while {$best eq ""} {
+      dict for {group where} $::group_points {
+        if {$group eq $last_group || [distance $where $here] > $reach || ![repeater_free $group]
+            || [distance $where $to] >= [distance $here $to]} {
+          continue
+        }
+        set score [expr {[distance $where $to] + 2.0 * [off_line $where $from $to]}]
+        if {$best eq "" || $score < [lindex $best 1]} {
+          set best [list $group $score]
+        }
+      }
+      set reach [expr {$reach + 10 * $::dbu}]
     }
-    set last_group $group
-    set source [buffer $group $source "${name}_[incr step]"]
-    note [format "  repeater in %s at %.1f %.1f um" $group {*}[point_um {*}[group_point $group]]]
+    set last_group [lindex $best 0]
+    set previous $here
+    set here [group_point $last_group]
+    set source [buffer $last_group $source "${name}_[incr step]"]
+    note [format "  repeater in %s at %.1f %.1f um, %.0f um on" $last_group {*}[point_um {*}$here] \
+      [expr {[distance $here $previous] / double($::dbu)}]]
   }
   return $source
 }

@@ -10,6 +10,8 @@ spare_14_18_mux
 spare_14_18_nand0
 spare_14_18_nor0
 spare_16_14_buf
+spare_16_14_inv0
+spare_16_14_inv1
 spare_16_16_andor
 spare_16_16_buf
 spare_16_16_inv0
@@ -19,13 +21,22 @@ spare_16_18_buf
 spare_16_18_inv0
 spare_16_18_inv1
 spare_17_13_buf
+spare_17_13_inv0
+spare_17_13_inv1
 spare_19_13_buf
+spare_19_13_inv0
+spare_19_13_inv1
 spare_20_10_buf
 spare_20_12_buf
+spare_20_12_inv0
+spare_20_12_inv1
 spare_22_10_buf
 spare_22_10_inv0
 spare_22_10_inv1
 spare_22_12_buf
+spare_22_8_buf
+spare_22_8_inv0
+spare_22_8_inv1
 spare_24_10_buf
 spare_24_10_inv0
 spare_24_8_andor
