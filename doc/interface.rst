@@ -436,56 +436,74 @@ so the next STATUS read reports it.
 
 A STATUS read reports a hit exactly when the register side has taken the
 first status bus loaded after the hit's edge before the read's acknowledge
-edge (the reg_clk edge that raises ``reg_ack``). In clock cycles, counted as
-the handshake runs:
+edge (the reg_clk edge that raises ``reg_ack``). At the nominal clocks three
+clk cycles, with the flop and wire delays of a handshake leg (about 2.5 ns),
+fit inside one reg_clk cycle, and the handshake runs on a fixed pattern:
 
-* The first load after the hit comes at the earliest one clk cycle after it,
-  and at the latest one whole handshake after it, which is 6 reg_clk cycles
-  and 6 clk cycles (a hit just after a load).
-* The register side takes that bus in the third reg_clk edge after the load
-  at the latest, and after the second at the earliest.
-* The first read that can report it is acknowledged on the next reg_clk edge
-  after the take.
+* The register side takes a bus on the second reg_clk edge after the first
+  edge that samples its request, so 2 to 3 reg_clk cycles after the load.
+* The next take comes exactly 6 reg_clk cycles (240 ns) later, and a load
+  comes 2 to 3 clk cycles after the core sees the acknowledge fall, so loads
+  come 224.2 to 276.4 ns apart.
 
-So a STATUS read whose acknowledge edge comes 1 clk cycle plus 3 reg_clk
-cycles after the hit or earlier (132.1 ns at 82.5 MHz and 25 MHz) never
-reports it, and every STATUS read whose acknowledge edge comes more than 9
-reg_clk cycles plus 6 clk cycles after the hit (432.7 ns) reports it, unless
-an earlier read has. These figures count each of the five synchronizer
-samplings on the way (request, acknowledge, request low, acknowledge low,
-next request) as at most one cycle of the sampling clock. A level that
-changes inside a first stage's setup and hold window can be taken one edge
-later, and the bound then grows by that flop's window, well under 1 ns for
-the five together. The handshake takes 208.5 to 312.7 ns, so the copy that
-carries a hit is renewed at that rate.
+From this the bounds follow:
+
+* The first load after a hit comes one clk cycle after it at the earliest,
+  and its take more than 2 reg_clk cycles after that load. So a STATUS read
+  whose acknowledge edge comes 1 clk cycle plus 3 reg_clk cycles after the
+  hit or earlier (132.1 ns) never reports it.
+* A hit on the edge of a load goes with the next load, whose take comes 8
+  reg_clk cycles after the first edge that sampled the earlier request, at
+  most 9 reg_clk cycles (360 ns) after the hit. So every STATUS read whose
+  acknowledge edge comes more than 360 ns after the hit reports it, unless an
+  earlier read has, and the first read that can report it is acknowledged at
+  most 10 reg_clk cycles (400 ns) after the hit.
+
+These figures take every synchronizer to sample a new level on the first
+edge of its clock after the level changes. A level that changes inside a
+first stage's setup and hold window can be taken one edge later, and each
+such sampling can add one reg_clk cycle to the latest bound.
 
 Resets
 ~~~~~~
 
 A core reset (``rst_n``) clears the core's hit bit on the first clk edge
 inside the reset (the edge after the one on which the core enters reset), and
-it stays clear to the end of the reset, so hits that have
-not been loaded into the status bus are dropped, as the words still in the
-engine are. The status bus keeps its value through a core reset, so the
-register side never takes a copy that mixes two loads. A bus whose request
-the register side had seen before the core dropped the request is taken and
-reported as usual. Otherwise that bus is not taken and its hits are dropped
-with it. After the reset the core waits for the register side's acknowledge
-to be low, loads its status (with FLOOR_HIT 0 unless a word has been zeroed
-since) and the transfers go on.
+it stays clear to the end of the reset, so hits that have not been loaded
+into the status bus are dropped, as the words still in the engine are. The
+status bus keeps its value through a core reset.
+
+For the transfers to stay whole across a core reset, ``rst_n`` must stay low
+for at least 160 ns (four reg_clk cycles). Then a bus whose request the
+register side had sampled before the core dropped the request is taken whole
+before the core loads again, and its hits are reported. A bus whose request
+it had not sampled is not taken, and its hits are dropped with it. After the
+reset the core waits for the register side's acknowledge to be low, loads
+its status (with FLOOR_HIT 0 unless a word has been zeroed since) and the
+transfers go on.
+
+A shorter core reset can end before the register side has taken a bus whose
+request it had sampled. The core then loads a new bus, and the pending take
+copies that bus instead, so the hits of the earlier bus are dropped. When the
+new load falls within a flop's setup window of the take, that one copy can
+also mix old and new values of every copied field (ORDER_ERROR, the APPLIED
+registers, COUNTS and FLOOR_HIT). Release 2.0 behaves the same way. The
+handshake is whole again within two transfers.
 
 A register reset (``reg_rst_n``) clears the register side's FLOOR_HIT bit on
 the first reg_clk edge inside the reset, and it stays clear to the end of the
-reset, so hits that it holds and that no read has reported are dropped, as is
-a bus taken on the edge on which the register side enters reset. These two
-bits clear on a clock edge, so both clocks must run during a reset, as for
-the rest of the block.
+reset, so hits that it holds and that no read has reported are dropped. These
+two bits clear on a clock edge, so both clocks must run during a reset, as
+for the rest of the block.
+
 Hits still in the core's bit, or in a bus that the register side has not
-taken yet, are reported after the reset. The core does not see a register
-reset. Its request is then either still waiting to be taken, and the
-register side takes it after the reset, or it has been taken and
-acknowledged, and the core drops it within 3 clk cycles of the acknowledge,
-which is less than one reg_clk cycle, so a bus is never taken twice.
+taken yet, are reported after the reset. A bus that the register side took
+on the edge on which it enters reset is dropped or reported once: the reset
+clears that take's acknowledge at once, so the core may not see it, keep its
+request up and have the same bus taken again after the reset. A bus taken
+and acknowledged before the reset is not taken again, since the core drops
+its request within 3 clk cycles of the acknowledge, less than one reg_clk
+cycle. In no case is a hit reported twice.
 
 Where a hit meets other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,10 +531,15 @@ floor set to 0 after hits                       no new hits; FLOOR_HIT reports t
 hit up to the edge on which the core enters     dropped if it was not loaded into the bus;
 reset                                           a loaded bus is reported if the register
                                                 side takes it, else dropped
-core reset while a bus is waiting to be taken   the bus keeps its value; taken whole, or not
-                                                at all
+core reset of at least 160 ns while a bus is    the bus keeps its value; taken whole, or not
+waiting to be taken                             at all
+core reset shorter than 160 ns while a bus is   the take may copy the bus loaded after the
+waiting to be taken                             reset: the earlier bus's hits are dropped,
+                                                and that one copy may mix two loads
 hit held by the register side when it enters    dropped
 reset
+bus taken on the edge on which the register     dropped, or taken again after the reset and
+side enters reset                               reported once
 hit in the core or in a bus not yet taken when  reported after the reset
 the register side enters reset
 first STATUS read after a core reset ends       FLOOR_HIT reports the hits that the register

@@ -1146,8 +1146,8 @@ every spare input that the function does not use left on its tie:
   input of the NAND gate that drives ``reg_rdata[4]``.
 
 The NAND gates' output nets run on met4, so the new terms enter at one of
-their inputs, chosen as the one whose driver lies nearest a free cell of
-the kind needed. No logic tool computes such a patch, and the synthesized
+their inputs, chosen among the inputs whose nets have no wire on met4 as the
+one whose driver lies nearest a free cell of the kind needed. No logic tool computes such a patch, and the synthesized
 names of release 2.0 are not the patched synthesis's. So the ECO stage
 finds the tapped signals by function: ``eco/find_nets.py`` simulates release
 2.0's routed netlist and the patched synthesis on the same 32,768 random
@@ -1194,14 +1194,17 @@ cross that distance: the status load to the hit bit's clear term, and the
 hit bit to the bus bit. Both start early in the cycle (at a flop), so the
 hit bit is placed by the late signals, word_below and out_load. A spare
 cell (of the smallest drive) or a tapped driver farther than 100 um or 60 um
-from its loads goes through a buffer first, and a long net then goes
-through the buffer, or else a pair of inverters, of the groups nearest the
-points that split it into steps of at most 300 um, so that a buf_2 drives
-about 65 fF of met2 and met3 with its slew inside 0.75 ns at ss. The status
-load takes the inverted node inside the inverter pair that buffers its tap
-for the bus bit. In all the change uses 34 spare cells in 13 groups, which
-``eco/used_spares.txt`` lists: 3 flops, 3 a22o, 4 mux2, 1 nor2, 1 nand2, 9
-inverters and 13 buffers.
+from its loads goes through a buffer first. A long net then steps from group
+to group, each step to a free buffer, or else a pair of inverters, within
+300 um (Manhattan) that brings it nearer its end and keeps near the straight
+line, so that a buf_2 drives at most about 65 fF of met2 and met3 with its
+slew inside 0.75 ns at ss. On the 190 um grid the steps come out at 189 to
+239 um between group centres, one group a step, and where the groups leave a
+wider gap the step is as short as the gap allows. The status load takes the
+inverted node inside the inverter pair that buffers its tap for the bus bit.
+In all the change uses 45 spare cells in 14 groups, which
+``eco/used_spares.txt`` lists: 3 flops, 3 a22o, 4 mux2, 1 nor2, 1 nand2, 19
+inverters and 14 buffers. The sign-off slew check at ss covers every stage.
 
 Routes and masks
 ~~~~~~~~~~~~~~~~
@@ -1243,7 +1246,9 @@ Checks
 * The patched bench adds FLOOR_HIT runs written from the interface by an
   engineer other than the patch's author, and the mutants run on the
   patched RTL.
-* The local skew, open at 0.403 ns, is measured again with the new spurs.
+* The local skew, open at 0.403 ns, is measured again with the new spurs on
+  the ECO's sign-off parasitics, and ``make eco-clock-checks`` fails if it
+  exceeds release 2.0's 0.403 ns.
 
 Builds
 ~~~~~~
