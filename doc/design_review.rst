@@ -513,3 +513,128 @@ A-9 to A-19.
      - One flop a group does not cover a change of release 1.2's size.
      - The plan states the size of change that the spares cover.
      - none
+
+Release 2.1 review
+------------------
+
+The release 2.1 section of the specification was reviewed twice by reviewers
+who had no part in it. The first review worked the planned change through
+ordinary operation, resets and crossings, and the spare-cell, clock and
+timing budgets before the patch was written, which gave B-1 to B-5, whose
+fixes went into the plan. The plan's release 2.1 section and the interface's
+were then reviewed from the requirements and the specification alone, which
+gave B-6 to B-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - B-1
+     - high
+     - FLOOR_HIT as a sticky bit cleared by CLEAR_ERROR: the host reads
+       STATUS, writes CLEAR_ERROR, and a word zeroed in the 0.2 us before
+       the clear reaches the core is cleared with the old hit and never
+       reported. The shared clear also wipes an unread ORDER_ERROR.
+     - Read to clear: the core's bit hands each hit to the bus at the status
+       load (a new hit wins), the bus bit is a hold register, and the
+       register side's bit ORs in each taken bus bit and clears on the
+       acknowledge of the STATUS read that returns it (a taken bit wins).
+       CLEAR_ERROR is untouched.
+     - ECO bench ``floor_zero`` (a floor zeroing about one word in ten, about
+       530 STATUS reads at random reg_clk gaps) and the check of every run
+       that each hit is reported by exactly one read
+   * - B-2
+     - medium
+     - The nearest ungated leaf, whatever its load: a 100 um spur and a flop
+       add about 20 fF, 70% of a clkbuf_4 leaf's load, and no leaf can be
+       resized in metal.
+     - The leaf is chosen first, by its routed load plus the spur against the
+       clock plan's limit for its size, and the group nearest it is used.
+     - ECO stage's leaf report (44.7, 63.2, 47.7 fF against 50, 83, 50 fF);
+       check-clock-slew, sign-off's clocks and the local-skew ceiling on the
+       ECO's layout
+   * - B-3
+     - medium
+     - A bus bit with a synchronous clear: a core reset 30 ns after a status
+       load clears it while the register side is about to take the bus, so
+       the copy reads ORDER_ERROR 1 and FLOOR_HIT 0.
+     - The bus bit is a hold register with no reset, as the other bus bits.
+     - ECO bench ``floor_resets`` (a core reset at 30 consecutive clk offsets
+       after ORDER_ERROR is set with every word zeroed); four-state run of
+       the ECO's routed netlist
+   * - B-4
+     - low
+     - The plan's bound of 0.3 us from a hit to its report was too short,
+       and "with a floor of 0 the bit reads 0" fails for a hit under an
+       earlier floor and after a register reset alone.
+     - The interface gives the exact bounds; the floor-0 statement is gone.
+     - ECO bench ``floor_values`` (a zeroed word moved by one clk over 30
+       cycles, reported by exactly one read) and ``floor_zero`` (floor 100,
+       then 0, read until the bit stays 0)
+   * - B-5
+     - low
+     - The new clk to reg_clk pair starts at a spare flop, which the status
+       bus's crossing pattern does not match.
+     - The new flops' output nets take the patched RTL's register names, and
+       the crossing constraints are read again after the clocks are joined.
+     - Sign-off's crossings on the ECO's layout: 59 status-bus crossings under
+       the qualified entry, none unlisted
+   * - B-6
+     - high
+     - A core reset of one clk cycle while the register side has sampled a
+       request: the core leaves reset, sees the acknowledge low and loads a
+       new bus 48 ns later, and the pending take at 85 ns copies that bus, so
+       the earlier bus's hits are lost; with a load 1 ns before the take
+       that copy can mix two loads. Release 2.0's status copy has the same
+       hazard.
+     - No cell of metal can hold the first load after a core reset, so the
+       interface requires rst_n low for at least 160 ns for whole transfers
+       and states what a shorter reset does. Holding the first status load
+       until the acknowledge has been low for long enough is left to the
+       next RTL release.
+     - ECO bench: core resets of 1 to 13 clk cycles and of 160 ns across a
+       handshake period (no hit reported twice, hits after the recovery
+       reported once)
+   * - B-7
+     - medium
+     - A register reset entering on the edge of a take: the reset clears the
+       acknowledge at once, the core may not see it and keeps its request,
+       and the same bus is taken again after the reset. The interface said
+       that bus was dropped and that no bus is taken twice.
+     - The interface says the bus is dropped or reported once, and that no
+       hit is reported twice.
+     - ECO bench: reg_rst_n alone swept over the phases of a handshake
+   * - B-8
+     - low
+     - The latest bound (9 reg_clk + 6 clk cycles, handshake 208.5 to 312.7
+       ns) did not follow from the handshake at the nominal clocks, where
+       three clk cycles fit inside one reg_clk cycle.
+     - The interface gives the fixed pattern (takes every 240 ns, loads
+       224.2 to 276.4 ns apart) and the exact bounds: no report within
+       132.1 ns, a report by every read after 360 ns.
+     - ECO bench's check of every run with the 360 ns bound
+   * - B-9
+     - low
+     - Repeaters at the groups nearest equal split points can leave routed
+       stages of 380 to 620 um on the 190 um grid.
+     - Each step goes to a free repeater within 300 um that brings the net
+       nearer its end.
+     - ECO stage's repeater report (189 to 239 um between groups); sign-off's
+       slew check at ss
+   * - B-10
+     - low
+     - The local skew is measured again but has no bar, so it could grow
+       with every listed check passing.
+     - ``make eco-clock-checks`` fails above release 2.0's 0.403 ns.
+     - ``make eco-clock-checks`` on the ECO's sign-off parasitics
+   * - B-11
+     - low
+     - The rule for the NAND input did not leave out nets with met4 wire,
+       which would then be cut and routed again.
+     - Only inputs whose nets have no wire on met4 are taken.
+     - ECO stage's report; sign-off's frozen layers; ``make eco-mask-diff``

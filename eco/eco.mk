@@ -204,3 +204,12 @@ eco-mask-diff: $(ECO_FLOW_DIR)/final.gds $(GDS_FILE)
 
 # The hand-off set is release 2.1's, in its own folder
 handoff: eco-handoff
+
+# Picture of the change for the integration notes: the wiring that differs from release 2.0 and
+# the spare cells used
+CHANGE_PICTURE_FILE := doc/layout_change.png
+.PHONY: eco-change-picture
+eco-change-picture: $(ECO_FLOW_DIR)/final.gds $(GDS_FILE) $(ECO_FLOW_DIR)/final.def
+	BASE_GDS=$(GDS_FILE) CHANGED_GDS=$(ECO_FLOW_DIR)/final.gds CHANGED_DEF=$(ECO_FLOW_DIR)/final.def \
+	  USED_SPARES=eco/used_spares.txt PICTURE_PNG=$(CHANGE_PICTURE_FILE) python3 scripts/picture_change.py
+	@test -s $(CHANGE_PICTURE_FILE)
