@@ -590,16 +590,18 @@ gave B-6 to B-11.
        request: the core leaves reset, sees the acknowledge low and loads a
        new bus 48 ns later, and the pending take at 85 ns copies that bus, so
        the earlier bus's hits are lost; with a load 1 ns before the take
-       that copy can mix two loads. Release 2.0's status copy has the same
-       hazard.
+       that copy can mix two loads, and the takes can stay that close to
+       their loads. Release 2.0's status copy has the same fault.
      - No cell of metal can hold the first load after a core reset, so the
-       interface requires rst_n low for at least 160 ns for whole transfers
-       and states what a shorter reset does. Holding the first status load
-       until the acknowledge has been low for long enough is left to the
-       next RTL release.
-     - ECO bench: core resets of 1 to 13 clk cycles and of 160 ns across a
-       handshake period (no hit reported twice, hits after the recovery
-       reported once)
+       interface requires rst_n low for at least 160 ns and states what a
+       shorter reset does. The bench then showed that a reset of one to three
+       clk cycles at one point of the handshake leaves it out of its pattern
+       until a long reset, every later bus taken less than two reg_clk cycles
+       after its load. A status sender that holds its first load after a core
+       reset until the handshake is idle is left to the next RTL release.
+     - ECO bench ``floor_resets`` (core resets of 1 to 13 clk cycles and of
+       160 ns across a handshake period): fails on the short resets, a
+       listed miss in ``signoff/pending``
    * - B-7
      - medium
      - A register reset entering on the edge of a take: the reset clears the

@@ -484,11 +484,16 @@ transfers go on.
 
 A shorter core reset can end before the register side has taken a bus whose
 request it had sampled. The core then loads a new bus, and the pending take
-copies that bus instead, so the hits of the earlier bus are dropped. When the
-new load falls within a flop's setup window of the take, that one copy can
-also mix old and new values of every copied field (ORDER_ERROR, the APPLIED
-registers, COUNTS and FLOOR_HIT). Release 2.0 behaves the same way. The
-handshake is whole again within two transfers.
+copies that bus instead, so the hits of the earlier bus are dropped. Worse,
+a core reset of one to three clk cycles that ends at one point of the
+handshake leaves the handshake out of its pattern until the next core reset
+of at least 160 ns: from then on the register side takes every bus less than
+two reg_clk cycles after its load, so a hit can be reported as early as
+34 ns after it, and in silicon every copy is taken inside a flop's setup
+window and can mix old and new values of every copied field (ORDER_ERROR,
+the APPLIED registers, COUNTS and FLOOR_HIT). Release 2.0 has the same
+fault. It needs a change of the status sender in the RTL, which no change in
+metal can make, so until then a core reset must last at least 160 ns.
 
 A register reset (``reg_rst_n``) clears the register side's FLOOR_HIT bit on
 the first reg_clk edge inside the reset, and it stays clear to the end of the
@@ -533,9 +538,11 @@ reset                                           a loaded bus is reported if the 
                                                 side takes it, else dropped
 core reset of at least 160 ns while a bus is    the bus keeps its value; taken whole, or not
 waiting to be taken                             at all
-core reset shorter than 160 ns while a bus is   the take may copy the bus loaded after the
-waiting to be taken                             reset: the earlier bus's hits are dropped,
-                                                and that one copy may mix two loads
+core reset shorter than 160 ns                  not allowed: the take may copy the bus
+                                                loaded after the reset, and the handshake can
+                                                stay out of its pattern until a core reset
+                                                of at least 160 ns, every copy then taken
+                                                inside a setup window
 hit held by the register side when it enters    dropped
 reset
 bus taken on the edge on which the register     dropped, or taken again after the reset and
