@@ -542,7 +542,7 @@ Release 1.2 zeroes output words whose confidence is below a floor set in
 TUNING[23:16], as the *Asansol-EPI interface*, Release 1.2, specifies. It is
 made as a functional ECO on the routed database of release 1.1, whose RTL,
 scripts and layout stay as they are. The ECO's patches and scripts are in the
-tree of tag ``v1.2``, and release 2.0 carries the floor in its RTL.
+tree of commit 0de9c58, and release 2.0 carries the floor in its RTL.
 
 New registers
 ~~~~~~~~~~~~~
@@ -694,8 +694,8 @@ the block a slot of at most 5.4 mm2. Its RTL carries release 1.2's function,
 so the confidence floor of TUNING[23:16] is now part of the RTL rather than
 an ECO patch, and the ID still reads version 2. The block also gains spare
 cells, so that a later fix can be made by a change of metal alone. Releases
-1.0 to 1.2 keep release 1's outline and build from their tags (``v1.0``,
-``v1.1``, ``v1.2``).
+1.0 to 1.2 keep release 1's outline and build from their commits (2b64702,
+fc7d3f8 and 0de9c58).
 
 One RTL change comes with the fold. In release 1.2 the ``out_valid``
 register also drove a gate of the floor logic and the output FIFO's

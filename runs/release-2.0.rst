@@ -92,7 +92,7 @@ Against release 1.2
 -------------------
 
 Release 1.2's figures are those of signoff-5 on eco-1. Its counts of hold
-buffers and repeaters were read from a rebuild of tag ``v1.2`` on this
+buffers and repeaters were read from a rebuild of commit 0de9c58 on this
 machine (``make eco-final``), whose final DEF had eco-1's digest
 (73fe51f2...). The counts are read from instance names (``hold*``,
 ``rebuffer*``, ``load_slew*``, ``wire*``).
@@ -176,7 +176,7 @@ handoff`` then collected 16 files and the manifest into ``build/handoff``.
 CI (``.ci/run``, which runs ``make ci``, on a clean clone with an empty HOME)
 passed on commit 9be3d04 in 356 seconds.
 
-Release 1.2 from its tag: ``make eco-final`` in a copy of tag ``v1.2`` on
+Release 1.2 from its commit: ``make eco-final`` in a copy of commit 0de9c58 on
 this machine rebuilt release 1.1 and the ECO to a final DEF with eco-1's
 digest (73fe51f2...). Its sign-off was not run again.
 
