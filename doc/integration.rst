@@ -8,11 +8,13 @@ supply enters on the north and south edges. Ports, registers and the
 behaviour at the ports are given in the *Asansol-EPI interface*, and the
 function, clocking and budgets in the *Asansol-EPI design plan*.
 
-The layout handed off is release 2.0, built by ``make`` from commit 27342a0.
-signoff-7 is its whole sign-off, which ended in SIGNOFF PASS, and every
-figure below comes from signoff-7 or from our own checks on its layout
-unless it names another run. Their records are in ``runs/`` (release-2.0,
-outline-trials, skew-trials). The pin map and the scan chain table are
+The layout handed off is release 2.1, release 2.0's layout with one change
+in metal alone (``make eco-final``). Its sign-off and the figures of the
+release 2.1 section below are recorded in the run record release-2.1. Every
+other figure below is release 2.0's, from signoff-7 or from our own checks on
+its layout unless it names another run, and holds for release 2.1 where the
+release 2.1 section does not give its own. The records are in ``runs/``
+(release-2.0, outline-trials, skew-trials, eco-2, release-2.1). The pin map and the scan chain table are
 generated from the layout by ``make pin-map`` and ``make scan-table``, which
 print the run in the table header. Figures that rest on the SRAM's
 typical-only timing view or on its slew tables are marked as estimates, and
@@ -61,12 +63,51 @@ The latest east output in the slow view is ``out_data[14]`` at 5.356 ns,
 inside the 6.26 ns that the east budget leaves to the block, and the worst
 output setup slack is that of ``in_ready``, +2.107 ns at ss.
 
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS bit 2, FLOOR_HIT, which reports whether the
+confidence floor has zeroed a word since the last STATUS read and which that
+read clears, and the ID reads 0x4550493A (version 3). The *Asansol-EPI
+interface*, Release 2.1, specifies it. A driver that polls STATUS for
+CONFIG_BUSY clears FLOOR_HIT with each read, so it must OR bit 2 of every
+STATUS value it reads into a flag of its own. Everything else at the ports
+is release 2.0's, apart from one new rule for the chip: ``rst_n`` must stay
+low for at least 160 ns (four reg_clk cycles) for the status copy and
+FLOOR_HIT to stay whole across a core reset. A shorter core reset can leave
+the status transfers out of their pattern until the next core reset of at
+least 160 ns, every copy then taken inside a flop's setup window, in release
+2.0 as well. Release 2.1 is not signed off for that reason: its bench run
+``floor_resets`` fails on such short resets and stays in as a listed miss
+(run record release-2.1).
+
+A chip built on release 2.0's base layers takes release 2.1 with new masks
+for mcon, met1, via, met2, via2 and met3 only. The cells, their places, the
+fill and taps, li1, and via3 to met5 (the power grid and the clock trunks)
+are release 2.0's, which ``make eco-mask-diff`` checks layer by layer on the
+two GDS files. The LEF abstract is the same file. The Liberty views change
+in the register port's setup times, which rise by up to 1.5 ns at ss (the
+latest is now 5.885 ns, against 5.296 ns), inside the 24 ns that the north
+budget leaves to the block. The new logic uses 45 spare cells in 14 of the
+140 groups, which ``eco/used_spares.txt`` lists and the spare map marks.
+
+.. image:: layout_change.png
+   :width: 640
+   :alt: wiring that release 2.1 changes (met1 blue, met2 red, met3 green)
+         and the spare cells it uses (orange)
+
+The picture shows the wiring that differs from release 2.0, met1 in blue,
+met2 in red and met3 in green, and the spare cells used, in orange. Two nets
+run between the output register at the east edge and the register file at
+the north edge, through buffers of the groups on the way.
+
 Hand-off set
 ------------
 
-``make handoff`` collects the set into ``build/handoff/`` from the view
-targets (``views``, ``trunk-report``), so it reruns nothing of the layout
-when the build is current:
+``make handoff`` collects release 2.1's set into ``build/eco2/handoff/``,
+and release 2.0's into ``build/handoff/``, from the view targets (``views``,
+``trunk-report``), so it reruns nothing of the layout when the build is
+current:
 
 ==================================  ================================================
 file                                content
@@ -392,7 +433,8 @@ for both.
 Spare cells
 -----------
 
-The block holds 140 groups of spare cells for changes in metal alone. They
+Release 2.0 placed 140 groups of spare cells for changes in metal alone,
+and release 2.1 uses 45 of the cells (below). They
 stand on a 190 um grid over the standard-cell rows, with 34 of the groups
 filling the edge channels and the gaps between the SRAMs, so that every row
 point lies within 141.2 um of a group and no group is more than 192.2 um
@@ -430,8 +472,18 @@ that leaf's slew and the skew that the spur adds. A spare flop stays off the
 scan chains. One flop a group serves a change of a few registers; a change
 of release 1.2's size (57 registers) would need groups from far away.
 
-The map shows the groups as crosses on the outline, from the placed layout
-(``spare_*`` instances in the DEF):
+Release 2.1 used the three flops, three AND-OR gates, four muxes, one NAND
+and one NOR, 19 inverters and 14 buffers, in 14 groups along the way from
+the output register to the register file, so 1,495 spare cells in 140
+groups (126 of them untouched) remain for later changes. Its change is the
+example of the method: each new flop's clock leaf was chosen by its routed
+load plus the spur against the clock plan's limit before the group, and the
+long nets step through spare buffers at most 300 um apart (*Asansol-EPI
+design plan*, Release 2.1).
+
+The map shows the groups on the outline, from release 2.1's routed layout (``spare_*``
+instances in the DEF), a cross for an untouched group and an ``o`` for one
+that release 2.1 uses:
 
 .. include:: spare_map.inc
 

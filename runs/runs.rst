@@ -433,3 +433,30 @@ name.
      - 0
      - 31,703 (sign-off count), 44,076 placed
      - 564,032 logic, 59.8% of the core with macros and taps
+   * - eco-2: trial a
+     - release 2.1's change, 25 spares, 53 nets on met1 to met3 (flow)
+     - +0.22 (flow)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - 0
+     - 25 spares used
+     - no cell added
+   * - eco-2: trial d
+     - repeater steps within 300 um, 45 spares, 73 nets (flow)
+     - +0.22 (flow)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - 0
+     - 45 spares used
+     - no cell added
+   * - release-2.1: signoff-8
+     - whole sign-off with --record of release 2.1 (4c2e1ca), SIGNOFF FAIL on coverage, bench, mutants and gatesim open, all four for floor_resets; 26 checks passed
+     - +0.414
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 31,953 (sign-off count), 44,076 placed
+     - 564,032 logic
