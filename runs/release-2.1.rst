@@ -73,6 +73,21 @@ that took ``floor_hit``'s flop. In shift, ``scan_mode`` takes ``rst_n`` past
 its synchronizer, and the hit bit's synchronous clear then times from the
 port (40% of the 40 ns shift period as input delay).
 
+make signoff from an empty build
+--------------------------------
+
+``make signoff`` in a clean clone of 4c2e1ca with an empty build folder and an
+empty HOME (62 min, exit 0) rebuilt release 2.0 to DEF b1f72cf7... and GDS
+edb9eff4... (signoff-7's) with ``SIGNOFF PASS asansol_epi: 29 passed``, then
+release 2.1 to DEF 15447620... and GDS 16891986... (signoff-8's) with::
+
+    SIGNOFF OPEN asansol_epi_eco2 (not signed off): 26 passed; open: bench,
+      coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
+
+and every own check of both layouts passed, among them the scan shift through
+the changed layout (8 chains, 9,554 flops, 0 errors), the floorplan check with
+the used spares (124 passed) and the mask comparison (17 passed).
+
 Own checks
 ----------
 
@@ -83,7 +98,7 @@ at ss and 0.1590 ns at ff (limit 0.40), register clock pins 0.1326 ns at tt
 mask comparison 17 passed (mcon, met1, via, met2, via2 and met3 differ), four-state
 runs of the patched RTL and the routed netlist PASS. On the flow's layout of
 the same digest: trunk report clean, met5 check clean, floorplan check 124
-passed, scan shift 8 chains, 9,554 flops, 0 errors.
+passed; the scan shift is that of the clean-clone run above.
 
 Not run: a sign-off with ``--release``, which the open items bar, and an
 equivalence proof of the routed netlist outside sign-off: the equivalence
