@@ -63,7 +63,17 @@ diff -ru a/rtl/epi_regs.sv b/rtl/epi_regs.sv
  
    // clk side
    logic        config_request_seen;
-@@ -102,6 +105,8 @@
+@@ -94,6 +97,9 @@
+ 
+   logic        status_request;
+   logic        status_acknowledge_seen;
++  logic        status_acknowledge_synced;
++  logic [3:0]  wait_count;
++  logic        wait_done;
+   logic        status_load;
+   logic        status_bus_order_error;
+   logic [9:0]  status_bus_frame_rows;
+@@ -102,6 +108,8 @@
    logic [7:0]  status_bus_confidence_floor;
    logic [15:0] status_bus_rows_done;
    logic [15:0] status_bus_sets_dropped;
@@ -72,7 +82,7 @@ diff -ru a/rtl/epi_regs.sv b/rtl/epi_regs.sv
  
    // Request decode
    assign word = reg_addr[7:2];
-@@ -110,6 +115,7 @@
+@@ -110,6 +118,7 @@
    assign write_tuning = access && reg_write && (word == WORD_TUNING);
    assign write_command = access && reg_write && (word == WORD_COMMAND);
    assign config_write = write_frame_rows || write_tuning || write_command;
@@ -80,7 +90,7 @@ diff -ru a/rtl/epi_regs.sv b/rtl/epi_regs.sv
  
    // Read data
    always_comb begin
-@@ -129,6 +135,7 @@
+@@ -129,6 +138,7 @@
        WORD_STATUS: begin
          read_data[0] = copy_order_error;
          read_data[1] = config_busy;
@@ -88,7 +98,39 @@ diff -ru a/rtl/epi_regs.sv b/rtl/epi_regs.sv
        end
        WORD_APPLIED_FRAME_ROWS: begin
          read_data[9:0] = copy_frame_rows;
-@@ -329,9 +336,25 @@
+@@ -308,9 +318,30 @@
+     .clk      (clk),
+     .rst_n    (rst_n),
+     .data_in  (status_acknowledge),
+-    .data_out (status_acknowledge_seen)
++    .data_out (status_acknowledge_synced)
+   );
+ 
++  // Wait after a core reset
++  // A core reset shorter than a reg_clk cycle can leave a request edge in flight on the register
++  // side, so after every core reset we hold the synchronized acknowledge at its reset value for 16
++  // clk cycles. By then the register side has seen the request low and its acknowledge has crossed
++  // back, and the sender starts a clean transfer. The counter loads zero synchronously because the
++  // spare flops of the metal change have no reset pin; epi_reset_sync holds rst_n low on at least
++  // one clk edge, so the load always lands. The low bits keep counting after the wait, so nothing
++  // runs back from the last bit to the first.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      wait_count <= '0;
++      wait_done <= 1'b0;
++    end else begin
++      wait_count <= wait_count + 4'd1;
++      if (wait_count == 4'd15)
++        wait_done <= 1'b1;
++    end
++  end
++
++  assign status_acknowledge_seen = status_acknowledge_synced || !wait_done;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n)
+       status_request <= 1'b0;
+@@ -329,9 +360,25 @@
        status_bus_confidence_floor <= applied_confidence_floor;
        status_bus_rows_done <= rows_done;
        status_bus_sets_dropped <= sets_dropped;
@@ -114,7 +156,7 @@ diff -ru a/rtl/epi_regs.sv b/rtl/epi_regs.sv
    // Status receiver
    epi_sync u_status_request_sync (
      .clk      (reg_clk),
-@@ -366,4 +389,13 @@
+@@ -366,4 +413,13 @@
      end
    end
  
