@@ -1,4 +1,4 @@
-# Release 2.1, a metal-only change on the routed database of release 2.0
+# Releases 2.1 and 2.2, metal-only changes on the routed database of release 2.0
 # The patches in eco/ apply to a copy of the RTL, model, bench and four-state bench under
 # build/eco2/src, which the ECO's design file names.
 
@@ -57,7 +57,7 @@ $(ECO_DIR)/stamps/synth.inputs: $(ECO_SRC)/patched $(GRADE_FILES) FORCE
 
 $(ECO_NETLIST): $(ECO_DIR)/stamps/synth.inputs
 	@mkdir -p $(ECO_SYNTH_DIR)
-	@echo "synthesis: $(TOP), release 2.1"
+	@echo "synthesis: $(TOP), release 2.2"
 	@if $(SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_RTL_FILES)" \
 	    $(SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1; then \
 	  grep -m1 ' cells$$' $(ECO_SYNTH_DIR)/cells.rpt; \
@@ -82,55 +82,87 @@ $(ECO_NETS): $(ECO_DIR)/stamps/nets.inputs
 	@grep -E '^[a-z_]+: ' $(ECO_DIR)/nets.log
 
 # Layout
-# The ECO reads release 2.0's final database and writes its own stages. The first joins the spare
-# cells, the second routes the changed nets with every other wire held, and the last reads the
-# joined result and writes the final database and views as release 2.0's last stage does.
+# Release 2.1's change reads release 2.0's final database and release 2.2's reads release 2.1's, so
+# release 2.2 is one metal change on release 2.0's base layers. Each change has three stages: the
+# first joins the spare cells, the second routes the changed nets with every other wire held, and
+# the last reads the joined result and writes the final database and views as release 2.0's last
+# stage does. Release 2.1's layout stays in its own folder as the start of release 2.2.
+HIT_FLOW_DIR := $(ECO_DIR)/hit
 ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_FLOW_ENV = $(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) BASE_FLOW_DIR=$(ECO_BASE_DIR) ECO_NETS=$(ECO_NETS) \
+HIT_FLOW_ENV = $(FLOW_ENV) FLOW_DIR=$(HIT_FLOW_DIR) BASE_FLOW_DIR=$(ECO_BASE_DIR) ECO_NETS=$(ECO_NETS) \
   ECO_HOOKS=$(ECO_HOOKS)
+ECO_FLOW_ENV = $(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) BASE_FLOW_DIR=$(HIT_FLOW_DIR) ECO_NETS= \
+  ECO_HOOKS=$(ECO_HOOKS)
+ECO_STAGE_FILES := eco/spares.tcl eco/settings.tcl $(ECO_HOOKS) $(FLOW_COMMON) flow/clock_plan.tcl
 
+.PHONY: eco-hit eco-connect eco-route eco-final
+
+# Release 2.1: FLOOR_HIT and ID version 3
+eco-hit: $(HIT_FLOW_DIR)/final.odb
+
+$(ECO_DIR)/stamps/hit_connect.inputs: $(ECO_BASE_DIR)/finish.odb $(ECO_NETS) FORCE
+	@scripts/stamp.sh $@ eco/floor_hit_connect.tcl $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.slow.spef \
+	  $(ECO_BASE_DIR)/final.fast.spef $(ECO_NETS) $(ECO_STAGE_FILES) "=$(LAYOUT_TOOL_VERSION)"
+
+$(HIT_FLOW_DIR)/eco_connect.odb: $(ECO_DIR)/stamps/hit_connect.inputs
+	@mkdir -p $(HIT_FLOW_DIR)/logs $(HIT_FLOW_DIR)/reports
+	@echo "layout: release 2.1 spare cells"
+	@if $(HIT_FLOW_ENV) $(LAYOUT) eco/floor_hit_connect.tcl > $(HIT_FLOW_DIR)/logs/eco_connect.log 2>&1; then \
+	  tail -n 3 $(HIT_FLOW_DIR)/reports/eco_connect.rpt; \
+	else tail -n 30 $(HIT_FLOW_DIR)/logs/eco_connect.log; rm -f $@; exit 1; fi
+
+# Release 2.2: the status sender's wait after a core reset
 eco-connect: $(ECO_FLOW_DIR)/eco_connect.odb
 
-$(ECO_DIR)/stamps/eco_connect.inputs: $(ECO_BASE_DIR)/finish.odb $(ECO_NETS) FORCE
-	@scripts/stamp.sh $@ eco/floor_hit_connect.tcl $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.slow.spef \
-	  $(ECO_BASE_DIR)/final.fast.spef $(ECO_NETS) eco/settings.tcl $(ECO_HOOKS) $(FLOW_COMMON) flow/clock_plan.tcl "=$(LAYOUT_TOOL_VERSION)"
+$(ECO_DIR)/stamps/eco_connect.inputs: $(HIT_FLOW_DIR)/final.odb FORCE
+	@scripts/stamp.sh $@ eco/status_wait_connect.tcl $(HIT_FLOW_DIR)/final.odb $(HIT_FLOW_DIR)/final.slow.spef \
+	  $(HIT_FLOW_DIR)/final.fast.spef $(HIT_FLOW_DIR)/changed_nets.txt $(HIT_FLOW_DIR)/used_spares.txt \
+	  $(ECO_STAGE_FILES) "=$(LAYOUT_TOOL_VERSION)"
 
 $(ECO_FLOW_DIR)/eco_connect.odb: $(ECO_DIR)/stamps/eco_connect.inputs
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
-	@echo "layout: release 2.1 spare cells"
-	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/floor_hit_connect.tcl > $(ECO_FLOW_DIR)/logs/eco_connect.log 2>&1; then \
+	@echo "layout: release 2.2 spare cells"
+	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/status_wait_connect.tcl > $(ECO_FLOW_DIR)/logs/eco_connect.log 2>&1; then \
 	  cat $(ECO_FLOW_DIR)/reports/eco_connect.rpt; \
 	else tail -n 30 $(ECO_FLOW_DIR)/logs/eco_connect.log; rm -f $@; exit 1; fi
 
+# Routes and final views of either change, in its own folder
+ECO_ROUTE_FILES := eco/metal_route.tcl eco/settings.tcl $(ECO_HOOKS) flow/settings.tcl $(TECH_LEF) $(STD_LEF) \
+  $(SRAM_LEF) "=$(LAYOUT_TOOL_VERSION)"
+ECO_FINAL_FILES := eco/metal_final.tcl eco/settings.tcl $(ECO_HOOKS) $(FLOW_COMMON) "=$(LAYOUT_TOOL_VERSION)"
+
 eco-route: $(ECO_FLOW_DIR)/eco_route.def
 
-$(ECO_DIR)/stamps/eco_route.inputs: $(ECO_FLOW_DIR)/eco_connect.odb FORCE
-	@scripts/stamp.sh $@ eco/floor_hit_route.tcl eco/settings.tcl $(ECO_HOOKS) $(ECO_FLOW_DIR)/eco_connect.def \
-	  $(ECO_FLOW_DIR)/changed_nets.txt flow/settings.tcl $(TECH_LEF) $(STD_LEF) $(SRAM_LEF) "=$(LAYOUT_TOOL_VERSION)"
+$(ECO_DIR)/stamps/%_route.inputs: $(ECO_DIR)/%/eco_connect.odb FORCE
+	@scripts/stamp.sh $@ $(ECO_DIR)/$*/eco_connect.def $(ECO_DIR)/$*/changed_nets.txt $(ECO_ROUTE_FILES)
 
-$(ECO_FLOW_DIR)/eco_route.def: $(ECO_DIR)/stamps/eco_route.inputs
-	@echo "layout: release 2.1 routes"
-	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/floor_hit_route.tcl > $(ECO_FLOW_DIR)/logs/eco_route.log 2>&1; then \
-	  grep -E '^Held nets|^\[INFO DRT-0199\]|violations' $(ECO_FLOW_DIR)/logs/eco_route.log | tail -n 3; \
-	else tail -n 30 $(ECO_FLOW_DIR)/logs/eco_route.log; rm -f $@; exit 1; fi
+$(ECO_DIR)/%/eco_route.def: $(ECO_DIR)/stamps/%_route.inputs
+	@echo "layout: routes of $(ECO_DIR)/$*"
+	@if $(FLOW_ENV) FLOW_DIR=$(ECO_DIR)/$* ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT) eco/metal_route.tcl \
+	    > $(ECO_DIR)/$*/logs/eco_route.log 2>&1; then \
+	  grep -E '^Held nets|^\[INFO DRT-0199\]|violations' $(ECO_DIR)/$*/logs/eco_route.log | tail -n 3; \
+	else tail -n 30 $(ECO_DIR)/$*/logs/eco_route.log; rm -f $@; exit 1; fi
 
-$(ECO_FLOW_DIR)/eco_spliced.def: $(ECO_FLOW_DIR)/eco_route.def eco/splice_def.py
-	python3 eco/splice_def.py --joined $(ECO_FLOW_DIR)/eco_connect.def --routed $< \
-	  --nets $(ECO_FLOW_DIR)/changed_nets.txt --out $@
+$(ECO_DIR)/%/eco_spliced.def: $(ECO_DIR)/%/eco_route.def eco/splice_def.py
+	python3 eco/splice_def.py --joined $(ECO_DIR)/$*/eco_connect.def --routed $< \
+	  --nets $(ECO_DIR)/$*/changed_nets.txt --out $@
 
 eco-final: $(ECO_FLOW_DIR)/final.odb
 
-$(ECO_DIR)/stamps/eco_final.inputs: $(ECO_FLOW_DIR)/eco_spliced.def FORCE
-	@scripts/stamp.sh $@ eco/floor_hit_final.tcl eco/settings.tcl $(ECO_HOOKS) $(ECO_FLOW_DIR)/eco_spliced.def \
-	  $(ECO_FLOW_DIR)/leaves.txt $(FLOW_COMMON) "=$(LAYOUT_TOOL_VERSION)"
+$(ECO_DIR)/stamps/%_final.inputs: $(ECO_DIR)/%/eco_spliced.def FORCE
+	@scripts/stamp.sh $@ $(ECO_DIR)/$*/eco_spliced.def $(ECO_DIR)/$*/leaves.txt $(ECO_FINAL_FILES)
 
-$(ECO_FLOW_DIR)/final.odb: $(ECO_DIR)/stamps/eco_final.inputs
-	@echo "layout: release 2.1 final database and views"
-	@if $(ECO_FLOW_ENV) $(LAYOUT) eco/floor_hit_final.tcl > $(ECO_FLOW_DIR)/logs/eco_final.log 2>&1; then \
-	  cat $(ECO_FLOW_DIR)/reports/leaves.rpt; \
-	else tail -n 30 $(ECO_FLOW_DIR)/logs/eco_final.log; rm -f $@; exit 1; fi
+$(ECO_DIR)/%/final.odb: $(ECO_DIR)/stamps/%_final.inputs
+	@echo "layout: final database and views of $(ECO_DIR)/$*"
+	@if $(FLOW_ENV) FLOW_DIR=$(ECO_DIR)/$* ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT) eco/metal_final.tcl \
+	    > $(ECO_DIR)/$*/logs/eco_final.log 2>&1; then \
+	  cat $(ECO_DIR)/$*/reports/leaves.rpt; \
+	else tail -n 30 $(ECO_DIR)/$*/logs/eco_final.log; rm -f $@; exit 1; fi
 
-# Views, checks and hand-off of release 2.1
+.PRECIOUS: $(ECO_DIR)/%/eco_route.def $(ECO_DIR)/%/eco_spliced.def $(ECO_DIR)/%/final.odb \
+  $(ECO_DIR)/stamps/%_route.inputs $(ECO_DIR)/stamps/%_final.inputs
+
+# Views, checks and hand-off of release 2.2
 # Release 2.0's rules make them in the ECO's folders. There every stage database of release 2.0's
 # flow is taken as made (-o), so make never runs one of its stages on the ECO's layout, and
 # finish.odb, the mark of the last stage, is the ECO's final database.
@@ -141,6 +173,13 @@ ECO_STAGES := floorplan tapcell pdn spare_cells scan_swap global_place scan_stit
   global_route detail_route eco finish final
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
   CHECKS_DIR=$(ECO_DIR)/checks $(foreach stage,$(ECO_STAGES),-o $(ECO_FLOW_DIR)/$(stage).odb)
+
+# Release 2.1's GDS, against which the masks of release 2.2 are compared too
+HIT_GDS := $(HIT_FLOW_DIR)/final.gds
+.PHONY: eco-hit-gds
+eco-hit-gds: $(HIT_FLOW_DIR)/final.odb
+	@$(MAKE) --no-print-directory FLOW_DIR=$(HIT_FLOW_DIR) $(foreach stage,$(ECO_STAGES),-o $(HIT_FLOW_DIR)/$(stage).odb) \
+	  $(HIT_GDS)
 
 .PHONY: eco-views eco-own-checks eco-clock-checks eco-check-floorplan eco-check-spares eco-scan-shift \
   eco-fourstate eco-handoff eco-signoff eco-picture
@@ -188,21 +227,23 @@ eco-handoff: $(ECO_FLOW_DIR)/finish.odb
 eco-picture: $(ECO_FLOW_DIR)/finish.odb
 	$(ECO_MAKE) picture-routed
 
-# Sign-off of release 2.1, then our checks of its layout
+# Sign-off of release 2.2, then our checks of its layout
 eco-signoff: eco-views
 	$(SIGNOFF) run signoff/$(ECO_NAME).toml
 	$(MAKE) eco-own-checks eco-clock-checks eco-check-floorplan eco-scan-shift eco-fourstate eco-mask-diff
 
-# Masks of release 2.1 against release 2.0: the same cells in the same places, the base layers and
-# the layers from via3 up unchanged, and the layers that change listed
+# Masks of release 2.2 against release 2.0 and against release 2.1: the same cells in the same
+# places, the base layers and the layers from via3 up unchanged, and the layers that change listed
 ECO_HELD_MASKS := nwell diff tap poly licon1 via3 met4 via4 met5
 .PHONY: eco-mask-diff
-eco-mask-diff: $(ECO_FLOW_DIR)/final.gds $(GDS_FILE)
+eco-mask-diff: $(ECO_FLOW_DIR)/final.gds $(GDS_FILE) eco-hit-gds
 	@mkdir -p $(ECO_DIR)/checks
 	set -o pipefail; BASE_GDS=$(GDS_FILE) CHANGED_GDS=$(ECO_FLOW_DIR)/final.gds HELD="$(ECO_HELD_MASKS)" \
 	  python3 scripts/mask_diff.py | tee $(ECO_DIR)/checks/mask_diff.txt
+	set -o pipefail; BASE_GDS=$(HIT_GDS) CHANGED_GDS=$(ECO_FLOW_DIR)/final.gds HELD="$(ECO_HELD_MASKS)" \
+	  python3 scripts/mask_diff.py | tee $(ECO_DIR)/checks/mask_diff_2.1.txt
 
-# The hand-off set is release 2.1's, in its own folder
+# The hand-off set is release 2.2's, in its own folder
 handoff: eco-handoff
 
 # Picture of the change for the integration notes: the wiring that differs from release 2.0 and

@@ -1,4 +1,4 @@
-# Release 2.1: final database, DEF, netlist, parasitics and reports of the changed layout
+# Final database, DEF, netlist, parasitics and reports of a metal-only change
 
 set corner_timing 1
 source [file join [file dirname [info script]] .. flow load.tcl]
@@ -57,6 +57,24 @@ foreach line [split [string trim [read $listing]] \n] {
     $before $after $limit [expr {$after > $limit ? ", over" : ""}]]
   puts $text
   puts $report $text
+}
+close $listing
+close $report
+
+# Length and worst pin slew of every changed net, on the slow corner's parasitics
+set report [open [file join $::env(FLOW_DIR) reports changed_nets.rpt] w]
+puts $report [format "%-40s %10s %10s" net "length um" "slew ns"]
+set listing [open [file join $::env(FLOW_DIR) changed_nets.txt]]
+foreach name [split [string trim [read $listing]] \n] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  puts $report [format "%-40s %10.1f %10.3f" $name $length $slew]
 }
 close $listing
 close $report

@@ -1,4 +1,4 @@
-# Release 2.1: routes of the changed nets, with every other wire held
+# Routes of the nets that a metal-only change joined, with every other wire held
 # The session reads the joined layout from its DEF. Every net that the change leaves alone becomes a
 # special net with its shapes as special wires, so that the router can neither move nor reroute
 # it, and the changed nets are routed on the layers below the held masks.

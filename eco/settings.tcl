@@ -29,3 +29,9 @@ proc check_routes {report} {
 if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
   source $::env(ECO_HOOKS)
 }
+
+# Release 2.2
+# A counter flop's clock spur stays short, so that the new flops add little skew, and the counter's
+# groups stay within reach of the wait bit.
+set counter_spur_um 100.0
+set counter_reach_um 900.0

@@ -2,6 +2,7 @@
 """Put the routes of the changed nets into the joined layout's DEF, which keeps every other wire."""
 
 import argparse
+import re
 import sys
 
 
@@ -31,7 +32,8 @@ def read_nets(path):
 
 
 def def_name(name):
-    return name.replace('[', '\\[').replace(']', '\\]')
+    # The database's names carry their escapes already; a plain bracket gets one
+    return re.sub(r'(?<!\\)([\[\]])', r'\\\1', name)
 
 
 def main():

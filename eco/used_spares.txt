@@ -1,5 +1,24 @@
+spare_11_13_andor
+spare_11_13_buf
+spare_11_13_flop
+spare_11_13_inv0
+spare_13_13_andor
+spare_13_13_flop
+spare_13_13_inv0
+spare_13_13_inv1
+spare_13_13_mux
+spare_13_13_nand0
+spare_14_12_andor
+spare_14_12_flop
+spare_14_12_inv0
+spare_14_12_inv1
+spare_14_12_mux
+spare_14_12_nand0
+spare_14_14_buf
 spare_14_16_buf
 spare_14_16_flop
+spare_14_16_inv0
+spare_14_16_inv1
 spare_14_16_mux
 spare_14_18_andor
 spare_14_18_buf
@@ -9,6 +28,12 @@ spare_14_18_inv1
 spare_14_18_mux
 spare_14_18_nand0
 spare_14_18_nor0
+spare_16_12_andor
+spare_16_12_flop
+spare_16_12_inv0
+spare_16_12_inv1
+spare_16_12_mux
+spare_16_12_nand0
 spare_16_14_buf
 spare_16_14_inv0
 spare_16_14_inv1
@@ -17,9 +42,13 @@ spare_16_16_buf
 spare_16_16_inv0
 spare_16_16_inv1
 spare_16_16_mux
+spare_16_18_andor
 spare_16_18_buf
+spare_16_18_flop
 spare_16_18_inv0
 spare_16_18_inv1
+spare_16_18_mux
+spare_16_18_tie
 spare_17_13_buf
 spare_17_13_inv0
 spare_17_13_inv1
