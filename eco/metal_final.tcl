@@ -40,6 +40,7 @@ set limits [dict create]
 foreach {master limit} [dict get $drive_limits leaf] {
   dict set limits $master $limit
 }
+set over_limit {}
 set report [open [file join $::env(FLOW_DIR) reports leaves.rpt] w]
 set listing [open [file join $::env(FLOW_DIR) leaves.txt]]
 foreach line [split [string trim [read $listing]] \n] {
@@ -57,9 +58,15 @@ foreach line [split [string trim [read $listing]] \n] {
     $before $after $limit [expr {$after > $limit ? ", over" : ""}]]
   puts $text
   puts $report $text
+  if {$after > $limit} {
+    lappend over_limit $name
+  }
 }
 close $listing
 close $report
+if {[llength $over_limit] > 0} {
+  error "clock leaves over their limit: $over_limit"
+}
 
 # Length and worst pin slew of every changed net, on the slow corner's parasitics
 set report [open [file join $::env(FLOW_DIR) reports changed_nets.rpt] w]
