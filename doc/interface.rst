@@ -560,3 +560,87 @@ register access in the first cycle after        taken and acknowledged in the ne
 either reset ends                               before; a STATUS read returns FLOOR_HIT as
                                                 the rows above say
 ==============================================  ===========================================
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with a mended status sender. Release 2.1 was
+never released, so release 2.2 is the first chip with FLOOR_HIT, and its ID
+stays 0x4550493A (version 3). The ports, the register map, the output words,
+the row latency, the throughput and the status bounds of release 2.1 for
+transfers away from a reset do not change.
+
+The wait after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every core reset the core holds its status request low and loads no
+status for 16 clk cycles (194 ns). The count starts on the edge on which the
+core leaves reset, so the first status load after a core reset comes on the
+17th clk edge after that edge at the earliest, and on the first edge after it
+at which the core sees the acknowledge low. During the wait the status bus
+keeps its value, and the core's hit bit keeps the hits since the reset, which
+go with the first load after the wait. A core reset during the wait starts
+it again.
+
+The wait lets the register side see the request low and drop its
+acknowledge, and lets that acknowledge cross back, before the core loads a
+new bus. That takes at most three reg_clk cycles and three clk cycles after
+the core drops the request, with every first synchronizer stage allowed to
+take a change one edge late. The wait, with the shortest core reset, gives
+18 clk cycles from the drop of the request to the first load, so it covers
+every ``reg_clk`` period of at most 5 clk periods:
+
+=====================================  ==============================
+figure                                 value
+=====================================  ==============================
+wait after a core reset                16 clk cycles (194 ns)
+slowest ``reg_clk`` that it covers     period 60 ns (16.7 MHz)
+shortest core reset                    ``rst_n`` low on one rising
+                                       ``clk`` edge, within that flop's
+                                       setup and hold
+first load after a core reset,         exactly the 17th clk edge after
+nominal clocks                         the core leaves reset
+=====================================  ==============================
+
+So every core reset that the reset synchronizer takes now leaves the
+handshake in its pattern, and the 160 ns rule of release 2.1 no longer
+applies. With a slower ``reg_clk`` than the table states, ``rst_n`` must
+stay low for at least four ``reg_clk`` cycles, as in release 2.1.
+
+A bus whose request the register side sampled before the core dropped the
+request is taken whole after the reset, since the core loads nothing until
+the register side has acknowledged and dropped its acknowledge again. A bus
+whose request it had not sampled is not taken, and its hits are dropped with
+it. The register side never takes a bus within two reg_clk cycles of its
+load.
+
+The configuration handshake needs no wait. Its acknowledge synchronizer
+resets to 1, so after a register reset of any length the register side keeps
+its request low for at least four reg_clk cycles, long enough for the core to
+see it low and drop its acknowledge.
+
+Outcomes across a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome table of release 2.1 holds, with its two core-reset rows
+replaced by these:
+
+==============================================  ===========================================
+case                                            outcome
+==============================================  ===========================================
+core reset of any length while a bus is         the bus keeps its value; taken whole, or
+waiting to be taken                             not at all
+core reset shorter than one reg_clk cycle       the handshake is in its pattern from the
+                                                first load after the wait; every bus is
+                                                taken 2 to 3 reg_clk cycles after its load
+hit during the wait after a core reset          goes with the first load after the wait
+core reset during the wait                      the wait starts again when the core leaves
+                                                reset
+register reset during a core reset or its       the wait runs as before; the first bus
+wait                                            after it is taken no earlier than the
+                                                third reg_clk edge after the register
+                                                reset ends
+register access in the first reg_clk cycle      taken and acknowledged in the next cycle;
+after the wait                                  STATUS returns the copy of the last bus
+                                                taken
+==============================================  ===========================================

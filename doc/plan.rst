@@ -1257,3 +1257,202 @@ Builds
 final database. ``make signoff`` runs both sign-offs and the own checks of
 both layouts, and ``make handoff`` collects release 2.1's views. Releases
 are named by commit in the README.
+
+Release 2.2: the status sender waits after a core reset
+-------------------------------------------------------
+
+Release 2.1's bench found a fault that every release since 1.0 carries. The
+status handshake is a loop: the request, two reg_clk synchronizer flops, the
+acknowledge, and two clk synchronizer flops that reset to 1. A core reset of
+one to three clk cycles is shorter than a reg_clk cycle, so the register side
+can miss the request's drop. Then three transitions travel round the loop
+instead of one, every later bus is taken less than two reg_clk cycles after
+its load, inside the copy flops' setup window, and the state lasts until a
+core reset of at least 160 ns. Release 2.2 mends the sender, again in metal
+alone, on release 2.1's routed database. The *Asansol-EPI interface*,
+Release 2.2, gives what the host sees.
+
+The patch
+~~~~~~~~~
+
+After every core reset the sender holds the synchronized acknowledge at its
+reset value 1 for 16 clk cycles. Both the request's next state
+(``!status_acknowledge_seen``) and the status load (``!status_request &&
+!status_acknowledge_seen``) read that net, so the hold keeps the request low
+and the bus, with the core's hit bit, unloaded, and the status-load net keeps
+its driver. Two registers, in clk, make the wait:
+
+=================  ======================================================================
+register           next state
+=================  ======================================================================
+``wait_count``     0 while ``rst_n`` is low, else ``wait_count + 1`` (4 bits, wrapping)
+``wait_done``      0 while ``rst_n`` is low, else 1 once ``wait_count`` is 15, then held
+=================  ======================================================================
+
+``status_acknowledge_seen = status_acknowledge_synced || !wait_done``, where
+``status_acknowledge_synced`` is the synchronizer's output. The spare flops
+have no reset pin, so both registers load 0 synchronously. A core reset
+reaches the logic through ``epi_reset_sync``, which samples the pin as data,
+so ``rst_n`` inside the block is low on at least one clk edge and the load
+always lands. The low bits keep counting after the wait, so nothing needs to
+run back from the wait bit to bit 0, and ``wait_done`` stays 1 until the next
+core reset. The patch writes the counter in exactly this encoding, so that
+sign-off's equivalence matches the ECO's flops register by register.
+
+The count
+~~~~~~~~~
+
+The request flop clears asynchronously, so the core drops the request just
+after the clock edge on which it enters reset, and the counter loads on the
+next edge. With every first synchronizer stage allowed to take a change one edge late, the
+register side's last possible acknowledge rise comes on its third reg_clk
+edge after the drop, and the core's second synchronizer flop shows it at the
+latest on the third clk edge after that. The sender first reads the real
+acknowledge on the 17th clk edge after the core leaves reset, which with the
+shortest reset (one clk edge) is the 18th edge after the drop. So the wait
+holds for a reg_clk period T when 3 T + 3 clk periods < 18 clk periods, that
+is T < 5 clk periods (60.6 ns). The interface states 60 ns (16.7 MHz) as the
+longest reg_clk period, jitter included, with 1.8 ns of margin at the
+shortest reset. The margin is that of the model: a real first stage is late
+only when a change lands near its edge, so in silicon the last acknowledge
+rise comes about one reg_clk period earlier. At the nominal 40 ns the last rise
+shows by 156 ns and the acknowledge has fallen and crossed back by 196 ns,
+inside the 218 ns, so the first load comes exactly on the 17th edge. With
+synchronizers that never sample late the same wait covers T < 8 clk periods
+(97 ns), and a count of 12 would pass the sweeps at 40 ns. The late-sampling
+model of the bench is there to tell the two apart.
+
+The configuration handshake needs no wait. A register reset drops its
+request, and the core's last acknowledge change comes at most four clk edges
+later (48.5 ns, with late sampling). The register side's acknowledge
+synchronizer resets to 1 and first samples the real acknowledge on the second
+reg_clk edge after the drop (80 ns at 40 ns), so it never reads a stale low
+acknowledge for any reg_clk period above 24.2 ns. A core reset alone leaves
+the register side's request and bus as they are, and the core takes the bus
+again after its reset, within four clk edges of seeing the request.
+
+In scan mode the reset synchronizer is bypassed, and a reset with clk stopped
+does not load the counter. The first functional core reset with clk running
+loads it, as it does every other synchronous-clear bit of the change.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 used the flops, buffers and most inverter pairs of the groups
+beside the register file, so the counter is a ripple over free groups, one
+bit in each:
+
+* Bit 0: an inverter (!bit), an a22o as an AND gate with the core reset
+  (reset & !bit), the flop, and the group's buffer to drive the bit as the
+  carry into bit 1.
+* Bits 1 to 3: an inverter (!bit), a mux2 as the exclusive-OR (carry ? !bit
+  : bit), an a22o as the AND with the core reset, the flop, a nand2 and an
+  inverter for the carry out (bit & carry), which the inverter drives to the
+  next group.
+* Wait bit: an a22o (done & reset | carry & reset) and the flop.
+* Hold: the mux2 of the wait bit's group, with the wait bit on its select,
+  the synchronizer's second flop on A1, and the group's tie cell's high
+  output on A0, so it gives 1 during the wait. Its output takes the
+  synchronizer's old net with its two loads.
+
+Each group takes the core reset from the nearest net of the core reset tree
+that has no wire on met4, and no net that release 2.1 routed is tapped.
+
+Groups and clock leaves
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter flop needs an ungated clk leaf, with no wire on met4, that has room
+for it within 100 um of its clock pin, so that the new spurs add little skew.
+Many leaves near the register file are full, and the free groups along the
+north edge have no leaf within reach (the first trial of run record eco-3
+stopped there). The stage puts the wait bit and the hold in the free group
+nearest the synchronizer that has such a leaf. It then considers the free
+groups within 900 um of that group that have one, and takes the four for
+bits 0 to 3 whose chain into the wait bit's group is shortest. Each flop then takes the leaf nearest its clock pin
+whose routed load at ss, plus the flop's pin and the spur, stays within the
+clock plan's limit for the leaf's size. The stage prints each leaf's load
+before and after, and the final stage prints the routed load:
+
+=========  ===========  =========  ===========  ====================  ==========  ==========  ======
+bit        group        hop (um)   reset tap    leaf                  before      after       limit
+=========  ===========  =========  ===========  ====================  ==========  ==========  ======
+0          spare_11_13  189        ..._148      clkbuf_8, 49 um spur  33.9 fF     45.6 fF     50 fF
+1          spare_13_13  213        ..._257      clkbuf_4, 6 um spur   15.1 fF     18.8 fF     28 fF
+2          spare_14_12  193        ..._244      clkbuf_8, 49 um spur  22.3 fF     37.5 fF     50 fF
+3          spare_16_12  637        ..._255      clkbuf_8, 27 um spur  35.3 fF     44.3 fF     50 fF
+wait, hold spare_16_18  45         ..._278      clkbuf_4, 3 um spur   22.5 fF     25.9 fF     28 fF
+=========  ===========  =========  ===========  ====================  ==========  ==========  ======
+
+The hop of each bit is the distance between group centres to the next group
+up the chain (the synchronizer for the wait bit). The carry from bit 3 to the
+wait bit crosses 637 um, from the core rows below the north macros up the
+channel between them. It goes through the buffer of spare_14_14 and the
+inverter pair of spare_14_16, in routed steps of 303, 200 and 269 um (772 um
+in all), the only new nets over 250 um. The first step is 3 um over the
+300 um rule, because the stage lengthens a step where the groups leave a gap;
+at ss its slew is 0.408 ns in the flow, and the worst of all the new nets
+is 0.448 ns (the 236 um carry into bit 3). Groups nearer the register file
+lack a free flop, inverter pair or leaf with room.
+
+Two groups serve both changes. In spare_16_18 release 2.1 used the buffer
+and the inverter pair, and release 2.2 uses the flop, a22o, mux2 and the tie
+cell's high output. In spare_14_16 release 2.1 used the flop, mux2 and
+buffer, and release 2.2 uses the inverter pair.
+
+In all the change uses 28 spare cells in 7 groups (5 flops, 5 a22o, 4 mux2,
+3 nand2 and 7 inverters as logic, 2 buffers and 2 inverters as repeaters),
+listed with release 2.1's 45 in ``eco/used_spares.txt``. No cell
+is added, removed, moved or resized.
+
+Routes and masks
+~~~~~~~~~~~~~~~~
+
+The routes follow release 2.1's rule: every net that the change leaves alone
+is held as special wiring and the 47 changed nets are routed on met1 to
+met3. Two of release 2.1's nets are among them: the tie nets of spare_16_18
+and spare_14_16, whose groups both changes use, since a spare input that is
+now driven leaves its tie net. None of release 2.1's other 71 nets changes.
+The final stage lists every changed net's routed length and worst pin slew
+at ss, fails if a chosen leaf's routed load exceeds its limit, and finds no
+antenna violation. The worst path through the held acknowledge net has
++2.66 ns of setup slack at ss (into release 2.1's hit bit across its 1.6 mm
+net) and +0.37 ns of hold slack at ff, and the counter's own paths at least
++5.6 ns and +0.30 ns. The masks from via3 up and the base layers stay those of release 2.0,
+and ``make eco-mask-diff`` compares release 2.2 with release 2.0 and with
+release 2.1.
+
+Checks
+~~~~~~
+
+* Sign-off of ``asansol_epi_eco2``, unchanged: the locked limits, release
+  2.0's goals, [frozen] against release 2.0's final DEF and no cell added,
+  removed, moved or resized. Its equivalence checks compare the ECO's
+  netlist with the patched synthesis and the patched RTL, register by
+  register.
+* Assertions in the patched RTL on every take of each held bus, status and
+  configuration: the bus has not changed at the last two edges of the
+  taking clock, which is the premise of the qualified crossings. They fail
+  on release 2.1's RTL under a short core reset.
+* The bench sweeps a core reset of 1 to 16 clk cycles ending at every clk
+  cycle of a status handshake, alone and with a register reset, a core reset
+  in each cycle of the wait, an access in the first cycle after it, and short
+  register resets at each phase of a configuration transfer, at 40 ns and
+  at the slowest reg_clk that the interface states.
+* Sign-off's bench may not reach inside the design, so the late-sampling
+  synchronizer runs as our own check, ``make eco-late-sync``: the bench's
+  runs with a model of ``epi_sync`` whose first stage takes a changing input
+  one edge late at random. A run 10% slower than the stated reg_clk is seen
+  to fail once on a take assertion.
+* The floorplan check learns the new used spares, the used flops stay off
+  the scan chains, and the scan shift and four-state runs use the changed
+  layout. The local skew is measured again and held to release 2.0's
+  0.403 ns.
+
+Builds
+~~~~~~
+
+``make eco-hit`` builds release 2.1's layout from release 2.0's final
+database under ``build/eco2/hit``, and ``make eco-final`` release 2.2's from
+that. ``make signoff`` signs off release 2.0 and release 2.2 and runs the
+own checks of both, and ``make handoff`` collects release 2.2's views.
+Release 2.1 builds from its commit.
