@@ -60,6 +60,7 @@ all: place
 include scripts/clock_checks.mk
 -include tests/formal/formal.mk
 include eco/eco.mk
+include eco/late_sync.mk
 
 # Stages and their stamps
 # Each stage depends on a stamp of its inputs' hashes (scripts/stamp.sh), so it is remade when their

@@ -63,9 +63,9 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=floor_zero",
-      "+test=floor_frames",
       "+test=floor_values",
-      "+test=floor_resets"
+      "+test=floor_resets",
+      "+test=short_resets +reg_period_ns=60"
     ]
   },
   "spec": "doc/plan.rst",
