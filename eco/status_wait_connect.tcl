@@ -43,11 +43,7 @@ proc leaf_for_group {clock group} {
   global leaf_nets leaf_limits flop_clock_pf spur_pf_per_um dbu
   set clock_pin [iterm_point [[dict get $::groups $group flop] findITerm CLK]]
   set choices {}
-  foreach net $leaf_nets {
-    lassign [clock_root $net] root gated
-    if {$root ne $clock || $gated} {
-      continue
-    }
+  foreach net $::clk_leaves {
     set master_name [[[[driver_iterm $net] getInst] getMaster] getName]
     if {![dict exists $leaf_limits $master_name]} {
       continue
@@ -126,11 +122,23 @@ proc has_leaf {group} {
   }
   return 0
 }
+# A counter flop joins a leaf that clocks flops alone. A tap that feeds clock gates, a buffer or a
+# macro reaches its sinks one cell earlier than the flops behind them, so a flop on it would see
+# the clock about 0.6 ns before its neighbours (run record eco-3).
+proc last_level {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {__[a-z]*df[a-z]*_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set clk_leaves {}
 foreach net $leaf_nets {
   lassign [clock_root $net] root gated
   set master_name [[[[driver_iterm $net] getInst] getMaster] getName]
-  if {$root ne "clk" || $gated || ![dict exists $leaf_limits $master_name] || [llength [upper_layers $net]] > 0} {
+  if {$root ne "clk" || $gated || ![dict exists $leaf_limits $master_name] || [llength [upper_layers $net]] > 0
+      || ![last_level $net]} {
     continue
   }
   lappend clk_leaves $net

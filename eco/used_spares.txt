@@ -8,12 +8,7 @@ spare_13_13_inv0
 spare_13_13_inv1
 spare_13_13_mux
 spare_13_13_nand0
-spare_14_12_andor
-spare_14_12_flop
-spare_14_12_inv0
-spare_14_12_inv1
-spare_14_12_mux
-spare_14_12_nand0
+spare_14_12_buf
 spare_14_14_buf
 spare_14_16_buf
 spare_14_16_flop
@@ -29,6 +24,7 @@ spare_14_18_mux
 spare_14_18_nand0
 spare_14_18_nor0
 spare_16_12_andor
+spare_16_12_buf
 spare_16_12_flop
 spare_16_12_inv0
 spare_16_12_inv1
@@ -52,6 +48,12 @@ spare_16_18_tie
 spare_17_13_buf
 spare_17_13_inv0
 spare_17_13_inv1
+spare_18_12_andor
+spare_18_12_flop
+spare_18_12_inv0
+spare_18_12_inv1
+spare_18_12_mux
+spare_18_12_nand0
 spare_19_13_buf
 spare_19_13_inv0
 spare_19_13_inv1
