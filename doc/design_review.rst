@@ -640,3 +640,107 @@ gave B-6 to B-11.
        which would then be cut and routed again.
      - Only inputs whose nets have no wire on met4 are taken.
      - ECO stage's report; sign-off's frozen layers; ``make eco-mask-diff``
+
+Release 2.2 review
+------------------
+
+The release 2.2 change was first reviewed from the requirements, the plan
+and the built release 2.1 by a reviewer who had no part in it, who worked
+resets of either side at every length and phase, both resets together, clock
+ratios, scan shift and the spare-cell, slew and timing budgets. It found the
+16-cycle wait sound at the nominal clocks and gave D-1 to D-3. The plan's and
+the interface's release 2.2 sections were then reviewed from the
+requirements and the plan alone, which gave R-1 to R-3 and the clarifications
+listed below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D-1
+     - medium
+     - The hold as a spare gate between the status-load driver and its net:
+       that net is one of release 2.1's routed nets, so release 2.2 would
+       cut it, and the gate would drive about 60 enables (0.15 to 0.2 pF)
+       where nor2_1 and a22o_1 allow 0.05 and 0.10 pF at ss.
+     - The wait holds the synchronized acknowledge at its reset value 1:
+       one mux2 between the synchronizer's second flop and its net (two
+       loads), which holds the request and the status load together. The
+       status-load net keeps its driver.
+     - ECO stage's check that no release 2.1 net but two tie nets changes;
+       changed-net report (0.204 ns on the held net at ss); sign-off's
+       electrical check; floor_resets and the reset sweeps on the patched
+       RTL
+   * - D-2
+     - medium
+     - A 16-cycle wait needs at least four flops, one per group, and release
+       2.1 used the flops, buffers and most inverter pairs beside the
+       register file; bits spread over groups 200 um apart on x1 outputs
+       repeat eco-2's 0.90 ns slew.
+     - A ripple over free groups, one bit in each with its exclusive-OR and
+       carry, the carry driven by an inv_2 to the next group, and the patch
+       in the same encoding.
+     - Changed-net report of run eco-3 (every new net 0.409 ns or less at
+       ss, longest 303 um); sign-off's electrical and equiv checks
+   * - D-3
+     - medium
+     - The RTL's synchronizers take a new level on the first edge, so a
+       count of 12, or a wait term taken a few counts early, passes every
+       planned run; a mutant that shortens the count survives.
+     - A late-sampling model of the synchronizer's first stage, and sweeps
+       at 40 ns and at the slowest stated reg_clk.
+     - ``make eco-late-sync``; count mutants run by hand
+   * - R-1
+     - medium
+     - The first step of the carry from bit 3 to the wait bit is 303 um,
+       over release 2.1's 300 um step, so at 0.215 fF/um an inv_2 drives at
+       least 67 fF up a congested channel, and its slew could pass 0.75 ns
+       at ss.
+     - None to the layout: the routed step is 303.3 um with 0.409 ns at ss.
+       The plan gives the routed steps (303, 200 and 269 um) and says why
+       the stage lengthens a step across a gap.
+     - Changed-net report of run eco-3; sign-off's electrical check
+       (signoff-9)
+   * - R-2
+     - medium
+     - A count one short (wait_count == 14), or the wait released early,
+       passes sign-off's bench, whose synchronizers never sample late, and
+       the random late-sampling runs hit its failing window only by chance.
+     - The bench checks through COUNTS that the first load after every
+       core reset of the sweep comes exactly on the 17th clk edge, so a
+       shorter count fails with ideal synchronizers; the late-sampling
+       model also runs with every change taken late.
+     - short_resets at 60 ns and resets (sign-off bench); count mutants
+       wait_count == 14, == 11 and the early term !wait_count[3], each
+       killed by both the sign-off bench and ``make eco-late-sync``
+   * - R-3
+     - low
+     - The plan's choice of leaf and reset tap did not say ungated and free
+       of met4, so a counter flop on a gated leaf would stop counting while
+       the engine is idle, and a tap on a met4 net would change the held
+       masks.
+     - The plan states both rules, which the stage already kept: gated
+       leaves and nets with wire on met4 are left out before the chain is
+       chosen.
+     - ECO stage report (run eco-3); ``make eco-mask-diff`` against release
+       2.0 and release 2.1
+
+The second review also asked the plan to say that the request flop clears
+asynchronously, what the 1.8 ns margin of the 60 ns figure means, why the
+configuration handshake is safe after a register reset, what scan mode does
+to the counter's load, which cells of the two shared groups each release
+uses, and the slack through the hold. The plan now does.
+
+The bench of release 2.2 found one more fault. Under the late-sampling
+model a core reset of one to three clk cycles that cuts the core's
+configuration acknowledge can leave the register side a stale low
+acknowledge, so that it loads a new configuration bus while the core holds
+its acknowledge for the old one. No take copies a changing bus, but the new
+bus can go untaken. It stands open in ``signoff/pending`` with the two
+failing runs of ``make eco-late-sync``. The mend is a hold of the core's
+synchronized configuration request during the same wait.

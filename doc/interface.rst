@@ -614,10 +614,19 @@ whose request it had not sampled is not taken, and its hits are dropped with
 it. The register side never takes a bus within two reg_clk cycles of its
 load.
 
-The configuration handshake needs no wait. Its acknowledge synchronizer
-resets to 1, so after a register reset of any length the register side keeps
-its request low for at least four reg_clk cycles, long enough for the core to
-see it low and drop its acknowledge.
+The configuration handshake needs no wait after a register reset. Its
+acknowledge synchronizer resets to 1, so after a register reset of any length
+the register side keeps its request low for at least four reg_clk cycles,
+long enough for the core to see it low and drop its acknowledge.
+
+One case is not mended. A core reset of one to three clk cycles that cuts
+the core's configuration acknowledge, with a first synchronizer stage that
+takes the change one edge late, can let the register side load a new
+configuration bus while the core still acknowledges the old one, which it
+took again after its reset. No take copies a changing bus, but the new bus
+can go untaken, so CONFIG_BUSY reads 0 while the core keeps the old values.
+A host that applies a short core reset while it writes FRAME_ROWS, TUNING
+or COMMAND should write the register again once the reset has ended.
 
 Outcomes across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~

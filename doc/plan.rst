@@ -1172,13 +1172,13 @@ the clock plan's drive limit for the leaf's size (clkbuf_4 28 fF, clkbuf_8
 the data nets cover any further distance. Leaves with wire on met4 are
 passed over. The stage prints each leaf's load before and after:
 
-======================  ==========  ===============  ==================  ============  =======
-flop                    group       leaf             before (routed)     after         limit
-======================  ==========  ===============  ==================  ============  =======
-``floor_hit``           spare_24_8  clk, clkbuf_8    37.6 fF             44.7 fF       50 fF
-``status_bus_...``      spare_14_16 clk, clkbuf_16   54.7 fF             64.2 fF       83 fF
-``copy_floor_hit``      spare_14_18 reg_clk, clkbuf_8 41.7 fF            47.7 fF       50 fF
-======================  ==========  ===============  ==================  ============  =======
+======================  ===========  =================  ==================  ============  =======
+flop                    group        leaf               before (routed)     after         limit
+======================  ===========  =================  ==================  ============  =======
+``floor_hit``           spare_24_8   clk, clkbuf_8      37.6 fF             44.7 fF       50 fF
+``status_bus_...``      spare_14_16  clk, clkbuf_16     54.7 fF             64.2 fF       83 fF
+``copy_floor_hit``      spare_14_18  reg_clk, clkbuf_8  41.7 fF             47.7 fF       50 fF
+======================  ===========  =================  ==================  ============  =======
 
 Three nearer clk leaves were passed over for ``floor_hit`` (their loads with
 the spur would be 44 to 66 fF on clkbuf_4 and clkbuf_8), and two reg_clk
@@ -1361,8 +1361,12 @@ that has no wire on met4, and no net that release 2.1 routed is tapped.
 Groups and clock leaves
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A counter flop needs an ungated clk leaf, with no wire on met4, that has room
-for it within 100 um of its clock pin, so that the new spurs add little skew.
+A counter flop needs an ungated clk leaf, with no wire on met4, that clocks
+flops alone and has room for it within 100 um of its clock pin, so that the
+new flop sees the clock when its neighbours do. A tap that feeds clock gates
+reaches its sinks one cell early: on such taps bits 2 and 3 saw the clock
+0.5 ns before their neighbours and raised the local skew to 0.645 ns (run
+record eco-3).
 Many leaves near the register file are full, and the free groups along the
 north edge have no leaf within reach (the first trial of run record eco-3
 stopped there). The stage puts the wait bit and the hold in the free group
@@ -1373,42 +1377,45 @@ whose routed load at ss, plus the flop's pin and the spur, stays within the
 clock plan's limit for the leaf's size. The stage prints each leaf's load
 before and after, and the final stage prints the routed load:
 
-=========  ===========  =========  ===========  ====================  ==========  ==========  ======
-bit        group        hop (um)   reset tap    leaf                  before      after       limit
-=========  ===========  =========  ===========  ====================  ==========  ==========  ======
-0          spare_11_13  189        ..._148      clkbuf_8, 49 um spur  33.9 fF     45.6 fF     50 fF
-1          spare_13_13  213        ..._257      clkbuf_4, 6 um spur   15.1 fF     18.8 fF     28 fF
-2          spare_14_12  193        ..._244      clkbuf_8, 49 um spur  22.3 fF     37.5 fF     50 fF
-3          spare_16_12  637        ..._255      clkbuf_8, 27 um spur  35.3 fF     44.3 fF     50 fF
-wait, hold spare_16_18  45         ..._278      clkbuf_4, 3 um spur   22.5 fF     25.9 fF     28 fF
-=========  ===========  =========  ===========  ====================  ==========  ==========  ======
+==========  ===========  ========  =========  =====================  ========  ========  ======
+bit         group        hop (um)  reset tap  leaf                   before    after     limit
+==========  ===========  ========  =========  =====================  ========  ========  ======
+0           spare_11_13  189       ..._148    clkbuf_8, 49 um spur   33.9 fF   45.6 fF   50 fF
+1           spare_13_13  596       ..._257    clkbuf_4, 6 um spur    15.1 fF   18.8 fF   28 fF
+2           spare_18_12  190       ..._301    clkbuf_8, 12 um spur   38.6 fF   44.5 fF   50 fF
+3           spare_16_12  637       ..._255    clkbuf_16, 31 um spur  52.6 fF   63.1 fF   83 fF
+wait, hold  spare_16_18  45        ..._278    clkbuf_4, 3 um spur    22.5 fF   25.9 fF   28 fF
+==========  ===========  ========  =========  =====================  ========  ========  ======
 
 The hop of each bit is the distance between group centres to the next group
-up the chain (the synchronizer for the wait bit). The carry from bit 3 to the
-wait bit crosses 637 um, from the core rows below the north macros up the
-channel between them. It goes through the buffer of spare_14_14 and the
-inverter pair of spare_14_16, in routed steps of 303, 200 and 269 um (772 um
-in all), the only new nets over 250 um. The first step is 3 um over the
-300 um rule, because the stage lengthens a step where the groups leave a gap;
-at ss its slew is 0.408 ns in the flow, and the worst of all the new nets
-is 0.448 ns (the 236 um carry into bit 3). Groups nearer the register file
-lack a free flop, inverter pair or leaf with room.
+up the chain (the synchronizer for the wait bit). Two carries cross long
+gaps through repeaters. The carry from bit 1 to bit 2 goes east along the
+core rows through the buffers of spare_14_12 and spare_16_12, in routed
+steps of 229, 209 and 208 um. The carry from bit 3 to the wait bit crosses
+637 um, from the core rows below the north macros up the channel between
+them, through the buffer of spare_14_14 and the inverter pair of
+spare_14_16, in routed steps of 303, 200 and 267 um. The 303 um step is 3 um
+over the 300 um rule, because the stage lengthens a step where the groups
+leave a gap; at ss its slew is 0.409 ns in the flow, the worst of all the
+new nets. Groups nearer the register file lack a free flop, an inverter pair
+or a leaf of flops with room.
 
 Two groups serve both changes. In spare_16_18 release 2.1 used the buffer
 and the inverter pair, and release 2.2 uses the flop, a22o, mux2 and the tie
 cell's high output. In spare_14_16 release 2.1 used the flop, mux2 and
 buffer, and release 2.2 uses the inverter pair.
 
-In all the change uses 28 spare cells in 7 groups (5 flops, 5 a22o, 4 mux2,
-3 nand2 and 7 inverters as logic, 2 buffers and 2 inverters as repeaters),
-listed with release 2.1's 45 in ``eco/used_spares.txt``. No cell
+In all the change uses 30 spare cells in 8 groups (5 flops, 5 a22o, 4 mux2,
+3 nand2 and 7 inverters as logic, 4 buffers and 2 inverters as repeaters)
+and the high output of one tie cell, listed with release 2.1's 45 in
+``eco/used_spares.txt``. No cell
 is added, removed, moved or resized.
 
 Routes and masks
 ~~~~~~~~~~~~~~~~
 
 The routes follow release 2.1's rule: every net that the change leaves alone
-is held as special wiring and the 47 changed nets are routed on met1 to
+is held as special wiring and the 50 changed nets are routed on met1 to
 met3. Two of release 2.1's nets are among them: the tie nets of spare_16_18
 and spare_14_16, whose groups both changes use, since a spare input that is
 now driven leaves its tie net. None of release 2.1's other 71 nets changes.
@@ -1416,8 +1423,8 @@ The final stage lists every changed net's routed length and worst pin slew
 at ss, fails if a chosen leaf's routed load exceeds its limit, and finds no
 antenna violation. The worst path through the held acknowledge net has
 +2.66 ns of setup slack at ss (into release 2.1's hit bit across its 1.6 mm
-net) and +0.37 ns of hold slack at ff, and the counter's own paths at least
-+5.6 ns and +0.30 ns. The masks from via3 up and the base layers stay those of release 2.0,
+net) and +0.38 ns of hold slack, and the counter's own paths at least
++4.6 ns and +0.30 ns (flow timing of the final layout). The masks from via3 up and the base layers stay those of release 2.0,
 and ``make eco-mask-diff`` compares release 2.2 with release 2.0 and with
 release 2.1.
 
