@@ -8,13 +8,14 @@ supply enters on the north and south edges. Ports, registers and the
 behaviour at the ports are given in the *Asansol-EPI interface*, and the
 function, clocking and budgets in the *Asansol-EPI design plan*.
 
-The layout handed off is release 2.1, release 2.0's layout with one change
+The layout handed off is release 2.2, release 2.0's layout with two changes
 in metal alone (``make eco-final``). Its sign-off and the figures of the
-release 2.1 section below are recorded in the run record release-2.1. Every
+release 2.2 section below are recorded in the run record release-2.2. Every
 other figure below is release 2.0's, from signoff-7 or from our own checks on
-its layout unless it names another run, and holds for release 2.1 where the
-release 2.1 section does not give its own. The records are in ``runs/``
-(release-2.0, outline-trials, skew-trials, eco-2, release-2.1). The pin map and the scan chain table are
+its layout unless it names another run, and holds for release 2.2 where the
+release 2.1 and 2.2 sections do not give their own. The records are in
+``runs/`` (release-2.0, outline-trials, skew-trials, eco-2, release-2.1,
+eco-3, release-2.2). The pin map and the scan chain table are
 generated from the layout by ``make pin-map`` and ``make scan-table``, which
 print the run in the table header. Figures that rest on the SRAM's
 typical-only timing view or on its slew tables are marked as estimates, and
@@ -93,18 +94,61 @@ budget leaves to the block. The new logic uses 45 spare cells in 14 of the
 
 .. image:: layout_change.png
    :width: 640
-   :alt: wiring that release 2.1 changes (met1 blue, met2 red, met3 green)
-         and the spare cells it uses (orange)
+   :alt: wiring that releases 2.1 and 2.2 change (met1 blue, met2 red, met3
+         green) and the spare cells they use (orange)
 
-The picture shows the wiring that differs from release 2.0, met1 in blue,
-met2 in red and met3 in green, and the spare cells used, in orange. Two nets
-run between the output register at the east edge and the register file at
-the north edge, through buffers of the groups on the way.
+The picture (release 2.2's layout of signoff-9) shows the wiring that differs
+from release 2.0, met1 in blue, met2 in red and met3 in green, and the spare
+cells used, in orange. Release 2.1's two long nets run between the output
+register at the east edge and the register file at the north edge; release
+2.2's counter lies in the core rows below the north macros, and its carry
+runs up the channel between them to the wait bit beside the register file.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the status sender mended, and the first
+release with FLOOR_HIT, since release 2.1 was not released. Its ID stays
+0x4550493A (version 3). After every core reset the sender holds its request
+low and loads no status for 16 ``clk`` cycles (194 ns), long enough for the
+register side to see the request low and for its acknowledge to cross back,
+so a core reset of any length leaves the status handshake in its pattern.
+The 160 ns rule of release 2.1 no longer applies: the shortest core reset is
+again one that the reset synchronizer samples (``rst_n`` low across one
+rising ``clk`` edge; two cycles, as below, sample cleanly at any phase). The
+wait covers ``reg_clk`` periods up to 60 ns (16.7 MHz); with a slower
+``reg_clk`` a core reset must still last four ``reg_clk`` cycles. The
+*Asansol-EPI interface*, Release 2.2, gives the outcomes across a reset.
+
+Errata of the earlier releases:
+
+=========  ========  ==========================================  ======================  ============
+release    commit    fault                                       workaround              fixed in
+=========  ========  ==========================================  ======================  ============
+1.0        2b64702   a core reset of 1 to 3 clk cycles can       hold ``rst_n`` low for  2.2
+1.1        fc7d3f8   leave the status handshake out of its       at least 160 ns (four
+1.2        0de9c58   pattern until a core reset of 160 ns; the   ``reg_clk`` cycles)
+2.0        af3b643   register side then takes every status bus
+2.1        4c2e1ca   inside its copy flops' setup window
+=========  ========  ==========================================  ======================  ============
+
+A chip built on release 2.0's base layers takes release 2.2 with new masks
+for mcon, met1, via, met2, via2 and met3 only, as for release 2.1; the cells,
+their places, li1 and via3 to met5 are release 2.0's (``make eco-mask-diff``
+compares release 2.2 with release 2.0 and with release 2.1). The LEF abstract
+is the same file. In the slow Liberty view the register port's setup times
+rise by up to 1.52 ns against release 2.0 (``reg_addr[2]``), and the latest
+is 5.893 ns (``reg_addr[5]``, 5.885 ns in release 2.1), inside the 24 ns that
+the north budget leaves. The latest clock-to-output and hold arcs of the
+ports are release 2.0's.
+The wait uses 28 more spare cells in 7 groups and the high output of one tie
+cell; with release 2.1's, ``eco/used_spares.txt`` lists 74, and the spare map
+marks their groups.
 
 Hand-off set
 ------------
 
-``make handoff`` collects release 2.1's set into ``build/eco2/handoff/``,
+``make handoff`` collects release 2.2's set into ``build/eco2/handoff/``,
 and release 2.0's into ``build/handoff/``, from the view targets (``views``,
 ``trunk-report``), so it reruns nothing of the layout when the build is
 current:
@@ -434,7 +478,8 @@ Spare cells
 -----------
 
 Release 2.0 placed 140 groups of spare cells for changes in metal alone,
-and release 2.1 uses 45 of the cells (below). They
+and releases 2.1 and 2.2 use 75 of the cells and one tie output (below).
+They
 stand on a 190 um grid over the standard-cell rows, with 34 of the groups
 filling the edge channels and the gaps between the SRAMs, so that every row
 point lies within 141.2 um of a group and no group is more than 192.2 um
@@ -474,16 +519,19 @@ of release 1.2's size (57 registers) would need groups from far away.
 
 Release 2.1 used the three flops, three AND-OR gates, four muxes, one NAND
 and one NOR, 19 inverters and 14 buffers, in 14 groups along the way from
-the output register to the register file, so 1,495 spare cells in 140
-groups (126 of them untouched) remain for later changes. Its change is the
-example of the method: each new flop's clock leaf was chosen by its routed
-load plus the spur against the clock plan's limit before the group, and the
-long nets step through spare buffers at most 300 um apart (*Asansol-EPI
-design plan*, Release 2.1).
+the output register to the register file. Release 2.2 used five flops, five
+AND-OR gates, four muxes, three NANDs, nine inverters and four buffers in
+eight groups, two of them shared with release 2.1, and the high output of
+spare_16_18's tie cell for its hold. So 1,464 spare cells in 140 groups (120
+of them untouched) remain for later changes. The two changes show the
+method: each new flop's clock leaf is chosen by its routed load plus the
+spur against the clock plan's limit, among leaves that clock flops alone,
+and the long nets step through spare buffers about 300 um apart
+(*Asansol-EPI design plan*, Releases 2.1 and 2.2).
 
-The map shows the groups on the outline, from release 2.1's routed layout (``spare_*``
-instances in the DEF), a cross for an untouched group and an ``o`` for one
-that release 2.1 uses:
+The map shows the groups on the outline, from release 2.2's routed layout
+(``spare_*`` instances in the DEF), a cross for an untouched group and an
+``o`` for one that release 2.1 or 2.2 uses:
 
 .. include:: spare_map.inc
 
