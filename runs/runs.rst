@@ -460,3 +460,30 @@ name.
      - 0
      - 31,953 (sign-off count), 44,076 placed
      - 564,032 logic
+   * - eco-3: trial a
+     - counter chain along the north edge; stopped, no clk leaf within reach of bit 0
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - none joined
+     - no cell added
+   * - eco-3: trial e
+     - counter on five groups, two flops on clock-gate taps, 47 nets (flow); whole sign-off passed, local skew 0.645 ns at ss
+     - +0.414
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 73 spares and a tie output used
+     - no cell added
+   * - release-2.2: signoff-9
+     - whole sign-off with --record of release 2.2 (55484d0), SIGNOFF PASS, 30 checks; local skew 0.403 ns
+     - +0.414
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 75 spares and a tie output used, 31,802 synthesized
+     - 564,032 logic

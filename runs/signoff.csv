@@ -34,13 +34,13 @@ asansol_epi_eco2,bench_row_latency_cycles,33
 asansol_epi_eco2,cell_area_um2,564032
 asansol_epi_eco2,core_area_um2,5.29039e+06
 asansol_epi_eco2,die_area_um2,5.39172e+06
-asansol_epi_eco2,excepted_endpoints,9850
+asansol_epi_eco2,excepted_endpoints,9860
 asansol_epi_eco2,exceptions,10
 asansol_epi_eco2,hold_slack_ns,0.054357
 asansol_epi_eco2,max_delays_ns,12.12
 asansol_epi_eco2,period_ns,12.12
-asansol_epi_eco2,power_mw,187.207
+asansol_epi_eco2,power_mw,187.272
 asansol_epi_eco2,setup_slack_ns,0.413604
-asansol_epi_eco2,synth_cells,31953
-asansol_epi_eco2,timed_endpoints,50378
-asansol_epi_eco2,wire_length_um,2.21204e+06
+asansol_epi_eco2,synth_cells,31802
+asansol_epi_eco2,timed_endpoints,50388
+asansol_epi_eco2,wire_length_um,2.21464e+06
