@@ -6,7 +6,7 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 12.12
 SIM_RTL ?= rtl/epi_pkg.sv $(filter-out rtl/epi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_CELLS := tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sky130_fd_sc_hd__sdlclkp_1.sv
-SIM_BENCH := model/epi_model.sv $(SIM_CELLS) tb/asansol_epi_tb.sv
+SIM_BENCH ?= model/epi_model.sv $(SIM_CELLS) tb/asansol_epi_tb.sv
 SIM_DATA := tests/cases/model_hand.txt tests/cases/model_rows.txt
 
 # One entry a run, with commas between plusargs
