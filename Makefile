@@ -54,13 +54,13 @@ FORCE:
 
 all: place
 
+include bench/bench.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 include scripts/clock_checks.mk
 -include tests/formal/formal.mk
-include eco/eco.mk
-include eco/late_sync.mk
+include tests/late_sync/late_sync.mk
 
 # Stages and their stamps
 # Each stage depends on a stamp of its inputs' hashes (scripts/stamp.sh), so it is remade when their
@@ -236,9 +236,8 @@ measure-floorplan: $(FLOW_DIR)/floorplan.def
 own-checks: trunk-report check-met5 check-clock-slew measure-outline
 
 # Sign-off: every layout stage again, the whole sign-off, then our checks of the layout and the clock
-# checks on the parasitics of that sign-off run; then release 2.1's change on that layout, its
-# sign-off and the same checks
-signoff:
+# checks on the parasitics of that sign-off run
+signoff: $(BENCH_READY)
 	rm -rf $(FLOW_STAMPS)
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
@@ -246,11 +245,9 @@ signoff:
 	$(MAKE) check-floorplan fourstate
 	$(MAKE) scan-shift SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_DESIGN=$(FLOW_DIR)/final.def
 	$(MAKE) fourstate-netlist CHECKS_NETLIST=$(FLOW_DIR)/final.v
-	rm -rf $(ECO_DIR)/stamps
-	$(MAKE) eco-signoff
 
 # Early sign-off on the placed layout: constraints in every mode and corner, and the tap rule
-early: $(FLOW_DIR)/detail_place.def
+early: $(FLOW_DIR)/detail_place.def $(BENCH_READY)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
 PICTURE_FILE := doc/layout_placed.png
@@ -272,7 +269,7 @@ picture: $(FLOW_DIR)/detail_place.def
 # Sign-off checks of the function: lock, design description, testbench and mutants
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-function:
+function: $(BENCH_READY)
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 # Continuous integration

@@ -45,6 +45,7 @@ module asansol_epi #(
   logic        order_error;
   logic [15:0] rows_done;
   logic [15:0] sets_dropped;
+  logic        word_zeroed;
 
   // input to sequencer and windows
   logic        issue_release;
@@ -124,7 +125,8 @@ module asansol_epi #(
     .applied_confidence_floor (applied_confidence_floor),
     .order_error             (order_error),
     .rows_done               (rows_done),
-    .sets_dropped            (sets_dropped)
+    .sets_dropped            (sets_dropped),
+    .word_zeroed             (word_zeroed)
   );
 
   epi_input #(
@@ -273,7 +275,8 @@ module asansol_epi #(
     .out_last      (out_last),
     .out_ready     (out_ready),
     .credit_return (credit_return),
-    .confidence_floor (applied_confidence_floor)
+    .confidence_floor (applied_confidence_floor),
+    .word_zeroed   (word_zeroed)
   );
 
 endmodule

@@ -28,7 +28,8 @@ module epi_regs #(
   input  logic [7:0]  applied_confidence_floor,
   input  logic        order_error,
   input  logic [15:0] rows_done,
-  input  logic [15:0] sets_dropped
+  input  logic [15:0] sets_dropped,
+  input  logic        word_zeroed
 );
 
   localparam logic [5:0] WORD_ID = 6'h00;
@@ -40,10 +41,11 @@ module epi_regs #(
   localparam logic [5:0] WORD_APPLIED_TUNING = 6'h06;
   localparam logic [5:0] WORD_COUNTS = 6'h07;
 
-  localparam logic [31:0] ID_VALUE = {24'h455049, 4'd2, 4'(SHEAR)};
+  localparam logic [31:0] ID_VALUE = {24'h455049, 4'd3, 4'(SHEAR)};
 
   // reg_clk side
   logic        access;
+  logic        status_read;
   logic        request_blocked;
   logic [5:0]  word;
   logic [31:0] read_data;
@@ -85,6 +87,7 @@ module epi_regs #(
   logic [7:0]  copy_confidence_floor;
   logic [15:0] copy_rows_done;
   logic [15:0] copy_sets_dropped;
+  logic        copy_floor_hit;
 
   // clk side
   logic        config_request_seen;
@@ -94,6 +97,9 @@ module epi_regs #(
 
   logic        status_request;
   logic        status_acknowledge_seen;
+  logic        status_acknowledge_synced;
+  logic [3:0]  wait_count;
+  logic        wait_done;
   logic        status_load;
   logic        status_bus_order_error;
   logic [9:0]  status_bus_frame_rows;
@@ -102,6 +108,8 @@ module epi_regs #(
   logic [7:0]  status_bus_confidence_floor;
   logic [15:0] status_bus_rows_done;
   logic [15:0] status_bus_sets_dropped;
+  logic        status_bus_floor_hit;
+  logic        floor_hit;
 
   // Request decode
   assign word = reg_addr[7:2];
@@ -110,6 +118,7 @@ module epi_regs #(
   assign write_tuning = access && reg_write && (word == WORD_TUNING);
   assign write_command = access && reg_write && (word == WORD_COMMAND);
   assign config_write = write_frame_rows || write_tuning || write_command;
+  assign status_read = access && !reg_write && (word == WORD_STATUS);
 
   // Read data
   always_comb begin
@@ -129,6 +138,7 @@ module epi_regs #(
       WORD_STATUS: begin
         read_data[0] = copy_order_error;
         read_data[1] = config_busy;
+        read_data[2] = copy_floor_hit;
       end
       WORD_APPLIED_FRAME_ROWS: begin
         read_data[9:0] = copy_frame_rows;
@@ -308,8 +318,29 @@ module epi_regs #(
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (status_acknowledge),
-    .data_out (status_acknowledge_seen)
+    .data_out (status_acknowledge_synced)
   );
+
+  // Wait after a core reset
+  // A core reset shorter than a reg_clk cycle can leave a request edge in flight on the register
+  // side, so after every core reset we hold the synchronized acknowledge at its reset value for 16
+  // clk cycles. By then the register side has seen the request low and its acknowledge has crossed
+  // back, and the sender starts a clean transfer. The counter loads zero synchronously because the
+  // spare flops of the metal change have no reset pin; epi_reset_sync holds rst_n low on at least
+  // one clk edge, so the load always lands. The low bits keep counting after the wait, so nothing
+  // runs back from the last bit to the first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      wait_done <= 1'b0;
+    end else begin
+      wait_count <= wait_count + 4'd1;
+      if (wait_count == 4'd15)
+        wait_done <= 1'b1;
+    end
+  end
+
+  assign status_acknowledge_seen = status_acknowledge_synced || !wait_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -329,7 +360,23 @@ module epi_regs #(
       status_bus_confidence_floor <= applied_confidence_floor;
       status_bus_rows_done <= rows_done;
       status_bus_sets_dropped <= sets_dropped;
+      status_bus_floor_hit <= floor_hit;
     end
+  end
+
+  // Floor hits
+  // The hit bit and the register side's copy of it clear synchronously, because the spare flops
+  // that hold them in the metal-only change have no reset pin. The reset synchronizers hold their
+  // output low for two edges after the pin is released, so the clear always lands. A hit in the
+  // cycle of a status load stays for the next load, and a bit taken in the cycle of a STATUS read
+  // stays for the next read.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      floor_hit <= 1'b0;
+    else if (word_zeroed)
+      floor_hit <= 1'b1;
+    else if (status_load)
+      floor_hit <= 1'b0;
   end
 
   // Status receiver
@@ -365,5 +412,40 @@ module epi_regs #(
       end
     end
   end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      copy_floor_hit <= 1'b0;
+    else if (status_take && status_bus_floor_hit)
+      copy_floor_hit <= 1'b1;
+    else if (status_read)
+      copy_floor_hit <= 1'b0;
+  end
+
+  // Loads and takes of the held buses
+  // A bus is loaded only while the other side holds neither a sampled request nor its acknowledge,
+  // and every take copies a bus that has stood for at least two cycles of the taking clock, so that
+  // its request was sampled after the load. The qualified crossings of both buses rest on these.
+  config_load_idle: assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+    config_load |-> !config_request_seen && !config_acknowledge);
+
+  status_load_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    status_load |-> !status_request_seen && !status_acknowledge);
+
+  config_bus_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    config_take |->
+      $stable({config_bus_frame_rows, config_bus_recursion_shift, config_bus_cost_shift,
+               config_bus_confidence_floor, config_bus_restart, config_bus_clear_error}) &&
+      $past($stable({config_bus_frame_rows, config_bus_recursion_shift, config_bus_cost_shift,
+                     config_bus_confidence_floor, config_bus_restart, config_bus_clear_error})));
+
+  status_bus_held: assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+    status_take |->
+      $stable({status_bus_order_error, status_bus_frame_rows, status_bus_recursion_shift,
+               status_bus_cost_shift, status_bus_confidence_floor, status_bus_rows_done,
+               status_bus_sets_dropped, status_bus_floor_hit}) &&
+      $past($stable({status_bus_order_error, status_bus_frame_rows, status_bus_recursion_shift,
+                     status_bus_cost_shift, status_bus_confidence_floor, status_bus_rows_done,
+                     status_bus_sets_dropped, status_bus_floor_hit})));
 
 endmodule

@@ -16,7 +16,8 @@ module epi_select (
   output logic           out_last,
   input  logic           out_ready,
   output logic           credit_return,
-  input  logic [7:0]     confidence_floor
+  input  logic [7:0]     confidence_floor,
+  output logic           word_zeroed
 );
 
   localparam logic [10:0] NONE = 11'h7FF;
@@ -388,6 +389,7 @@ module epi_select (
   assign word_below  = early_below || (early_equal && low_below);
   assign kept_word   = word_below ? {next_word[16], 16'd0} : next_word;
   assign out_load   = out_free && next_valid;
+  assign word_zeroed = out_load && word_below;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs every bench run of design.json from a random start state: random_start.sh [RTL_DIR] [SEED]
+# Runs every bench run of the release's design file from a random start state: random_start.sh [RTL_DIR] [SEED]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,13 +8,15 @@ seed=${2:-7}
 work=${RANDOM_START_DIR:-build/tb/random_start}
 mkdir -p "$work/logs"
 
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("bench/design.json"))["bench"]["plusargs"]))')
 if [ "${#runs[@]}" -eq 0 ]; then
-  echo "random start: design.json lists no bench runs"
+  echo "random start: bench/design.json lists no bench runs"
   exit 1
 fi
+make --no-print-directory -s bench-source || exit 1
 rtl="$rtl_dir/epi_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v '/epi_pkg.sv$' | sort)"
-bench="model/epi_model.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sky130_fd_sc_hd__sdlclkp_1.sv tb/asansol_epi_tb.sv"
+src=build/bench/src
+bench="$src/model/epi_model.sv $src/tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $src/tb/sky130_fd_sc_hd__sdlclkp_1.sv $src/tb/asansol_epi_tb.sv"
 
 # Every variable of the design and bench starts from the seed's values, not from zero.
 if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

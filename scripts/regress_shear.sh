@@ -5,10 +5,16 @@ cd "$(dirname "$0")/.."
 
 work=build/tb/shear
 threads=4
-runs="test=workload test=stalls,seed=1 test=order test=resets test=config test=edges test=random,seed=2 test=random,seed=3
-  test=floor_zero test=floor_frames test=floor_values test=floor_resets"
+# The runs of the release's design file, on the release's bench and model
+runs=$(python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("bench/design.json"))["bench"]["plusargs"]))')
+if [ -z "$runs" ]; then
+  echo "SHEAR regression: bench/design.json lists no bench runs"
+  exit 1
+fi
+make --no-print-directory -s bench-source || exit 1
 rtl="rtl/epi_pkg.sv $(ls rtl/*.sv | grep -v -e '^rtl/epi_pkg.sv$' -e '^rtl/asansol_epi.sv$' | sort)"
-bench="model/epi_model.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sky130_fd_sc_hd__sdlclkp_1.sv tb/asansol_epi_tb.sv"
+src=build/bench/src
+bench="$src/model/epi_model.sv $src/tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $src/tb/sky130_fd_sc_hd__sdlclkp_1.sv $src/tb/asansol_epi_tb.sv"
 failed=0
 
 for shear in 6 8 10; do

@@ -1,5 +1,5 @@
 include = "signoff/asansol_epi.limits.toml"
-design = "design.json"
+design = "bench/design.json"
 
 [files]
 synth = "build/synth/asansol_epi.v"
