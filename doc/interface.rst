@@ -71,9 +71,12 @@ expected view and its ``in_last`` is set exactly when the expected word is
   to be view 0, word 0. Otherwise the input takes and drops words up to and
   including the next word with ``in_view`` = 8 and ``in_last``, and then
   expects view 0, word 0.
-* A discarded set that began with a word in order takes a row index, as a
-  row would. It wraps with the FRAME_ROWS in use and uses up a pending RESTART, and the
-  next row gets the index after it. It applies no configuration even when its
+* A discarded set that began with a word in order takes a row index, as a row
+  would. It takes the index two clk cycles after its faulty word is accepted,
+  or, when a complete set waits to start before it, in the cycle after that
+  set's row starts, and a RESTART that the core has taken by then goes to it.
+  It wraps with the FRAME_ROWS in use, and the next row gets the index after
+  it. It applies no configuration even when its
   index is 0, so a pending configuration then waits for the next row that
   starts with index 0. A discarded set that began out of order, such as the
   rest of a row that was in flight when the core reset, takes no index.
@@ -100,13 +103,17 @@ after a core reset                              index unchanged
 Ready
 ~~~~~
 
-``in_ready`` is low during a core reset. Outside reset it is high, except
-that it stays low for the word that would complete a set (word 127 of view 8,
-when all before it were in order) while the previous row has more than three
-cycles of column issue left. While the input is dropping words, ``in_ready``
-is high. A source that re-reads its memory after ready rises and presents the
-held word one cycle later still starts the next row back to back, so that
-column 0 of successive rows issues exactly 2048 cycles apart.
+``in_ready`` is low during a core reset and in the cycle after it, and rises
+on the first clk edge after the core leaves reset. After that it is high,
+except in two cases while the previous row has more than three cycles of
+column issue left. It is then low for the word offered in place of word 127
+of view 8 when all words before it were in order, whatever that word carries.
+It is also low for one cycle after an out-of-order word accepted in place of
+word 126 of view 8 when all words before it were in order. Otherwise it is
+high, also while the input drops words. A source that re-reads its memory
+after ready rises and presents the held word one cycle later still starts the
+next row back to back, so that column 0 of successive rows issues exactly
+2048 cycles apart.
 
 Output stream
 -------------
@@ -317,8 +324,8 @@ register request in the first cycle after       taken, acknowledged in the next 
 reg_rst_n ends
 configuration write just before a core reset    the core returns to defaults, then takes the
                                                 register values again after the reset
-in_valid in the first cycle after rst_n ends    in_ready is low in that cycle and rises one
-                                                cycle later; the word waits
+in_valid in the core's first cycle after reset  the word waits one cycle for in_ready
+                                                (see Ready)
 out_ready during a core reset                   out_valid is low; nothing moves
 RESTART and a set completing in one cycle       the row of that set is row 0 only if the
                                                 command was taken before the row started

@@ -181,12 +181,12 @@ Two rules keep the bound true whatever the input does.
   least 124 cycles after its last view's word 3, so priming never delays a
   row. A discarded set clears the written and primed state of every view, and
   the windows are primed again from the set that replaces it.
-* ``in_ready`` stays low for the word that would complete a set while the
-  previous row has more than three cycles of column issue left. A waiting set
-  is then admitted just in time to start back to back, even from a source
-  that needs one cycle to present the word again after ready rises. Rows then
-  follow each other with no bubble. The sustained rate is then 4 cycles a
-  pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
+* ``in_ready`` stays low for the word offered in place of a set's last word
+  while the previous row has more than three cycles of column issue left. A
+  waiting set is then admitted just in time to start back to back, even from a
+  source that needs one cycle to present the word again after ready rises.
+  Rows then follow each other with no bubble. The sustained rate is then 4
+  cycles a pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
 
 The latency and the rate assume ``out_ready`` high, through the end of the
 previous row too.
