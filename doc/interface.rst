@@ -243,9 +243,10 @@ rst_n         The core enters reset on the second clk edge after rst_n falls and
 reg_rst_n     The register side enters and leaves reset on the second reg_clk edge
               after reg_rst_n changes. In reset reg_ack is low and no request is
               taken, and FRAME_ROWS, TUNING and the status copy return to their
-              reset values. The core keeps running on its configuration. After
-              reset the register values (now the defaults) cross once, and the core
-              applies them at its next frame start.
+              reset values. The core keeps running on its configuration. A write
+              whose transfer the reset cuts may reach the core or be lost. Either
+              way, after reset the register values (now the defaults) cross once,
+              and the core applies them at its next frame start.
 ============  ======================================================================
 
 Both clocks must run during reset. In scan mode the synchronizers are
@@ -413,9 +414,11 @@ offset  name    type  reset        fields from release 2.1
                                    FLOOR_HIT (read to clear); bits 31:3 read 0
 ======  ======  ====  ===========  =================================================
 
-A hit is a clk edge at which the output register takes a word that the floor
-has zeroed, which is the edge after which that word first shows on
-``out_data`` (as 0, with ``out_valid`` high). Whether and when the word
+A hit is a clk edge at which the output register takes a word whose
+confidence is below its row's floor, also one that was 0 already (a word
+whose depth and confidence are both 0 counts when the floor is above 0).
+It is the edge after which that word first shows on ``out_data`` (as 0,
+with ``out_valid`` high). Whether and when the word
 leaves the port does not matter. STATUS.FLOOR_HIT reads 1 when at least one
 hit has happened that no earlier STATUS read has reported, and the STATUS
 read that returns 1 clears it. So every hit is reported by exactly one STATUS
