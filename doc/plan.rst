@@ -131,7 +131,9 @@ A set that the order check discards (see *Asansol-EPI interface*, Input
 stream) still advances the row index by one if it began in order, so that a
 single faulty row does not move the frame boundary of later frames. Such a
 row produces no output, and the next row's recursion blends with the last row
-that did. A set discarded from its first word takes no index and moves the
+that did. Until a row has produced output after power-up, the rows of that
+frame blend with undefined cost-slice contents, so their words are undefined.
+A set discarded from its first word takes no index and moves the
 boundary by one row, which the host restores in the same way as after a core
 reset.
 
@@ -188,8 +190,13 @@ Two rules keep the bound true whatever the input does.
   Rows then follow each other with no bubble. The sustained rate is then 4
   cycles a pixel (2048 cycles a row), and the input is 1152 / 2048 = 56% busy.
 
-The latency and the rate assume ``out_ready`` high, through the end of the
-previous row too.
+The rate assumes ``out_ready`` high. The latency bound holds when
+``out_ready`` has been high since the previous row's first result. After an
+output stall in the previous row, a row whose windows have lost the stream
+starts N slots after the previous row's last column (Row start after
+priming), and its first result then leaves 4 N cycles after the previous
+row's last result, which misses the bound (59 cycles after its set's last
+word at SHEAR 10, 51 at SHEAR 6, in the testbench's stalls run).
 
 Row start after priming
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,11 +227,7 @@ SHEAR  N
 =====  ==
 
 With ``out_ready`` high, the row's first result then leaves 4 N cycles after
-the previous row's last result, against 4 cycles for rows back to back. Note
-that this can put a row's first result past the 36-cycle bound. It happens
-when credit stalls hold back a row's last columns after a window has lost
-its stream. At SHEAR = 10 such a result left 59 cycles after its set's last
-word in the testbench's stalls run.
+the previous row's last result, against 4 cycles for rows back to back.
 
 Memories
 --------
