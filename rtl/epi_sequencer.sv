@@ -50,6 +50,7 @@ module epi_sequencer #(
   logic [4:0]  credits;
   logic [9:0]  next_row_index;
   logic        restart_flag;
+  logic        frame_due;
   logic        row_first;
   logic [3:0]  skip_count;
   logic        windows_ready;
@@ -70,6 +71,8 @@ module epi_sequencer #(
   logic        restart_any;
   logic [9:0]  index_after;
   logic        frame_start;
+  logic        apply_config;
+  logic [9:0]  frame_rows_now;
   logic        apply_skip;
 
   logic [8:0]  bound_column;
@@ -112,9 +115,14 @@ module epi_sequencer #(
   assign valid_next = boundary ? issue_column : slot_issue.valid;
 
   // row index and frame start
+  // A discarded set that takes index 0 begins a frame that no row has started yet (frame_due). The
+  // indices after it follow the pending FRAME_ROWS, and the next row to start applies the pending
+  // configuration, as a row with index 0 does, but keeps its index and is not a frame's first row.
   assign restart_any = restart_flag | restart_pulse;
   assign frame_start = restart_any | (next_row_index == 10'd0);
-  assign index_after = advance_row(next_row_index, applied_frame_rows);
+  assign apply_config = frame_start | frame_due;
+  assign frame_rows_now = frame_due ? pending_frame_rows : applied_frame_rows;
+  assign index_after = advance_row(next_row_index, frame_rows_now);
 
   // A discarded set takes its row index after any complete set still waiting to start.
   assign apply_skip = ((skip_count != 4'd0) | set_skip) & !set_pending & !set_complete;
@@ -132,6 +140,7 @@ module epi_sequencer #(
       credits <= 5'(epi_pkg::OUT_FIFO_DEPTH);
       next_row_index <= 10'd0;
       restart_flag <= 1'b0;
+      frame_due <= 1'b0;
       row_first <= 1'b0;
       skip_count <= 4'd0;
       windows_ready <= 1'b0;
@@ -154,7 +163,7 @@ module epi_sequencer #(
         end else begin
           slot_issue.first_row <= row_first;
         end
-        if (start_row & frame_start) begin
+        if (start_row & apply_config) begin
           slot_issue.recursion_shift <= pending_recursion_shift;
           slot_issue.cost_shift <= pending_cost_shift;
         end else begin
@@ -198,17 +207,21 @@ module epi_sequencer #(
         row_first <= frame_start;
         if (frame_start) begin
           next_row_index <= advance_row(10'd0, pending_frame_rows);
+        end else begin
+          next_row_index <= index_after;
+        end
+        if (apply_config) begin
           applied_frame_rows <= pending_frame_rows;
           applied_recursion_shift <= pending_recursion_shift;
           applied_cost_shift <= pending_cost_shift;
           applied_confidence_floor <= pending_confidence_floor;
-        end else begin
-          next_row_index <= index_after;
         end
         restart_flag <= 1'b0;
+        frame_due <= 1'b0;
       end else if (apply_skip) begin
         if (frame_start) begin
-          next_row_index <= advance_row(10'd0, applied_frame_rows);
+          next_row_index <= advance_row(10'd0, pending_frame_rows);
+          frame_due <= 1'b1;
         end else begin
           next_row_index <= index_after;
         end
