@@ -77,6 +77,7 @@ module asansol_epi #(
   // lanes, aggregates and select
   logic [9*3*8-1:0]    lane_taps [4];
   epi_pkg::slot_t      lane_slot [4];
+  logic [2:0]          lane_ahead_shift [4];
   logic [7:0]          lane_cost [4];
   logic                box_valid [4];
   logic [1:0]          box_phase [4];
@@ -241,6 +242,7 @@ module asansol_epi #(
       .slot_in  (issue_slot),
       .taps_in  (lane_taps[l]),
       .slot_out (lane_slot[l]),
+      .ahead_recursion_shift (lane_ahead_shift[l]),
       .cost_out (lane_cost[l])
     );
   end
@@ -253,6 +255,7 @@ module asansol_epi #(
       .rst_n     (core_rst_n),
       .scan_en   (scan_en),
       .slot_in   (lane_slot[l]),
+      .ahead_recursion_shift (lane_ahead_shift[l]),
       .cost_in   (lane_cost[l]),
       .box_valid (box_valid[l]),
       .box_phase (box_phase[l]),

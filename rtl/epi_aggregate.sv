@@ -10,6 +10,7 @@ module epi_aggregate #(
   input  logic            rst_n,
   input  logic            scan_en,
   input  epi_pkg::slot_t  slot_in,
+  input  logic [2:0]      ahead_recursion_shift,
   input  logic [7:0]      cost_in,
   output logic            box_valid,
   output logic [1:0]      box_phase,
@@ -32,21 +33,16 @@ module epi_aggregate #(
       phase_counter <= phase_here + 2'd1;
   end
 
-  // shift of the current frame
-  // The decode for the next column runs before that column arrives, so it uses the shift of the last
-  // column seen. A row that is not the first of a frame always has the shift of the row before it.
-  logic [2:0] row_shift;
-  logic [7:0] row_mask;
+  // recursion shift K of each column
+  // The old values of a column are decoded two cycles ahead of its costs, before its slot arrives
+  // here, so the decode takes K from the slot that is two cycles ahead of slot_in in the lane. Every
+  // byte is then decoded and computed with the K of the row that its column belongs to, also for the
+  // first row after a core reset and for a row that applies a new configuration.
+  logic [7:0] ahead_mask;
+  logic [7:0] column_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_shift <= '0;
-      row_mask  <= '0;
-    end else if (slot_in.valid) begin
-      row_shift <= slot_in.recursion_shift;
-      row_mask  <= 8'((9'd1 << slot_in.recursion_shift) - 9'd1);
-    end
-  end
+  assign ahead_mask  = 8'((9'd1 << ahead_recursion_shift) - 9'd1);
+  assign column_mask = 8'((9'd1 << slot_in.recursion_shift) - 9'd1);
 
   // cost slice port 0, read in phase 0 and written in phase 1 of the next slot
   logic        read_now;
@@ -96,6 +92,7 @@ module epi_aggregate #(
   logic [1:0] early_byte;
   logic [7:0] early_old;
   logic [7:0] early_high;
+  logic [7:0] early_mask;
   logic [7:0] old_value;
   logic [7:0] old_low;
   logic [7:0] old_rest;
@@ -104,9 +101,10 @@ module epi_aggregate #(
 
   always_ff @(posedge clk) begin
     early_old  <= prefetch_word[8 * early_byte +: 8];
-    early_high <= prefetch_word[8 * early_byte +: 8] >> row_shift;
+    early_high <= prefetch_word[8 * early_byte +: 8] >> ahead_recursion_shift;
+    early_mask <= ahead_mask;
     old_value  <= early_old;
-    old_low    <= early_old & row_mask;
+    old_low    <= early_old & early_mask;
     old_rest   <= early_old - early_high;
   end
 
@@ -122,8 +120,8 @@ module epi_aggregate #(
   logic       step_down;
   logic [7:0] base_next;
 
-  assign cost_high  = cost_in >> row_shift;
-  assign cost_low   = cost_in & row_mask;
+  assign cost_high  = cost_in >> slot_in.recursion_shift;
+  assign cost_low   = cost_in & column_mask;
   assign cost_above = cost_in > old_value;
   assign low_above  = cost_low > old_low;
   assign low_below  = cost_low < old_low;

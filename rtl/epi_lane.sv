@@ -13,6 +13,7 @@ module epi_lane #(
   input  epi_pkg::slot_t    slot_in,
   input  logic [9*3*8-1:0]  taps_in,
   output epi_pkg::slot_t    slot_out,
+  output logic [2:0]        ahead_recursion_shift,
   output logic [7:0]        cost_out
 );
 
@@ -80,6 +81,9 @@ module epi_lane #(
       slot_out     <= slot_total;
     end
   end
+
+  // The slot two cycles ahead of slot_out, whose shift the aggregate decodes with
+  assign ahead_recursion_shift = slot_partial.recursion_shift;
 
   // transit register and fraction lookup
   for (genvar k = 0; k < OUTER; k++) begin : g_fraction
