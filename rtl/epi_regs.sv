@@ -325,10 +325,9 @@ module epi_regs #(
   // A core reset shorter than a reg_clk cycle can leave a request edge in flight on the register
   // side, so after every core reset we hold the synchronized acknowledge at its reset value for 16
   // clk cycles. By then the register side has seen the request low and its acknowledge has crossed
-  // back, and the sender starts a clean transfer. The counter loads zero synchronously because the
-  // spare flops of the metal change have no reset pin; epi_reset_sync holds rst_n low on at least
-  // one clk edge, so the load always lands. The low bits keep counting after the wait, so nothing
-  // runs back from the last bit to the first.
+  // back, and the sender starts a clean transfer. The counter loads zero synchronously, which
+  // always lands because epi_reset_sync holds rst_n low on at least one clk edge. The low bits keep
+  // counting after the wait, so nothing runs back from the last bit to the first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
@@ -365,11 +364,10 @@ module epi_regs #(
   end
 
   // Floor hits
-  // The hit bit and the register side's copy of it clear synchronously, because the spare flops
-  // that hold them in the metal-only change have no reset pin. The reset synchronizers hold their
-  // output low for two edges after the pin is released, so the clear always lands. A hit in the
-  // cycle of a status load stays for the next load, and a bit taken in the cycle of a STATUS read
-  // stays for the next read.
+  // The hit bit and the register side's copy of it clear synchronously, which always lands
+  // because the reset synchronizers hold their output low for two edges after the pin is released.
+  // A hit in the cycle of a status load stays for the next load, and a bit taken in the cycle of a
+  // STATUS read stays for the next read.
   always_ff @(posedge clk) begin
     if (!rst_n)
       floor_hit <= 1'b0;
