@@ -24,3 +24,14 @@ set_false_path -hold -from $register_flops -to $core_flops
 # The same bound applies, which is shorter than one register clock cycle.
 set_max_delay 12.12 -ignore_clock_latency -from $core_flops -to $register_flops
 set_false_path -hold -from $core_flops -to $register_flops
+
+# Handshake legs
+# The interface's status figures rest on a fixed handshake pattern, which holds while a request leg
+# and its acknowledge leg together take at most 3.64 ns (one reg_clk period less three clk periods),
+# flop and setup included. The clock latencies of the two trees cancel over such a pair, so each leg
+# from its flop to the first stage of its synchronizer is bounded to 1.8 ns without them.
+set_max_delay 1.8 -ignore_clock_latency -from $register_flops -to [get_pins {u_regs.u_config_request_sync.stage1*/D}]
+set_max_delay 1.8 -ignore_clock_latency -from $register_flops -to [get_pins {u_regs.u_status_acknowledge_sync.stage1*/D}]
+set_max_delay 1.8 -ignore_clock_latency -from $core_flops -to [get_pins {u_regs.u_config_acknowledge_sync.stage1*/D}]
+set_max_delay 1.8 -ignore_clock_latency -from $core_flops -to [get_pins {u_regs.u_config_needed_sync.stage1*/D}]
+set_max_delay 1.8 -ignore_clock_latency -from $core_flops -to [get_pins {u_regs.u_status_request_sync.stage1*/D}]

@@ -1,6 +1,6 @@
 # Clock checks of the routed layout, included by the Makefile
 
-.PHONY: check-clock-slew clock-report
+.PHONY: check-clock-slew clock-report handshake-legs
 
 CLOCK_NET_SLEW_LIMIT ?= 0.40
 REGISTER_CLOCK_SLEW_LIMIT ?= 0.150
@@ -60,4 +60,17 @@ clock-report: $(CLOCK_INPUTS)
 	$(foreach corner,ss ff tt,$(call clock_session,clock_report,$(corner),CLOCK_REPORT=$(CLOCK_DIR)/clock_report_$(corner).rpt)) \
 	$(call clock_verdict,clock_report,Clock report,done) > $(CLOCK_DIR)/clock_report.txt; \
 	cat $(CLOCK_DIR)/clock_report.txt; \
+	exit $$failed
+
+# Handshake legs
+# Each request leg and its acknowledge leg together must fit in one reg_clk period less three clk
+# periods, at every corner.
+LEG_PAIR_LIMIT ?= 3.64
+
+handshake-legs: $(CLOCK_INPUTS)
+	@mkdir -p $(CLOCK_DIR)
+	@sessions=(); \
+	$(foreach corner,ss ff tt,$(call clock_session,handshake_legs,$(corner),LEG_PAIR_LIMIT=$(LEG_PAIR_LIMIT) LEGS_REPORT=$(CLOCK_DIR)/handshake_legs_$(corner).rpt)) \
+	$(call clock_verdict,handshake_legs,Handshake legs,pass); \
+	for corner in ss ff tt; do cat $(CLOCK_DIR)/handshake_legs_$$corner.rpt 2>/dev/null; done; \
 	exit $$failed
