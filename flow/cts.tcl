@@ -226,7 +226,24 @@ set_dont_touch [get_cells $spread_cells]
 set_dont_touch [get_nets $spread_nets]
 
 # Port buffers
-# buffer_ports leaves out the inputs under case analysis, which drive their trees.
+# buffer_ports leaves out the inputs under case analysis, which drive their trees. It also leaves
+# out an input that drives a lone buffer, and the timing repairs below remove a placement repair
+# buffer there, which left reg_rst_n meeting logic with no buffer. Such buffers are taken out first.
+set port_repeaters {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match "sky130_fd_sc_hd__buf_*" [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    lappend port_repeaters [$inst getName]
+  }
+}
+puts "Repair buffers on input ports: [llength $port_repeaters]"
+if {[llength $port_repeaters] > 0} {
+  remove_buffers {*}$port_repeaters
+}
 buffer_ports -inputs -outputs
 global_connect
 set_placement_padding -global -left $cell_padding -right $cell_padding
