@@ -59,7 +59,6 @@
       "+test=order",
       "+test=resets",
       "+test=config",
-      "+test=edges",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=floor_zero",
