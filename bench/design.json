@@ -64,7 +64,8 @@
       "+test=floor_zero",
       "+test=floor_values",
       "+test=floor_resets",
-      "+test=short_resets +reg_period_ns=60"
+      "+test=short_resets +reg_period_ns=60",
+      "+test=discard_reset"
     ]
   },
   "spec": "doc/plan.rst",
