@@ -18,20 +18,16 @@ module epi_aggregate #(
   output logic [10:0]     box_out
 );
 
-  // phase, kept across empty slots
-  logic [1:0] phase_counter;
+  // phase
+  // Every slot carries its phase, valid or not, so the aggregate takes it from the slot. A count of
+  // its own would reset out of step with the slots, which reach it seven cycles after the
+  // sequencer, and the first row after a core reset would decode bytes 0 and 1 of column 0 from
+  // the wrong phase.
   logic [1:0] phase_here;
   logic       slot_present;
 
   assign slot_present = slot_in.valid || slot_in.flush;
-  assign phase_here = slot_present ? slot_in.phase : phase_counter;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      phase_counter <= '0;
-    else
-      phase_counter <= phase_here + 2'd1;
-  end
+  assign phase_here = slot_in.phase;
 
   // recursion shift K of each column
   // The old values of a column are decoded two cycles ahead of its costs, before its slot arrives

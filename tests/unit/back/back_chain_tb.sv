@@ -20,6 +20,7 @@ module back_chain_tb;
 
   // chain
   slot_t        lane_slot [4];
+  logic [2:0]   lane_ahead_shift [4];
   logic [7:0]   lane_cost [4];
   logic         box_valid [4];
   logic [1:0]   box_phase [4];
@@ -40,6 +41,7 @@ module back_chain_tb;
       .slot_in  (slot_issue),
       .taps_in  (taps_issue[lane]),
       .slot_out (lane_slot[lane]),
+      .ahead_recursion_shift (lane_ahead_shift[lane]),
       .cost_out (lane_cost[lane])
     );
 
@@ -48,6 +50,7 @@ module back_chain_tb;
       .rst_n     (rst_n),
       .scan_en   (1'b0),
       .slot_in   (lane_slot[lane]),
+      .ahead_recursion_shift (lane_ahead_shift[lane]),
       .cost_in   (lane_cost[lane]),
       .box_valid (box_valid[lane]),
       .box_phase (box_phase[lane]),
