@@ -86,14 +86,14 @@ source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
 # Trunk repair
 # The router leaves a few trunk segments a little past a pin on met1 to met3, or at the minimum
 # width, where the trunk report takes them for faults (1 to 7 on the trials of the run record clock-power). Those nets
-# lose their wires and are routed again, for up to four rounds.
+# lose their wires and are routed again, for up to five rounds.
 proc repair_trunks {} {
   global trunk_pin_reach trunk_taper_reach trunk_layers trunk_width_factor route_iterations
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set reach [expr {round($trunk_pin_reach * $dbu)}]
   set taper_span [expr {round($trunk_taper_reach * $dbu)}]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
     lassign [clock_nets] trunks leaves
     set faulty {}
     foreach net $trunks {
@@ -111,12 +111,13 @@ proc repair_trunks {} {
     if {[llength $faulty] == 0} {
       break
     }
-    # From the second round on, the signal nets whose wires pass within 5 um of a fault are routed
-    # again too, since a trunk that keeps a taper away from its pins is hemmed in by them (a taper at
-    # the north-east corner of LB1 came back in every round).
+    # From the second round on, the signal nets whose wires pass near a fault are routed again too,
+    # since a trunk that keeps a taper away from its pins is hemmed in by them (a taper at the
+    # north-east corner of LB1 came back in every round). The window grows by 5 um a round, because
+    # a jog in the middle of a met4 trunk came back with the nets within 5 um routed again.
     set reroute $faulty
     if {$round > 1} {
-      set window [expr {round(5.0 * $dbu)}]
+      set window [expr {round(5.0 * ($round - 1) * $dbu)}]
       set boxes {}
       foreach net $faulty {
         foreach box [trunk_fault_boxes $net $trunk_layers $trunk_width_factor $reach $taper_span] {
