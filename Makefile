@@ -241,7 +241,7 @@ signoff: $(BENCH_READY)
 	rm -rf $(FLOW_STAMPS)
 	$(MAKE) views
 	$(SIGNOFF) run signoff/$(TOP).toml
-	$(MAKE) own-checks clock-report CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
+	$(MAKE) own-checks clock-report handshake-legs CLOCK_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)
 	$(MAKE) check-floorplan fourstate
 	$(MAKE) scan-shift SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_DESIGN=$(FLOW_DIR)/final.def
 	$(MAKE) fourstate-netlist CHECKS_NETLIST=$(FLOW_DIR)/final.v
