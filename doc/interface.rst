@@ -76,9 +76,12 @@ expected view and its ``in_last`` is set exactly when the expected word is
   or, when a complete set waits to start before it, in the cycle after that
   set's row starts, and a RESTART that the core has taken by then goes to it.
   It wraps with the FRAME_ROWS in use, and the next row gets the index after
-  it. It applies no configuration even when its
-  index is 0, so a pending configuration then waits for the next row that
-  starts with index 0. A discarded set that began out of order, such as the
+  it. A discarded set that takes index 0 begins a frame. The indices after
+  it wrap with the pending FRAME_ROWS, and the next row to start applies the
+  pending configuration as a row with index 0 would, but keeps its own index
+  and blends with the last row that produced output. So the first row after
+  a core reset runs on the register values even when the first set after
+  the reset is discarded. A discarded set that began out of order, such as the
   rest of a row that was in flight when the core reset, takes no index.
 * An order error in the same cycle as a CLEAR_ERROR leaves ORDER_ERROR set.
 
@@ -207,8 +210,9 @@ and then starts another one with the latest register values and all command
 bits written since. The core takes the bus into its pending configuration on
 the synchronized request, acts on RESTART and CLEAR_ERROR at once, and raises
 the acknowledge. The pending configuration becomes the applied configuration
-when a row with row index 0 starts. A bus taken in the same cycle as such a
-row start waits for the next frame start.
+when a row with row index 0 starts, and when the first row starts after a
+discarded set that took index 0 (see Order). A bus taken in the same cycle as
+such a row start waits for the next frame start.
 
 A core reset sets a configuration-needed flag in the core, which stays set
 until the core takes a configuration. The flag crosses to reg_clk as a level,

@@ -131,7 +131,9 @@ A set that the order check discards (see *Asansol-EPI interface*, Input
 stream) still advances the row index by one if it began in order, so that a
 single faulty row does not move the frame boundary of later frames. Such a
 row produces no output, and the next row's recursion blends with the last row
-that did. Until a row has produced output after power-up, the rows of that
+that did. A discarded set that takes index 0 begins a frame in which no row
+has started yet, so the next row to start applies the configuration as a
+frame's first row would, while it keeps its index and blends. Until a row has produced output after power-up, the rows of that
 frame blend with undefined cost-slice contents, so their words are undefined.
 A set discarded from its first word takes no index and moves the
 boundary by one row, which the host restores in the same way as after a core
@@ -1466,3 +1468,82 @@ database under ``build/eco2/hit``, and ``make eco-final`` release 2.2's from
 that. ``make signoff`` signs off release 2.0 and release 2.2 and runs the
 own checks of both, and ``make handoff`` collects release 2.2's views.
 Release 2.1 builds from its commit.
+
+Release 2.3: configuration and decode after a discarded first set
+-----------------------------------------------------------------
+
+Release 2.3 mends two faults of the RTL that every earlier release has, and
+bounds the handshake legs that the interface's status figures rest on. All
+three change the layout, so release 2.3 is laid out afresh by the flow of
+release 2.0, with its outline, pins, power grid, clock plan and spare cells,
+from the RTL of release 2.2 with the two mends. The metal changes of releases
+2.1 and 2.2 are then part of the RTL, and no mask is shared with release 2.2.
+
+Configuration after a discarded set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A discarded set that began in order takes a row index. When that index was
+0, earlier releases advanced the index and applied nothing, so the pending
+configuration waited for the next row with index 0. After a core reset or at
+power-up the pending configuration is the one that crossed after the reset,
+and the applied one the reset values, so a first set that the order check
+discarded left the block on K 2, COST_SHIFT 4, no floor and 384 rows for a
+whole frame.
+
+The sequencer now keeps one more flag, ``frame_due``. A discarded set that
+takes index 0 (also through a RESTART) sets it and takes its next index from
+the pending FRAME_ROWS. The next row to start applies the pending
+configuration when ``frame_due`` or a frame start is present, and clears the
+flag, but only a frame start makes it a frame's first row. So that row keeps
+its index and blends with the last row that produced output, as the Frames
+and configuration section requires. The applied configuration still changes
+only at a row start. That matters because the slots of a running row copy the
+applied K and COST_SHIFT at every slot, and the select gives the applied floor
+to a row's first word, which can leave after a discarded set has taken its
+index.
+
+Decode with the row's own K
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aggregate decodes the old values of column x two cycles before column x
+reaches it (byte p + 2 of word x in phase p of column x - 1), and took K from
+the last valid slot it had seen, as did the cost half in phase 0 of a row's
+column 0. A row that is not a frame's first row and whose K differs from the
+row before it, such as the first row after a core reset (K 0 after reset),
+therefore computed A(s, 0) wrong, and with it pixels 0 to 2 and the cost
+slices of the rest of the frame. Before the first mend that case needed a
+core reset; after it, it also follows a configuration change at a discarded
+set.
+
+Each lane now passes the recursion shift of its slot two cycles ahead of its
+output (``slot_partial``), which is the slot of the column whose byte is
+being decoded. The decode takes K and its mask from there, with the mask
+registered beside the decoded byte, and the cost half takes K from the
+column's own slot. The shift registers of the aggregate are gone. Of the
+other units, the lane's cost shift comes from its own slot, the windows take
+no configuration, and the select's floor changes only at a row start as
+above, so no other unit takes a row's configuration from an earlier slot.
+
+Handshake legs
+~~~~~~~~~~~~~~
+
+The status figures of the *Asansol-EPI interface* (How a hit crosses, and
+Release 2.2) rest on the handshake's fixed pattern at the nominal clocks:
+three clk cycles and a request leg and its acknowledge leg fit in one
+reg_clk cycle. That leaves the two legs together 40 - 3 x 12.12 = 3.64 ns,
+each counted from its flop's clock pin to its synchronizer's first stage,
+setup included. Over a pair, the latency of one clock tree is added to one
+leg and taken from the other, so the sum does not depend on the trees. The
+crossings' bound of one core period left each leg 12.12 ns, so the SDC now
+bounds each of the five handshake bits (config_request, config_acknowledge,
+config_needed, status_request, status_acknowledge) to 1.8 ns, and a pair to
+3.6 ns. The placement and repairs see the bound, and sign-off's slack check
+holds it at every corner. ``make handshake-legs`` reports each leg and pair.
+
+Builds
+~~~~~~
+
+``make`` builds release 2.3 from ``rtl/``, and ``make signoff`` lays it out
+from synthesis on and signs it off with ``signoff/asansol_epi.toml``, whose
+design file ``bench/design.json`` names the release's bench and model.
+Release 2.2's metal changes run at their own commit.
