@@ -1,19 +1,19 @@
 name,figure,value
 asansol_epi,bench_cycles_per_kpixel,4000
 asansol_epi,bench_row_latency_cycles,33
-asansol_epi,cell_area_um2,564032
+asansol_epi,cell_area_um2,563910
 asansol_epi,core_area_um2,5.29039e+06
 asansol_epi,die_area_um2,5.39172e+06
-asansol_epi,excepted_endpoints,9842
-asansol_epi,exceptions,10
-asansol_epi,hold_slack_ns,0.062086
-asansol_epi,max_delays_ns,12.12
+asansol_epi,excepted_endpoints,9768
+asansol_epi,exceptions,15
+asansol_epi,hold_slack_ns,0.061201
+asansol_epi,max_delays_ns,13.92
 asansol_epi,period_ns,12.12
-asansol_epi,power_mw,187.194
-asansol_epi,setup_slack_ns,0.413604
-asansol_epi,synth_cells,31703
-asansol_epi,timed_endpoints,50372
-asansol_epi,wire_length_um,2.20564e+06
+asansol_epi,power_mw,187.44
+asansol_epi,setup_slack_ns,0.685365
+asansol_epi,synth_cells,31574
+asansol_epi,timed_endpoints,50184
+asansol_epi,wire_length_um,2.19151e+06
 asansol_epi_eco1,bench_cycles_per_kpixel,4000
 asansol_epi_eco1,bench_row_latency_cycles,33
 asansol_epi_eco1,cell_area_um2,566263
