@@ -4,6 +4,7 @@ module slice_reset_lockstep (
   input  logic            clk,
   input  logic            rst_n,
   input  epi_pkg::slot_t  slot,
+  input  logic [2:0]      ahead_shift,
   input  logic [7:0]      cost
 );
 
@@ -25,6 +26,7 @@ module slice_reset_lockstep (
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .slot_in   (slot),
+    .ahead_recursion_shift (ahead_shift),
     .cost_in   (cost),
     .box_valid (box_valid),
     .box_phase (box_phase),
@@ -39,6 +41,7 @@ module slice_reset_lockstep (
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .slot_in   (slot),
+    .ahead_recursion_shift (ahead_shift),
     .cost_in   (cost),
     .box_valid (mutant_box_valid),
     .box_phase (mutant_box_phase),
@@ -50,11 +53,11 @@ module slice_reset_lockstep (
   logic        started = 1'b0;
   logic        clk_before;
   logic        rst_n_before;
-  logic [28:0] inputs_before;
-  logic [28:0] inputs_now;
+  logic [31:0] inputs_before;
+  logic [31:0] inputs_now;
   logic        rising;
 
-  assign inputs_now = {slot, cost};
+  assign inputs_now = {slot, ahead_shift, cost};
   assign rising = started && clk && !clk_before;
 
   always_ff @(posedge step) begin
@@ -83,6 +86,7 @@ module slice_reset_lockstep (
       assume (u_slice.prefetch_word == u_mutant.prefetch_word);
       assume (u_slice.early_old == u_mutant.early_old);
       assume (u_slice.early_high == u_mutant.early_high);
+      assume (u_slice.early_mask == u_mutant.early_mask);
       assume (u_slice.old_value == u_mutant.old_value);
       assume (u_slice.old_low == u_mutant.old_low);
       assume (u_slice.old_rest == u_mutant.old_rest);
@@ -110,13 +114,11 @@ module slice_reset_lockstep (
   logic same_state;
 
   always_comb begin
-    same_state = u_slice.phase_counter == u_mutant.phase_counter
-              && u_slice.row_shift == u_mutant.row_shift
-              && u_slice.row_mask == u_mutant.row_mask
-              && u_slice.read_capture == u_mutant.read_capture
+    same_state = u_slice.read_capture == u_mutant.read_capture
               && u_slice.prefetch_word == u_mutant.prefetch_word
               && u_slice.early_old == u_mutant.early_old
               && u_slice.early_high == u_mutant.early_high
+              && u_slice.early_mask == u_mutant.early_mask
               && u_slice.old_value == u_mutant.old_value
               && u_slice.old_low == u_mutant.old_low
               && u_slice.old_rest == u_mutant.old_rest

@@ -28,6 +28,7 @@ module slice_reset_reads #(
   logic [SHEAR+3:0]    clamp_high;
   epi_pkg::slot_t      issue_slot;
   epi_pkg::slot_t      lane_slot;
+  logic [2:0]          lane_ahead_shift;
   logic [7:0]          lane_cost;
   logic [9:0]          applied_frame_rows;
   logic [2:0]          applied_recursion_shift;
@@ -70,6 +71,7 @@ module slice_reset_reads #(
     .slot_in  (issue_slot),
     .taps_in  ('0),
     .slot_out (lane_slot),
+    .ahead_recursion_shift (lane_ahead_shift),
     .cost_out (lane_cost)
   );
 
@@ -85,6 +87,7 @@ module slice_reset_reads #(
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .slot_in   (lane_slot),
+    .ahead_recursion_shift (lane_ahead_shift),
     .cost_in   (cost),
     .box_valid (box_valid),
     .box_phase (box_phase),
