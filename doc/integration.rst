@@ -8,18 +8,18 @@ supply enters on the north and south edges. Ports, registers and the
 behaviour at the ports are given in the *Asansol-EPI interface*, and the
 function, clocking and budgets in the *Asansol-EPI design plan*.
 
-The layout handed off is release 2.2, release 2.0's layout with two changes
-in metal alone (``make eco-final``). Its sign-off and the figures of the
-release 2.2 section below are recorded in the run record release-2.2. Every
-other figure below is release 2.0's, from signoff-7 or from our own checks on
-its layout unless it names another run, and holds for release 2.2 where the
-release 2.1 and 2.2 sections do not give their own. The records are in
+The layout handed off is release 2.3, laid out afresh by the flow of release
+2.0 with its outline, pins, power grid, clock plan and spare cells (``make``).
+Its sign-off, signoff-11, and the figures of the release 2.3 section below
+are recorded in the run record release-2.3. The clock arrivals, the port
+timing, the power and the IR drop below are release 2.3's too. Figures of
+the release 2.0 to 2.2 sections are those releases' own. The records are in
 ``runs/`` (release-2.0, outline-trials, skew-trials, eco-2, release-2.1,
-eco-3, release-2.2). The pin map and the scan chain table are
-generated from the layout by ``make pin-map`` and ``make scan-table``, which
-print the run in the table header. Figures that rest on the SRAM's
-typical-only timing view or on its slew tables are marked as estimates, and
-so are all power figures.
+eco-3, release-2.2, release-2.3). The pin map, the scan chain table and the
+spare map are generated from the layout by ``make pin-map``, ``make
+scan-table`` and ``scripts/spare_map.py``, which print the run in the table
+header. Figures that rest on the SRAM's typical-only timing view or on its
+slew tables are marked as estimates, and so are all power figures.
 
 Release 2.0
 -----------
@@ -145,11 +145,61 @@ The wait uses 28 more spare cells in 7 groups and the high output of one tie
 cell; with release 2.1's, ``eco/used_spares.txt`` lists 74, and the spare map
 marks their groups.
 
+Release 2.3
+-----------
+
+Release 2.3 keeps release 2.2's ports, register map and ID (0x4550493A) and
+mends two faults of every earlier release. After a core reset or at
+power-up, a first row set that the order check discards after it began in
+order takes row index 0 and now begins the frame: the row after it runs on
+the register values, and APPLIED_FRAME_ROWS and APPLIED_TUNING show them
+once that row has started (*Asansol-EPI interface*, Input stream). Before,
+the block ran on the reset configuration until index 0 came round again.
+Every column is now computed with the K of its own row, so the first row
+after a core reset that is not a frame's first row is right in pixels 0 to 2
+too. The errata table of the README gives the workaround for the earlier
+releases. A source that starts a new frame after a core reset needs no
+register access, as before.
+
+The layout is new, so every mask changes. The die, the pin shapes and their
+places are release 2.0's (the DEF's pin section is the same), and so is the
+LEF abstract apart from the pins' antenna figures. The Liberty views change
+with the layout. In the slow view the latest register-port setup is
+3.510 ns (``reg_addr[4]``), inside the 24 ns that the north budget leaves.
+``out_valid`` leaves 5.202 ns after ``clk`` at the smallest slew and load,
+and the latest east output is ``out_data[9]`` at 5.270 ns, inside the
+6.26 ns east budget.
+
+Each handshake bit is bounded in the constraints to 1.8 ns from its flop to
+the first stage of its synchronizer, without clock latency, so that a
+request and its acknowledge together stay within the 3.64 ns that the
+handshake's fixed pattern leaves at the nominal clocks (*Asansol-EPI design
+plan*, Release 2.3). The legs on signoff-11's parasitics, clock-to-output,
+wire and setup (``make handshake-legs``):
+
+===================  ========  ========  ========
+leg                  ss        tt        ff
+===================  ========  ========  ========
+config_request       1.055 ns  0.488 ns  0.311 ns
+config_acknowledge   0.963 ns  0.463 ns  0.295 ns
+config_needed        1.026 ns  0.496 ns  0.318 ns
+status_request       1.060 ns  0.493 ns  0.314 ns
+status_acknowledge   1.115 ns  0.538 ns  0.346 ns
+configuration pair   2.017 ns  0.952 ns  0.607 ns
+status pair          2.174 ns  1.031 ns  0.661 ns
+===================  ========  ========  ========
+
+Sign-off's slack check holds every leg to its bound at every corner. The
+tightest is the status acknowledge leg at ss, +0.685 ns against its 1.8 ns,
+which is also the worst setup slack of the block. Each pair stays inside
+3.64 ns with room to spare, so the status figures of the *Asansol-EPI
+interface* (How a hit crosses, and Release 2.2) hold on this layout.
+
 Hand-off set
 ------------
 
-``make handoff`` collects release 2.2's set into ``build/eco2/handoff/``,
-and release 2.0's into ``build/handoff/``, from the view targets (``views``,
+``make handoff`` collects release 2.3's set into ``build/handoff/`` from
+the view targets (``views``,
 ``trunk-report``), so it reruns nothing of the layout when the build is
 current:
 
@@ -182,8 +232,7 @@ digest.
 Each Liberty view is written by a separate timer run with one corner loaded,
 from constraints without ``set_driving_cell``, so that the arcs belong to the
 block alone. The views are timed on the flow's parasitics, which read the slow
-corner a little tighter than sign-off does (setup +0.41 ns in the flow's
-final report against +0.414 ns in signoff-7). Their arcs are referred to the ``clk`` and
+corner a little tighter than sign-off does (setup +0.62 ns in the flow's final report against +0.685 ns in signoff-11). Their arcs are referred to the ``clk`` and
 ``reg_clk`` pins and include the block's clock trees. Every port is
 registered in flops, so no port arc passes through an SRAM, but the minimum
 period in the views covers paths through the macros and is an estimate.
@@ -200,7 +249,7 @@ on the SRAM name the macro's Liberty library, so a timing run on the netlist
 with these files must also load the graded SRAM views. These are made by
 ``tclsh grade.tcl -out DIR`` with ``PDK_ROOT`` set.
 
-The trunk report passes on release 2.0's layout. Every trunk segment lies on met4 or
+The trunk report passes on release 2.3's layout. Every trunk segment lies on met4 or
 met5 at twice the minimum width, apart from pin access as the report
 defines it (wire within 10 um of a pin of its net, and the router's tapers
 within 25 um). Were it to fail, ``make handoff`` would still complete the
@@ -255,21 +304,21 @@ at the block's registers, not from the pin. The chip's clock tree must
 therefore treat each clock pin as a sink with the block's insertion delay,
 so that the neighbours' registers are balanced against the block's
 registers. The Liberty views carry this delay as clock-tree path arcs. The
-mean arrivals in signoff-7 were:
+mean arrivals in signoff-11 were:
 
 ===========  ==========  =========  ==========
 clock        ss 100 C    tt 25 C    ff -40 C
 ===========  ==========  =========  ==========
-``clk``      3.439 ns    1.909 ns   1.293 ns
-``reg_clk``  1.226 ns    0.678 ns   0.455 ns
+``clk``      3.248 ns    1.809 ns   1.228 ns
+``reg_clk``  1.263 ns    0.698 ns   0.467 ns
 ===========  ==========  =========  ==========
 
-The registers at the ports stay close to that mean, at most 0.198 ns from
-it at ss (signoff-7). Every ``clk`` sink, the nine SRAMs' clock pins
-included, sees the clock 3.48 to 3.96 ns after the pin at ss with the
-grade's late derates, and 1.30 to 1.48 ns at ff, on sign-off's parasitics
-(``make clock-report`` on signoff-7). The register clock pins see at most
-133 ps of slew at tt, and every clock net at most 0.334 ns at ss. The trees
+The registers at the ports stay close to that mean, at most 0.184 ns from
+it at ss (signoff-11). Every ``clk`` sink, the nine SRAMs' clock pins
+included, sees the clock 3.31 to 3.87 ns after the pin at ss with the
+grade's late derates, and 1.24 to 1.46 ns at ff, on sign-off's parasitics
+(``make clock-report`` on signoff-11). The register clock pins see at most
+99 ps of slew at tt, and every clock net at most 0.288 ns at ss. The trees
 themselves are described in *Asansol-EPI design plan*, Clock structure.
 
 Resets
@@ -286,7 +335,7 @@ shorter than one period. Hold ``rst_n`` low for at least two ``clk`` cycles
 (24.24 ns) and ``reg_rst_n`` for at least two ``reg_clk`` cycles (80 ns), so
 that at least one edge samples it cleanly whatever its phase. The top-level
 testbench applies core resets of 1 to 20 ``clk`` cycles and register resets
-of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-7
+of 2 to 4 ``reg_clk`` cycles, and the gate-level simulation of signoff-11
 asserted each reset at several points of the cycle.
 
 Either reset can be applied alone, and the other domain keeps running:
@@ -299,8 +348,9 @@ reset          effect
                count as empty, and the row index, status and counts return to
                0. After the reset the input expects view 0, word 0. The
                register file keeps its values and sends them to the core
-               again, which applies them at its first frame start and runs
-               on the reset configuration until then.
+               again, which applies them when the first row after the reset
+               starts, also when a set discarded before it took row index 0,
+               and runs on the reset configuration until then.
 ``reg_rst_n``  ``reg_ack`` is low and no request is taken. FRAME_ROWS and TUNING
                return to their defaults, which cross to the core once the reset
                ends and are applied at its next frame start. The core keeps
@@ -391,21 +441,24 @@ The source on the west edge drives data straight from its SRAM read and
 samples ``in_ready`` into its read enable, which is why the west edge leaves
 the block only a third of the period.
 
-What the block meets against these budgets, from signoff-7 with sign-off's
+What the block meets against these budgets, from signoff-11 with sign-off's
 parasitics and the grade's derates:
 
 ==================================  =========  ============================================
 check                               slack      where
 ==================================  =========  ============================================
-setup, functional, ss               +0.414 ns  worst of the block, between two lane registers
-setup, functional, tt               +2.305 ns  west input ``in_valid``
-setup, functional, ff               +2.863 ns  west input ``in_view[2]``
-output setup, functional, ss        +2.107 ns  ``in_ready``, worst output
-hold, functional, ff                +0.062 ns  worst of the block, between two select registers
-output hold, functional, ff         +0.232 ns  ``reg_rdata[29]``, worst output
-setup, shift, ss                    +9.730 ns  worst of the block
-output setup, shift, ss             +20.20 ns  ``scan_out[3]``
-recovery, shift, ss                 +6.391 ns  ``rst_n`` to a clear pin
+setup, functional, ss               +0.685 ns  worst of the block, the status acknowledge
+                                               leg against its 1.8 ns bound
+setup between clk registers, ss     +0.749 ns  between two lane registers
+setup, functional, tt               +1.262 ns  the same leg
+setup, functional, ff               +1.454 ns  the same leg
+output setup, functional, ss        +2.130 ns  ``in_ready``, worst output
+hold, functional, ff                +0.061 ns  worst of the block, between two window
+                                               registers
+output hold, functional, ff         +0.239 ns  ``reg_rdata[0]``, worst output
+setup, shift, ss                    +0.685 ns  the same leg
+output setup, shift, ss             +20.14 ns  ``scan_out[3]``
+recovery, shift, ss                 +6.915 ns  ``rst_n`` to a clear pin
 ==================================  =========  ============================================
 
 Slack of a path into or out of an SRAM is an estimate in every row, since
@@ -418,8 +471,8 @@ Power
 -----
 
 The supply nets are ``vccd1`` (1.8 V) and ``vssd1``. Sign-off estimated
-187.2 mW for the sustained workload of the testbench, with ``clk`` at
-12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-7). Every
+187.4 mW for the sustained workload of the testbench, with ``clk`` at
+12.12 ns and ``reg_clk`` at 40 ns (functional mode, tt, signoff-11). Every
 figure below is an estimate, because the SRAMs have no characterized power
 and the activity comes from a simulation without cell delays, which leaves
 out glitches.
@@ -430,8 +483,8 @@ group                 power
 SRAMs                 113.2 mW
 sequential cells      30.1 mW
 clock tree            28.3 mW
-combinational cells   15.6 mW
-total                 187.2 mW
+combinational cells   15.7 mW
+total                 187.4 mW
 ====================  ========
 
 The SRAMs' share is made as follows. The kit's typical Liberty view gives
@@ -463,8 +516,7 @@ li1 to met5 over the whole outline.
 IR drop
 ~~~~~~~
 
-The static drop in signoff-7 was 1.32% (23.8 mV) on ``vccd1`` and 1.34%
-(24.2 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
+The static drop in signoff-11 was 1.33% (23.9 mV) on ``vccd1`` and 1.35% (24.3 mV) on ``vssd1``, against the specification's 2% (36 mV) on each rail
 at the typical corner. Both are estimates, as they rest on the power above.
 The worst point is the line-buffer macro at the west middle
 (``g_linebuf[2]``), which lies farthest from the north and south edges.
@@ -477,9 +529,8 @@ for both.
 Spare cells
 -----------
 
-Release 2.0 placed 140 groups of spare cells for changes in metal alone,
-and releases 2.1 and 2.2 use 75 of the cells and one tie output (below).
-They
+The flow places 140 groups of spare cells for changes in metal alone, and
+in release 2.3 all of them are untouched. They
 stand on a 190 um grid over the standard-cell rows, with 34 of the groups
 filling the edge channels and the gaps between the SRAMs, so that every row
 point lies within 141.2 um of a group and no group is more than 192.2 um
@@ -517,21 +568,15 @@ that leaf's slew and the skew that the spur adds. A spare flop stays off the
 scan chains. One flop a group serves a change of a few registers; a change
 of release 1.2's size (57 registers) would need groups from far away.
 
-Release 2.1 used the three flops, three AND-OR gates, four muxes, one NAND
-and one NOR, 19 inverters and 14 buffers, in 14 groups along the way from
-the output register to the register file. Release 2.2 used five flops, five
-AND-OR gates, four muxes, three NANDs, nine inverters and four buffers in
-eight groups, two of them shared with release 2.1, and the high output of
-spare_16_18's tie cell for its hold. So 1,464 spare cells in 140 groups (120
-of them untouched) remain for later changes. The two changes show the
-method: each new flop's clock leaf is chosen by its routed load plus the
-spur against the clock plan's limit, among leaves that clock flops alone,
-and the long nets step through spare buffers about 300 um apart
-(*Asansol-EPI design plan*, Releases 2.1 and 2.2).
+Releases 2.1 and 2.2 were made so on release 2.0's layout, with 75 spare
+cells and one tie output in 20 groups; their logic is part of release 2.3's
+RTL. They show the method: each new flop's clock leaf is chosen by its
+routed load plus the spur against the clock plan's limit, among leaves that
+clock flops alone, and the long nets step through spare buffers about 300
+um apart (*Asansol-EPI design plan*, Releases 2.1 and 2.2).
 
-The map shows the groups on the outline, from release 2.2's routed layout
-(``spare_*`` instances in the DEF), a cross for an untouched group and an
-``o`` for one that release 2.1 or 2.2 uses:
+The map shows the groups on the outline, from release 2.3's routed layout
+(``spare_*`` instances in the DEF), a cross for each group:
 
 .. include:: spare_map.inc
 
@@ -567,4 +612,4 @@ outputs then show the last flop of each chain, which is a functional flop,
 so they toggle with the data and must be ignored. Each chain ends on the
 flop with an asynchronous reset or set that lies nearest its output pin, so
 every ``scan_out`` bit is known from reset on. The four-state simulation of
-the routed netlist of release 2.0 showed no unknown output after reset.
+the routed netlist of release 2.3 showed no unknown output after reset.

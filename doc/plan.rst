@@ -1519,7 +1519,15 @@ Each lane now passes the recursion shift of its slot two cycles ahead of its
 output (``slot_partial``), which is the slot of the column whose byte is
 being decoded. The decode takes K and its mask from there, with the mask
 registered beside the decoded byte, and the cost half takes K from the
-column's own slot. The shift registers of the aggregate are gone. Of the
+column's own slot. The shift registers of the aggregate are gone.
+
+The same case showed a second cause. The aggregate kept a phase count of its
+own for the cycles without a slot, reset to 0 like the sequencer's phase. The
+slots reach the aggregate seven cycles after the sequencer, so after a core
+reset that count ran one phase behind the slots until the first slot came,
+and bytes 0 and 1 of the first column were decoded from the wrong byte of
+the word. Every slot carries its phase whether it holds a column or not, so
+the aggregate now takes the phase from the slot alone. Of the
 other units, the lane's cost shift comes from its own slot, the windows take
 no configuration, and the select's floor changes only at a row start as
 above, so no other unit takes a row's configuration from an earlier slot.
@@ -1539,6 +1547,23 @@ bounds each of the five handshake bits (config_request, config_acknowledge,
 config_needed, status_request, status_acknowledge) to 1.8 ns, and a pair to
 3.6 ns. The placement and repairs see the bound, and sign-off's slack check
 holds it at every corner. ``make handshake-legs`` reports each leg and pair.
+
+Checks
+~~~~~~
+
+* Sign-off of ``asansol_epi`` with the locked limits and release 2.0's
+  goals, on the release's bench and model. Its slack check holds the legs
+  at every corner.
+* The bench's run ``discard_reset``: a first set that fails at view 4 word
+  10 after power-up and after a core reset, with the floor at 90 and at 0 on
+  faint random images, a new K taken within a frame and applied at a
+  discarded set, a pending FRAME_ROWS of 1, and discarded sets that fail
+  while a complete set waits to start. Every word is checked against the
+  model, and APPLIED_FRAME_ROWS and APPLIED_TUNING once the row after the
+  discarded set has started. Rows that blend with cost slices that no row
+  has written since power-up are held only to their floor.
+* ``make sim-shear`` at SHEAR 6, 8 and 10, and ``make handshake-legs`` on the
+  sign-off run's parasitics, which fails a pair over 3.64 ns.
 
 Builds
 ~~~~~~
