@@ -141,9 +141,9 @@ rise by up to 1.52 ns against release 2.0 (``reg_addr[2]``), and the latest
 is 5.893 ns (``reg_addr[5]``, 5.885 ns in release 2.1), inside the 24 ns that
 the north budget leaves. The latest clock-to-output and hold arcs of the
 ports are release 2.0's.
-The wait uses 28 more spare cells in 7 groups and the high output of one tie
-cell; with release 2.1's, ``eco/used_spares.txt`` lists 74, and the spare map
-marks their groups.
+The wait uses 30 more spare cells in eight groups, two of them shared with
+release 2.1, and the high output of one tie cell. With release 2.1's,
+``eco/used_spares.txt`` lists 76 entries (75 cells and the tie output).
 
 Release 2.3
 -----------
