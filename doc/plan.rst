@@ -1258,8 +1258,8 @@ Checks
 Builds
 ~~~~~~
 
-``make`` builds release 2.0, and ``make eco-final`` then the ECO from its
-final database. ``make signoff`` runs both sign-offs and the own checks of
+At release 2.1's commit, ``make`` builds release 2.0, and ``make eco-final``
+then the ECO from its final database. ``make signoff`` runs both sign-offs and the own checks of
 both layouts, and ``make handoff`` collects release 2.1's views. Releases
 are named by commit in the README.
 
@@ -1463,8 +1463,8 @@ Checks
 Builds
 ~~~~~~
 
-``make eco-hit`` builds release 2.1's layout from release 2.0's final
-database under ``build/eco2/hit``, and ``make eco-final`` release 2.2's from
+At commit 67669e3, ``make eco-hit`` builds release 2.1's layout from
+release 2.0's final database under ``build/eco2/hit``, and ``make eco-final`` release 2.2's from
 that. ``make signoff`` signs off release 2.0 and release 2.2 and runs the
 own checks of both, and ``make handoff`` collects release 2.2's views.
 Release 2.1 builds from its commit.
@@ -1571,4 +1571,4 @@ Builds
 ``make`` builds release 2.3 from ``rtl/``, and ``make signoff`` lays it out
 from synthesis on and signs it off with ``signoff/asansol_epi.toml``, whose
 design file ``bench/design.json`` names the release's bench and model.
-Release 2.2's metal changes run at their own commit.
+The metal changes of releases 2.1 and 2.2 run at commit 67669e3.

@@ -487,3 +487,30 @@ name.
      - 0
      - 75 spares and a tie output used, 31,802 synthesized
      - 564,032 logic
+   * - release-2.3: layout b
+     - new layout of release 2.3 with the K and configuration mends and the port buffers (290ffeb), sign-off timing, layout and logic groups pass; local skew 0.409 ns
+     - +0.387
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 32,141 synthesized
+     - 555,286 logic
+   * - release-2.3: signoff-10
+     - whole sign-off with --record, phase from the slot (8cad584), SIGNOFF PASS, 29 checks; trunk report failed on one trunk
+     - +0.685
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 31,574 synthesized
+     - 563,910 logic
+   * - release-2.3: signoff-11
+     - whole sign-off with --record of release 2.3 (ffcbdf4, bench of 4472872), SIGNOFF PASS, 29 checks; local skew 0.479 ns
+     - +0.685
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 31,574 synthesized, no spare used
+     - 563,910 logic
