@@ -216,5 +216,5 @@ Not run
 -------
 
 Silicon; an equivalence proof of the routed netlist outside the sign-off
-command; the bench in the four-state simulator (``make sim-poppy``); a
+command; the bench in the four-state simulator; a
 review of the changes by an engineer who had no part in them.
